@@ -1,0 +1,9 @@
+# ============================================================================
+# conftest.py
+# Puts the model directory on the import path
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))

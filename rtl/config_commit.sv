@@ -1,0 +1,122 @@
+// ============================================================================
+// config_commit.sv
+// Commit acknowledge, pending and active configuration
+// ============================================================================
+
+module config_commit
+  import yuv_pkg::*;
+(
+  input  logic    clk,
+  input  logic    rst_n,
+  input  logic    scan_en,
+
+  input  logic    commit_request,
+  input  config_t shadow,
+  output logic    commit_acknowledge,
+
+  input  logic    pipe_busy,
+  output config_t active,
+  output logic    commit_pending
+);
+
+  // --------------------------------------------------------------------------
+  // Acknowledge and copy
+  // --------------------------------------------------------------------------
+
+  logic request_sync;
+  logic copy;
+
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (commit_request),
+    .q     (request_sync)
+  );
+
+  // A second commit is not acknowledged until the first pending set has
+  // moved, so the shadow is never copied over a set that is still waiting.
+  assign copy = request_sync & !commit_acknowledge & !commit_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_acknowledge <= 1'b0;
+    end else if (copy) begin
+      commit_acknowledge <= 1'b1;
+    end else if (!request_sync) begin
+      commit_acknowledge <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending set
+  // --------------------------------------------------------------------------
+
+  // The shadow is stable from the request edge until the acknowledge has
+  // crossed back, so this is a qualified crossing bounded by max delay.
+  config_t pending;
+  logic    pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= shadow;
+  end
+
+  // --------------------------------------------------------------------------
+  // Drain wait
+  // --------------------------------------------------------------------------
+
+  // A beat accepted in the cycle after the copy reaches pipe_busy two cycles
+  // later, so the move waits until settle reaches 3 before sampling it.
+  logic [1:0] settle;
+  logic       move;
+
+  assign move = commit_pending & (settle == 2'd3) & !pipe_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else if (copy) begin
+      commit_pending <= 1'b1;
+    end else if (move) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (copy) begin
+      settle <= 2'd0;
+    end else if (commit_pending & (settle != 2'd3)) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Active set
+  // --------------------------------------------------------------------------
+
+  logic active_clk;
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (move | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else begin
+      active <= pending;
+    end
+  end
+
+endmodule

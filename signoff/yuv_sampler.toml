@@ -1,0 +1,54 @@
+# ============================================================================
+# yuv_sampler.toml
+# Sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/yuv_sampler.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/yuv_sampler_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/yuv_sampler_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload_full"
