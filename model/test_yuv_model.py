@@ -184,12 +184,14 @@ def test_aniso_limit_raises_lod():
 
 
 def test_sixteen_probe_boundary():
-    # dlt = 1024 still gives 16, just above it saturates at 16 too
+    # log8(3840) = 992 and log8(3584) = 960 sit below their table entries
     assert m.probe_count(16 * 256, 256, 16)[0] == 16
-    assert m.probe_count(15 * 256, 256, 16)[0] == 16
-    assert m.probe_count(14 * 256, 256, 16)[0] == 15
+    assert m.probe_count(32 * 256, 256, 16)[0] == 16
+    assert m.probe_count(15 * 256, 256, 16)[0] == 15
+    assert m.probe_count(14 * 256, 256, 16)[0] == 14
     assert m.probe_count(4 * 256, 256, 16)[0] == 4
-    assert m.probe_count(4 * 256 + 1, 256, 16)[0] == 5
+    assert m.probe_count(4 * 256 + 1, 256, 16)[0] == 4
+    assert m.probe_count(4 * 256 + 4, 256, 16)[0] == 5
     assert m.probe_count(0, 0, 16)[0] == 1
 
 
@@ -199,7 +201,7 @@ def test_sixteen_probe_boundary():
 
 
 @pytest.mark.parametrize("bias, lod", [(0x10, 256 + 256), (0xF8, 256 - 128),
-                                       (0x80, 0), (0x7F, 256 + 127 * 16)])
+                                       (0x80, 0), (0x7F, 8 * 256)])
 def test_lod_bias(bias, lod):
     config = surface(lod_bias=bias)
     pixel = m.Pixel(u=0.5, v=0.5, dudx=2 / 256, dvdy=2 / 256)
@@ -299,19 +301,22 @@ def test_two_level_normalizes_to_constant():
 def test_chroma_merge_at_coarse_level():
     # lod_min 2.0 keeps the 4:1 footprint at level 2, a quarter texel apart
     config = surface(lod_min=0x20)
-    pixel = m.Pixel(u=0.3, v=0.6, dudx=4 / 256, dvdy=1 / 256)
+    pixel = m.Pixel(u=0.5, v=0.5, dudx=4 / 256, dvdy=1 / 256)
     record = m.footprint(config, pixel)
     assert (record.luma.count, record.chroma.count) == (4, 2)
     assert record.luma.level == 2 and record.chroma.level == 2
     probe_list = m.probes(config, record)
     assert [p.context.new_chroma for p in probe_list] == [True, False, False, False]
+    # chroma at 15.875 and 16.125 texels share the quad at x = 15
+    assert signed24(record.chroma.start_s) == 16256
+    assert probe_list[0].chroma == (2, 15, 15)
     assert probe_list[2].chroma is None
     assert probe_list[2].context.fx_c == 0
 
 
 def test_merged_probe_keeps_previous_chroma():
     config = surface(lod_min=0x20)
-    pixel = m.Pixel(u=0.3, v=0.6, dudx=4 / 256, dvdy=1 / 256)
+    pixel = m.Pixel(u=0.5, v=0.5, dudx=4 / 256, dvdy=1 / 256)
     result = m.sample(config, pixel)
     first = result.trace[0]
     for step in result.trace[1:]:
@@ -353,7 +358,8 @@ def test_convert_grey_and_colour():
     assert m.convert(config, 4 * 64, 4 * 512, 4 * 512) == (0, 0, 0)
     # R = (1197 * 1752 + 1843 * 896 + 512) >> 10, G = (1197 * 1752 - 548 * 896 + 512) >> 10
     assert m.convert(config, 4 * 502, 4 * 512, 4 * 736) == (3661, 1568, 2048)
-    assert m.convert(config, 4 * 1023, 4 * 1023, 4 * 1023) == (4096, 4096, 4096)
+    assert m.convert(config, 4 * 1023, 4 * 512, 4 * 512) == (4096, 4096, 4096)
+    assert m.convert(config, 4 * 502, 4 * 512, 4 * 64)[0] == 0
 
 
 def test_constant_quad_10bit():
@@ -475,7 +481,8 @@ def test_context_bit_positions():
     fields = {"fx_l": 0, "fy_l": 8, "fx_c": 16, "fy_c": 24, "weight": 32,
               "tag": 45}
     for name, low in fields.items():
-        word = m.Context(**{name: 1}, weight=0 if name != "weight" else 1).pack()
+        values = {"weight": 0, name: 1}
+        word = m.Context(**values).pack()
         assert word == 1 << low, name
     flags = {"new_chroma": 41, "last": 42, "depth10": 43, "first": 44,
              "position": 60, "both": 61}
@@ -498,7 +505,7 @@ def test_pixel_record_packing():
         two_levels=True, level_frac=0x5A, depth10=True, descriptor=6,
         tag=0x7001, position=1, both=False)
     word = m.pack_pixel_record(record)
-    assert word >> 216 == 0xABCDEF
+    assert word >> 224 == 0xABCDEF
     assert word < 1 << m.PIXEL_RECORD_BITS
     assert word & 1 == 0
     assert (word >> 1) & 1 == 1
@@ -597,3 +604,79 @@ def test_sample_result_fields():
     assert result.result_rgb == (b << 32) | (g << 16) | r
     assert all(p.context.tag == 9 and p.context.position == 1 and p.context.both
                for p in result.probes)
+
+
+# ----------------------------------------------------------------------------
+# Chroma count above luma count
+# ----------------------------------------------------------------------------
+
+
+def test_chroma_count_capped_at_luma():
+    # Near-equal axes: truncation in octagon and log8 would give Nl = 1 and
+    # Nc = 2, so the chroma count is capped at the luma count.
+    config = surface()
+    pixel = m.Pixel(u=0.5, v=0.5, dudx=2072 / 65536, dvdx=3087 / 65536,
+                    dudy=3866 / 65536, dvdy=0.0)
+    record = m.footprint(config, pixel)
+    assert (record.luma.count, record.chroma.count) == (1, 1)
+    probe_list = m.probes(config, record)
+    assert len(probe_list) == 1
+    assert probe_list[0].context.new_chroma
+    assert probe_list[0].chroma is not None
+
+
+# ----------------------------------------------------------------------------
+# Random pixels
+# ----------------------------------------------------------------------------
+
+
+def random_float(rng):
+    kind = rng.random()
+    if kind < 0.05:
+        return rng.choice([0.0, -0.0, float("inf"), float("-inf"),
+                           float("nan"), 1e-40, 1e30])
+    return rng.choice([-1, 1]) * rng.random() * 2.0 ** rng.randint(-14, 2)
+
+
+def test_random_pixel_invariants():
+    rng = random.Random(11)
+    for _ in range(1500):
+        config = m.Config.bt709_limited(
+            aniso_limit=rng.randrange(32), lod_bias=rng.randrange(256),
+            lod_min=rng.randrange(64), lod_max=rng.randrange(64, 256))
+        for d in range(8):
+            config.descriptors[d] = m.Descriptor(
+                lw=rng.randint(1, 12), lh=rng.randint(1, 12),
+                last_level=rng.randint(0, 12), depth10=rng.random() < 0.5)
+        pixel = m.Pixel(u=rng.uniform(-1.5, 2.5), v=rng.uniform(-1.5, 2.5),
+                        dudx=random_float(rng), dvdx=random_float(rng),
+                        dudy=random_float(rng), dvdy=random_float(rng),
+                        descriptor=rng.randrange(8),
+                        two_levels=rng.random() < 0.5, tag=rng.randrange(1 << 15))
+        result = m.sample(config, pixel, position=rng.randrange(2))
+        record = result.record
+        passes = 2 if record.two_levels else 1
+        last_level = config.descriptors[pixel.descriptor].last_level
+
+        assert 1 <= record.luma.count <= m.aniso_clamp(config.aniso_limit)
+        assert 1 <= record.chroma.count <= 16
+        for plane in (record.luma, record.chroma):
+            assert plane.level <= plane.level2 <= last_level
+            assert plane.level2 - plane.level <= 1
+        assert m.unpack_pixel_record(m.pack_pixel_record(record)) == record
+        assert len(result.probes) == record.luma.count * passes
+        assert result.wsum == record.luma.count * 256
+
+        chroma_requests = 0
+        for probe in result.probes:
+            word = probe.context_word
+            assert word >> 62 == 0
+            assert m.Context.unpack(word) == probe.context
+            for request in (probe.luma, probe.chroma):
+                if request is not None:
+                    assert -(1 << 15) <= request[1] < 1 << 15
+                    assert -(1 << 15) <= request[2] < 1 << 15
+            chroma_requests += probe.chroma is not None
+        assert 1 <= chroma_requests <= passes * record.chroma.count
+        assert all(0 <= x <= 1 << 24 for x in result.normalized)
+        assert max(result.acc) < 1 << m.ACC_WIDTH

@@ -51,7 +51,7 @@ ADDR_STATUS = 0xFE
 ADDR_COMMIT = 0xFF
 
 # ----------------------------------------------------------------------------
-# Integer helpers
+# Integer utilities
 # ----------------------------------------------------------------------------
 
 
@@ -195,8 +195,9 @@ def aniso_clamp(aniso_limit: int) -> int:
     return min(aniso_limit, MAX_PROBES)
 
 
-def probe_count(major_len: int, minor_len: int, aniso_limit: int):
-    """Return (N, lmaj, lmin) for one plane."""
+def probe_count(major_len: int, minor_len: int, aniso_limit: int,
+                cap: int = MAX_PROBES):
+    """Return (N, lmaj, lmin) for one plane; cap is the luma count for chroma."""
     lmaj = log8(major_len)
     lmin = max(log8(minor_len), 0)
     dlt = lmaj - lmin
@@ -209,7 +210,7 @@ def probe_count(major_len: int, minor_len: int, aniso_limit: int):
             if dlt <= LOG2N[n]:
                 count = n
                 break
-    return min(count, aniso_clamp(aniso_limit)), lmaj, lmin
+    return min(count, aniso_clamp(aniso_limit), cap), lmaj, lmin
 
 
 def plane_lod(lmaj: int, lmin: int, count: int, config: "Config",
@@ -285,6 +286,13 @@ class Config:
         for c in self.coeff:
             if not -8192 <= c <= 8191:
                 raise ValueError(f"coefficient {c} outside S3.10")
+        limits = (("y_offset", 0, 0x3FF), ("c_offset", 0, 0x3FF),
+                  ("alpha", 0, 0xFFFF), ("aniso_limit", 0, 0x1F),
+                  ("lod_bias", -128, 0xFF), ("lod_min", 0, 0xFF),
+                  ("lod_max", 0, 0xFF))
+        for name, low, high in limits:
+            if not low <= getattr(self, name) <= high:
+                raise ValueError(f"{name} out of range")
 
     @classmethod
     def bt709_limited(cls, **kwargs) -> "Config":
@@ -381,6 +389,10 @@ class Pixel:
     def __post_init__(self):
         for name in FP32_FIELDS:
             setattr(self, name, as_f32_bits(getattr(self, name)))
+        if not 0 <= self.descriptor <= 7:
+            raise ValueError("descriptor index out of range")
+        if not 0 <= self.tag <= 0x7FFF:
+            raise ValueError("tag out of range")
 
     def pack(self) -> int:
         """256-bit request lane."""
@@ -455,7 +467,7 @@ class PixelRecord:
     trace: dict = field(default_factory=dict, compare=False, repr=False)
 
 
-PIXEL_RECORD_BITS = 240
+PIXEL_RECORD_BITS = 248
 
 
 def pack_pixel_record(record: PixelRecord) -> int:
@@ -499,13 +511,17 @@ def footprint(config: Config, pixel: Pixel, position: int = 0,
     chroma_mag = tuple(m >> 1 for m in luma_mag)
 
     # Axes, counts and LOD per plane
+    # Rounding can give the chroma plane one probe more than luma when the
+    # axes are nearly equal, so its count is capped at the luma count.
     planes = {}
+    cap = MAX_PROBES
     for name, mag in (("luma", luma_mag), ("chroma", chroma_mag)):
         la = octagon(mag[0], mag[1])
         lb = octagon(mag[2], mag[3])
         major_a = la >= lb
         count, lmaj, lmin = probe_count(max(la, lb), min(la, lb),
-                                        config.aniso_limit)
+                                        config.aniso_limit, cap)
+        cap = count
         lod = plane_lod(lmaj, lmin, count, config, last_level)
         planes[name] = dict(la=la, lb=lb, major_a=major_a, count=count,
                             lmaj=lmaj, lmin=lmin, lod=lod)
@@ -604,7 +620,7 @@ class Probe:
     """One probe: context entry and texel requests.
 
     luma is (level, x0, y0); chroma is (level, x0, y0) or None when the probe
-    issues no chroma request.
+    sends no chroma request.
     """
 
     context: Context
