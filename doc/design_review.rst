@@ -1,0 +1,94 @@
+=========================
+yuv_sampler Design Review
+=========================
+
+1 Findings
+==========
+
+The block plan was checked before design work by working concrete cases
+through it. Each finding below has a case that fails under the plan as it
+stood, and the specification carries the fix. No fix relaxes a target. The
+runs are the testbench runs of the specification, section 12, and the
+placement run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A result entry reserved at admission is held about 135 cycles, so an
+       isotropic quad needs 90 entries per lane for 3.0 cycles (34 with 8).
+     - high
+     - Reserve at the start of a pixel's first probe, 16 entries per lane.
+     - ``iso``
+   * - R2
+     - Probes 5 and 6 of lane 0 luma return in one beat. The FIFO has one
+       write port, so a quad is lost and later entries pair wrongly.
+     - high
+     - At most one slot per stream in a beat, asserted by the L1 model.
+     - ``random``, ``workload_full``
+   * - R3
+     - A registered ``res_ready`` is seen a cycle late, so a beat is either
+       repeated or the port runs at half rate.
+     - high
+     - Both ready inputs select the hold path in the same cycle, registers
+       within 20 um of the pins.
+     - ``random``, placement run record
+   * - R4
+     - With a toggle commit, a core reset alone makes the ring drop writes and
+       the core copy an uncommitted shadow, and a ring reset alone forces a copy.
+     - high
+     - Four-phase level handshake, each reset clears only its own line, copy
+       into a pending set.
+     - ``reset_min``, ``reset_each``
+   * - R5
+     - A core reset with 70 returns outstanding and 38 credits held leaves the
+       L1 166 credits for 128 entries and 70 stale quads.
+     - high
+     - ``rst_n`` also resets the L1's and the shader's sides of the ports.
+     - ``reset_each``
+   * - R6
+     - An 8-cycle core reset drops about 12 retired load returns, and a ring
+       reset drops packets for downstream nodes.
+     - high
+     - No reset on the pass-through stages or the ring forwarding stage.
+     - ``reset_each``, ``passthrough``
+   * - R7
+     - An acknowledge after a full drain takes about 280 core cycles, and
+       without bound while ``res_ready`` is low, so ring writes are lost.
+     - medium
+     - Acknowledge after the copy, move to active on drain, 12-cycle bound.
+     - ``commit_drain``
+   * - R8
+     - With 4:1 pixels back to back the footprint must hold three cycles in
+       four, which valid bits alone cannot do.
+     - medium
+     - Elastic front end held by a registered almost-full.
+     - ``workload_full``, ``random``
+   * - R9
+     - A 45 um lane band holds cells and macros at 72% (free area 75%), while
+       a 36 um pass-through band is 9 to 13% full.
+     - high
+     - Bands of 31, 53, 53 and 30 um, lane 1 logic allowed in the
+       pass-through band at reduced density.
+     - first placement run record
+   * - R10
+     - The stage budget leaves 678 ps of logic after derate, clock variation,
+       scan flop delay and setup, not 760 ps.
+     - medium
+     - Pipeline to 0.68 ns at RVT (0.71 ns with LVT flops).
+     - placement run record
+
+2 Checked Without a Finding
+===========================
+
+No fault could be shown in the port delays against flop placement, the pin
+counts per edge, the pass-through's share of tracks, the macro read path
+(218 ps plus the 10% derate), the gated-flop share, the IR drop or the scan
+plan. Whether idle power meets its limit could not be shown either way from
+the plan, so it rests on the ``idle`` run.
