@@ -1,14 +1,14 @@
 // ============================================================================
 // bilinear_horizontal.sv
-// Horizontal interpolation of one texel quad
+// Horizontal interpolation of a quad in carry-save form
 // ============================================================================
 
 module bilinear_horizontal (
-  input  logic [39:0] quad,
-  input  logic        depth10,
-  input  logic [7:0]  fx,
-  output logic [17:0] top,
-  output logic [17:0] bottom
+  input  logic [39:0]      quad,
+  input  logic             depth10,
+  input  logic [7:0]       fx,
+  output logic [1:0][17:0] top,
+  output logic [1:0][17:0] bottom
 );
 
   // --------------------------------------------------------------------------
@@ -28,27 +28,41 @@ module bilinear_horizontal (
   end
 
   // --------------------------------------------------------------------------
-  // Row interpolation
+  // Partial products
   // --------------------------------------------------------------------------
 
-  // t0 * (256 - fx) + t1 * fx, written as t0 * 256 + fx * (t1 - t0)
-  logic signed [10:0] top_difference;
-  logic signed [10:0] bottom_difference;
-  logic signed [19:0] top_product;
-  logic signed [19:0] bottom_product;
-  logic signed [19:0] top_sum;
-  logic signed [19:0] bottom_sum;
+  // t0 * (256 - fx) + t1 * fx equals t0 + sum over k of (fx[k] ? t1 : t0) << k,
+  // because 256 - fx is ~fx + 1. This needs no subtraction and no sign.
+  logic [8:0][17:0] top_rows;
+  logic [8:0][17:0] bottom_rows;
 
-  assign top_difference    = signed'({1'b0, texel[1]}) - signed'({1'b0, texel[0]});
-  assign bottom_difference = signed'({1'b0, texel[3]}) - signed'({1'b0, texel[2]});
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      top_rows[k]    = 18'(fx[k] ? texel[1] : texel[0]) << k;
+      bottom_rows[k] = 18'(fx[k] ? texel[3] : texel[2]) << k;
+    end
+    top_rows[8]    = 18'(texel[0]);
+    bottom_rows[8] = 18'(texel[2]);
+  end
 
-  assign top_product    = top_difference * signed'({1'b0, fx});
-  assign bottom_product = bottom_difference * signed'({1'b0, fx});
+  // --------------------------------------------------------------------------
+  // Reduction
+  // --------------------------------------------------------------------------
 
-  assign top_sum    = signed'({2'b00, texel[0], 8'd0}) + top_product;
-  assign bottom_sum = signed'({2'b00, texel[2], 8'd0}) + bottom_product;
+  filter_carry_save #(
+    .ROWS  (9),
+    .WIDTH (18)
+  ) u_top (
+    .rows    (top_rows),
+    .reduced (top)
+  );
 
-  assign top    = top_sum[17:0];
-  assign bottom = bottom_sum[17:0];
+  filter_carry_save #(
+    .ROWS  (9),
+    .WIDTH (18)
+  ) u_bottom (
+    .rows    (bottom_rows),
+    .reduced (bottom)
+  );
 
 endmodule

@@ -23,19 +23,12 @@ module convert_accumulate
   output logic        busy
 );
 
-  // --------------------------------------------------------------------------
-  // Per-probe fields carried down the pipe
-  // --------------------------------------------------------------------------
+  localparam int SUM_WIDTH    = 28;
+  localparam int SCALE_WIDTH  = 43;
 
-  typedef struct packed {
-    logic        new_chroma;
-    logic        first;
-    logic        last;
-    logic [8:0]  weight;
-    logic [14:0] tag;
-    logic        position;
-    logic        both;
-  } probe_t;
+  // --------------------------------------------------------------------------
+  // Fields carried down the pipe
+  // --------------------------------------------------------------------------
 
   typedef struct packed {
     logic [14:0] tag;
@@ -43,15 +36,35 @@ module convert_accumulate
     logic        both;
   } pixel_info_t;
 
+  typedef struct packed {
+    logic        new_chroma;
+    logic        first;
+    logic        last;
+    logic [8:0]  weight;
+    pixel_info_t pixel;
+  } probe_t;
+
+  typedef struct packed {
+    logic [4:0] negative;
+    logic [4:0] one;
+    logic [4:0] two;
+  } weight_digits_t;
+
+  typedef struct packed {
+    logic [6:0] negative;
+    logic [6:0] one;
+    logic [6:0] two;
+  } digits_t;
+
   probe_t filt_probe;
 
-  assign filt_probe.new_chroma = filt_context.new_chroma;
-  assign filt_probe.first      = filt_context.first;
-  assign filt_probe.last       = filt_context.last;
-  assign filt_probe.weight     = filt_context.weight;
-  assign filt_probe.tag        = filt_context.tag;
-  assign filt_probe.position   = filt_context.position;
-  assign filt_probe.both       = filt_context.both;
+  assign filt_probe.new_chroma     = filt_context.new_chroma;
+  assign filt_probe.first          = filt_context.first;
+  assign filt_probe.last           = filt_context.last;
+  assign filt_probe.weight         = filt_context.weight;
+  assign filt_probe.pixel.tag      = filt_context.tag;
+  assign filt_probe.pixel.position = filt_context.position;
+  assign filt_probe.pixel.both     = filt_context.both;
 
   // --------------------------------------------------------------------------
   // Valid bits
@@ -59,58 +72,106 @@ module convert_accumulate
 
   logic offset_valid;
   logic product_valid;
-  logic clamp_valid;
+  logic sum_valid;
+  logic total_valid;
   logic weight_valid;
-  logic accumulate_valid;
+  logic weight_last;
   logic accumulate_done;
   logic pixel_open;
+  logic resolve_valid;
+  logic merge_valid;
   logic scale_valid;
   logic normal_valid;
   logic align_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offset_valid     <= 1'b0;
-      product_valid    <= 1'b0;
-      clamp_valid      <= 1'b0;
-      weight_valid     <= 1'b0;
-      accumulate_valid <= 1'b0;
-      accumulate_done  <= 1'b0;
-      pixel_open       <= 1'b0;
-      scale_valid      <= 1'b0;
-      normal_valid     <= 1'b0;
-      align_valid      <= 1'b0;
-      result_valid     <= 1'b0;
+      offset_valid    <= 1'b0;
+      product_valid   <= 1'b0;
+      sum_valid       <= 1'b0;
+      total_valid     <= 1'b0;
+      weight_valid    <= 1'b0;
+      accumulate_done <= 1'b0;
+      pixel_open      <= 1'b0;
+      resolve_valid   <= 1'b0;
+      merge_valid     <= 1'b0;
+      scale_valid     <= 1'b0;
+      normal_valid    <= 1'b0;
+      align_valid     <= 1'b0;
+      result_valid    <= 1'b0;
     end else begin
-      offset_valid     <= filt_valid;
-      product_valid    <= offset_valid;
-      clamp_valid      <= product_valid;
-      weight_valid     <= clamp_valid;
-      accumulate_valid <= weight_valid;
-      accumulate_done  <= weight_valid & weight_probe.last;
+      offset_valid    <= filt_valid;
+      product_valid   <= offset_valid;
+      sum_valid       <= product_valid;
+      total_valid     <= sum_valid;
+      weight_valid    <= total_valid;
+      accumulate_done <= weight_valid & weight_last;
       if (weight_valid) begin
-        pixel_open <= !weight_probe.last;
+        pixel_open <= !weight_last;
       end
-      scale_valid      <= accumulate_done;
-      normal_valid     <= scale_valid;
-      align_valid      <= normal_valid;
-      result_valid     <= align_valid;
+      resolve_valid   <= accumulate_done;
+      merge_valid     <= resolve_valid;
+      scale_valid     <= merge_valid;
+      normal_valid    <= scale_valid;
+      align_valid     <= normal_valid;
+      result_valid    <= align_valid;
     end
   end
 
-  assign busy = offset_valid | product_valid | clamp_valid | weight_valid | accumulate_done
-              | pixel_open | scale_valid | normal_valid | align_valid | result_valid;
+  assign busy = offset_valid | product_valid | sum_valid | total_valid | weight_valid
+              | accumulate_done | pixel_open | resolve_valid | merge_valid | scale_valid
+              | normal_valid | align_valid | result_valid;
 
   // --------------------------------------------------------------------------
   // Offset stage
   // --------------------------------------------------------------------------
 
-  logic               offset_luma_clk;
-  logic               offset_chroma_clk;
-  probe_t             offset_probe;
-  logic signed [12:0] offset_y;
-  logic signed [12:0] offset_cb;
-  logic signed [12:0] offset_cr;
+  // The differences leave this stage Booth coded, so the product stage
+  // starts at the row select.
+  logic [13:0] difference_y;
+  logic [13:0] difference_cb;
+  logic [13:0] difference_cr;
+  digits_t     digits_y;
+  digits_t     digits_cb;
+  digits_t     digits_cr;
+
+  assign difference_y  = {2'b00, filt_y} - {2'b00, active.y_offset, 2'b00};
+  assign difference_cb = {2'b00, filt_cb} - {2'b00, active.c_offset, 2'b00};
+  assign difference_cr = {2'b00, filt_cr} - {2'b00, active.c_offset, 2'b00};
+
+  convert_booth_encode #(
+    .DIGITS (7)
+  ) u_encode_y (
+    .multiplier (difference_y),
+    .negative   (digits_y.negative),
+    .one        (digits_y.one),
+    .two        (digits_y.two)
+  );
+
+  convert_booth_encode #(
+    .DIGITS (7)
+  ) u_encode_cb (
+    .multiplier (difference_cb),
+    .negative   (digits_cb.negative),
+    .one        (digits_cb.one),
+    .two        (digits_cb.two)
+  );
+
+  convert_booth_encode #(
+    .DIGITS (7)
+  ) u_encode_cr (
+    .multiplier (difference_cr),
+    .negative   (digits_cr.negative),
+    .one        (digits_cr.one),
+    .two        (digits_cr.two)
+  );
+
+  logic    offset_luma_clk;
+  logic    offset_chroma_clk;
+  probe_t  offset_probe;
+  digits_t offset_y;
+  digits_t offset_cb;
+  digits_t offset_cr;
 
   clock_gate u_offset_luma_gate (
     .clk         (clk),
@@ -128,26 +189,106 @@ module convert_accumulate
 
   always_ff @(posedge offset_luma_clk) begin
     offset_probe <= filt_probe;
-    offset_y     <= signed'({1'b0, filt_y}) - signed'({1'b0, active.y_offset, 2'b00});
+    offset_y     <= digits_y;
   end
 
   always_ff @(posedge offset_chroma_clk) begin
-    offset_cb <= signed'({1'b0, filt_cb}) - signed'({1'b0, active.c_offset, 2'b00});
-    offset_cr <= signed'({1'b0, filt_cr}) - signed'({1'b0, active.c_offset, 2'b00});
+    offset_cb <= digits_cb;
+    offset_cr <= digits_cr;
   end
 
   // --------------------------------------------------------------------------
   // Product stage
   // --------------------------------------------------------------------------
 
-  // The chroma products load only with new chroma. Between loads they still
-  // hold the products of the latest CbCr, which is what merged probes reuse.
-  logic                    product_luma_clk;
-  logic                    product_chroma_clk;
-  probe_t                  product_probe;
-  logic signed [2:0][26:0] product_y;
-  logic signed [2:0][26:0] product_cb;
-  logic signed [2:0][26:0] product_cr;
+  // Each of the nine products is reduced to two rows on its own. The eighth
+  // row holds the last digit's +1 at bit 12, and for the luma product also
+  // the rounding half (512) of the row sum.
+  logic [2:0][1:0][SUM_WIDTH-1:0] partial_y;
+  logic [2:0][1:0][SUM_WIDTH-1:0] partial_cb;
+  logic [2:0][1:0][SUM_WIDTH-1:0] partial_cr;
+  logic [SUM_WIDTH-1:0]           tail_y;
+  logic [SUM_WIDTH-1:0]           tail_cb;
+  logic [SUM_WIDTH-1:0]           tail_cr;
+
+  assign tail_y  = (SUM_WIDTH'(offset_y.negative[6]) << 12) | SUM_WIDTH'(512);
+  assign tail_cb = SUM_WIDTH'(offset_cb.negative[6]) << 12;
+  assign tail_cr = SUM_WIDTH'(offset_cr.negative[6]) << 12;
+
+  for (genvar row = 0; row < 3; row++) begin : g_product
+    logic [6:0][SUM_WIDTH-1:0] rows_y;
+    logic [6:0][SUM_WIDTH-1:0] rows_cb;
+    logic [6:0][SUM_WIDTH-1:0] rows_cr;
+
+    convert_booth_rows #(
+      .MULTIPLICAND_WIDTH (14),
+      .DIGITS             (7),
+      .WIDTH              (SUM_WIDTH)
+    ) u_rows_y (
+      .multiplicand (active.coeff[3*row]),
+      .negative     (offset_y.negative),
+      .one          (offset_y.one),
+      .two          (offset_y.two),
+      .rows         (rows_y)
+    );
+
+    convert_booth_rows #(
+      .MULTIPLICAND_WIDTH (14),
+      .DIGITS             (7),
+      .WIDTH              (SUM_WIDTH)
+    ) u_rows_cb (
+      .multiplicand (active.coeff[3*row+1]),
+      .negative     (offset_cb.negative),
+      .one          (offset_cb.one),
+      .two          (offset_cb.two),
+      .rows         (rows_cb)
+    );
+
+    convert_booth_rows #(
+      .MULTIPLICAND_WIDTH (14),
+      .DIGITS             (7),
+      .WIDTH              (SUM_WIDTH)
+    ) u_rows_cr (
+      .multiplicand (active.coeff[3*row+2]),
+      .negative     (offset_cr.negative),
+      .one          (offset_cr.one),
+      .two          (offset_cr.two),
+      .rows         (rows_cr)
+    );
+
+    filter_carry_save #(
+      .ROWS  (8),
+      .WIDTH (SUM_WIDTH)
+    ) u_reduce_y (
+      .rows    ({tail_y, rows_y}),
+      .reduced (partial_y[row])
+    );
+
+    filter_carry_save #(
+      .ROWS  (8),
+      .WIDTH (SUM_WIDTH)
+    ) u_reduce_cb (
+      .rows    ({tail_cb, rows_cb}),
+      .reduced (partial_cb[row])
+    );
+
+    filter_carry_save #(
+      .ROWS  (8),
+      .WIDTH (SUM_WIDTH)
+    ) u_reduce_cr (
+      .rows    ({tail_cr, rows_cr}),
+      .reduced (partial_cr[row])
+    );
+  end
+
+  // The chroma rows load only with new chroma. In between they hold the
+  // products of the latest CbCr, which is what merged probes reuse.
+  logic                           product_luma_clk;
+  logic                           product_chroma_clk;
+  probe_t                         product_probe;
+  logic [2:0][1:0][SUM_WIDTH-1:0] product_y;
+  logic [2:0][1:0][SUM_WIDTH-1:0] product_cb;
+  logic [2:0][1:0][SUM_WIDTH-1:0] product_cr;
 
   clock_gate u_product_luma_gate (
     .clk         (clk),
@@ -165,90 +306,194 @@ module convert_accumulate
 
   always_ff @(posedge product_luma_clk) begin
     product_probe <= offset_probe;
-    for (int row = 0; row < 3; row++) begin
-      product_y[row] <= signed'(active.coeff[3*row]) * offset_y;
-    end
+    product_y     <= partial_y;
   end
 
   always_ff @(posedge product_chroma_clk) begin
-    for (int row = 0; row < 3; row++) begin
-      product_cb[row] <= signed'(active.coeff[3*row+1]) * offset_cb;
-      product_cr[row] <= signed'(active.coeff[3*row+2]) * offset_cr;
-    end
+    product_cb <= partial_cb;
+    product_cr <= partial_cr;
   end
 
   // --------------------------------------------------------------------------
-  // Row sum and clamp stage
+  // Sum stage
   // --------------------------------------------------------------------------
 
-  logic                    clamp_clk;
-  probe_t                  clamp_probe;
-  logic signed [2:0][28:0] row_sum;
-  logic        [2:0][12:0] row_clamped;
-  logic        [2:0][12:0] clamp_color;
+  // Only bits 27:10 of the row sum are kept. The carry out of bits 9:0 is
+  // formed here, which leaves the total stage an 18-bit add.
+  logic [2:0][1:0][SUM_WIDTH-1:0] row_sum;
+  logic [2:0]                     row_carry;
+  weight_digits_t                 weight_digits;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      row_sum[row] = 29'(product_y[row]) + 29'(product_cb[row]) + 29'(product_cr[row]) + 29'sd512;
-      if (row_sum[row][28]) begin
-        row_clamped[row] = 13'd0;
-      end else if (row_sum[row][27:10] > 18'd4096) begin
-        row_clamped[row] = 13'd4096;
-      end else begin
-        row_clamped[row] = row_sum[row][22:10];
-      end
-    end
+  for (genvar row = 0; row < 3; row++) begin : g_sum
+    logic [10:0] low_sum;
+
+    filter_carry_save #(
+      .ROWS  (6),
+      .WIDTH (SUM_WIDTH)
+    ) u_reduce (
+      .rows    ({product_cr[row], product_cb[row], product_y[row]}),
+      .reduced (row_sum[row])
+    );
+
+    assign low_sum        = {1'b0, row_sum[row][0][9:0]} + {1'b0, row_sum[row][1][9:0]};
+    assign row_carry[row] = low_sum[10];
   end
 
-  clock_gate u_clamp_gate (
+  convert_booth_encode #(
+    .DIGITS (5)
+  ) u_encode_weight (
+    .multiplier ({1'b0, product_probe.weight}),
+    .negative   (weight_digits.negative),
+    .one        (weight_digits.one),
+    .two        (weight_digits.two)
+  );
+
+  logic                               sum_clk;
+  probe_t                             sum_probe;
+  weight_digits_t                     sum_weight;
+  logic [2:0][1:0][SUM_WIDTH-1:10]    sum_rows;
+  logic [2:0]                         sum_carry;
+
+  clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (product_valid),
     .test_enable (scan_en),
-    .gated_clk   (clamp_clk)
+    .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge clamp_clk) begin
-    clamp_probe <= product_probe;
-    clamp_color <= row_clamped;
+  always_ff @(posedge sum_clk) begin
+    sum_probe  <= product_probe;
+    sum_weight <= weight_digits;
+    sum_carry  <= row_carry;
+    for (int row = 0; row < 3; row++) begin
+      sum_rows[row][0] <= row_sum[row][0][SUM_WIDTH-1:10];
+      sum_rows[row][1] <= row_sum[row][1][SUM_WIDTH-1:10];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Total stage
+  // --------------------------------------------------------------------------
+
+  // Bit 27 is the sign and bits 26:10 the integer part of the 10.2 colour.
+  logic [2:0][SUM_WIDTH-1:10] row_total;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      row_total[row] = sum_rows[row][0] + sum_rows[row][1] + (SUM_WIDTH-10)'(sum_carry[row]);
+    end
+  end
+
+  logic                       total_clk;
+  probe_t                     total_probe;
+  weight_digits_t             total_weight;
+  logic [2:0][SUM_WIDTH-1:10] total_color;
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_probe  <= sum_probe;
+    total_weight <= sum_weight;
+    total_color  <= row_total;
   end
 
   // --------------------------------------------------------------------------
   // Weight stage
   // --------------------------------------------------------------------------
 
-  logic             weight_clk;
-  probe_t           weight_probe;
-  logic [2:0][20:0] weight_color;
+  // The weight is at most 256, so its top Booth digit is never negative and
+  // needs no tail. The colour is widened to 16 bits so that the rows are exact
+  // modulo 2^26, the modulus of the accumulator.
+  logic [2:0][1:0][ACC_WIDTH-1:0] weighted;
+
+  for (genvar row = 0; row < 3; row++) begin : g_weight
+    logic [12:0]                  clamped;
+    logic [4:0][ACC_WIDTH-1:0] rows;
+
+    always_comb begin
+      if (total_color[row][SUM_WIDTH-1]) begin
+        clamped = 13'd0;
+      end else if (total_color[row][SUM_WIDTH-2:10] > 17'd4096) begin
+        clamped = 13'd4096;
+      end else begin
+        clamped = total_color[row][22:10];
+      end
+    end
+
+    convert_booth_rows #(
+      .MULTIPLICAND_WIDTH (16),
+      .DIGITS             (5),
+      .WIDTH              (ACC_WIDTH)
+    ) u_rows (
+      .multiplicand ({3'b000, clamped}),
+      .negative     (total_weight.negative),
+      .one          (total_weight.one),
+      .two          (total_weight.two),
+      .rows         (rows)
+    );
+
+    filter_carry_save #(
+      .ROWS  (5),
+      .WIDTH (ACC_WIDTH)
+    ) u_reduce (
+      .rows    (rows),
+      .reduced (weighted[row])
+    );
+  end
+
+  logic                              weight_clk;
+  probe_t                            weight_probe;
+  logic [2:0][1:0][ACC_WIDTH-1:0] weight_rows;
 
   clock_gate u_weight_gate (
     .clk         (clk),
-    .enable      (clamp_valid),
+    .enable      (total_valid),
     .test_enable (scan_en),
     .gated_clk   (weight_clk)
   );
 
   always_ff @(posedge weight_clk) begin
-    weight_probe <= clamp_probe;
-    for (int row = 0; row < 3; row++) begin
-      weight_color[row] <= clamp_probe.weight * clamp_color[row];
-    end
+    weight_probe <= total_probe;
+    weight_rows  <= weighted;
   end
+
+  assign weight_last = weight_probe.last;
 
   // --------------------------------------------------------------------------
   // Accumulate stage
   // --------------------------------------------------------------------------
 
-  // Only the add and the clear sit in the accumulator loop. The reciprocal
-  // for the running weight sum is looked up here, so the scale stage can
-  // start its multiply straight from registers.
-  logic                         accumulate_clk;
-  logic [2:0][ACC_WIDTH-1:0]    accumulator;
-  logic [12:0]                  weight_sum;
-  logic [12:0]                  weight_sum_next;
-  logic [16:0]                  reciprocal;
-  pixel_info_t                  accumulate_pixel;
+  // The accumulators are kept in carry-save form, so the loop is only the
+  // clear and two carry-save levels. They are resolved once per pixel in the
+  // next stage. The sum is exact modulo 2^26 and never exceeds 2^24.
+  logic [2:0][1:0][ACC_WIDTH-1:0] accumulator;
+  logic [2:0][1:0][ACC_WIDTH-1:0] accumulator_next;
+  logic [12:0]                    weight_sum;
+  logic [12:0]                    weight_sum_next;
 
-  assign weight_sum_next = weight_probe.first ? 13'(weight_probe.weight) : weight_sum + 13'(weight_probe.weight);
+  for (genvar row = 0; row < 3; row++) begin : g_accumulate
+    logic [1:0][ACC_WIDTH-1:0] base;
+
+    assign base = weight_probe.first ? '0 : accumulator[row];
+
+    filter_carry_save #(
+      .ROWS  (4),
+      .WIDTH (ACC_WIDTH)
+    ) u_reduce (
+      .rows    ({base, weight_rows[row]}),
+      .reduced (accumulator_next[row])
+    );
+  end
+
+  assign weight_sum_next = (weight_probe.first ? 13'd0 : weight_sum) + 13'(weight_probe.weight);
+
+  logic        accumulate_clk;
+  pixel_info_t accumulate_pixel;
 
   clock_gate u_accumulate_gate (
     .clk         (clk),
@@ -258,60 +503,178 @@ module convert_accumulate
   );
 
   always_ff @(posedge accumulate_clk) begin
+    accumulator      <= accumulator_next;
+    weight_sum       <= weight_sum_next;
+    accumulate_pixel <= weight_probe.pixel;
+  end
+
+  // --------------------------------------------------------------------------
+  // Resolve stage
+  // --------------------------------------------------------------------------
+
+  // The next pixel may already be accumulating, so this stage copies the
+  // finished sums in the cycle after the last probe. The carry-save pair is
+  // resolved over two stages, the low 13 bits here and the high 13 bits in
+  // the merge stage.
+  localparam int LOW_WIDTH  = 13;
+  localparam int HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
+
+  logic [2:0][LOW_WIDTH:0] accumulator_low;
+
+  always_comb begin
     for (int row = 0; row < 3; row++) begin
-      if (weight_probe.first) begin
-        accumulator[row] <= ACC_WIDTH'(weight_color[row]);
-      end else begin
-        accumulator[row] <= accumulator[row] + ACC_WIDTH'(weight_color[row]);
+      accumulator_low[row] = {1'b0, accumulator[row][0][LOW_WIDTH-1:0]}
+                           + {1'b0, accumulator[row][1][LOW_WIDTH-1:0]};
+    end
+  end
+
+  logic                                resolve_clk;
+  pixel_info_t                         resolve_pixel;
+  logic [4:0]                          resolve_count;
+  logic [2:0][LOW_WIDTH:0]             resolve_low;
+  logic [2:0][1:0][HIGH_WIDTH-1:0]     resolve_high;
+
+  clock_gate u_resolve_gate (
+    .clk         (clk),
+    .enable      (accumulate_done),
+    .test_enable (scan_en),
+    .gated_clk   (resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
+    resolve_pixel      <= accumulate_pixel;
+    resolve_count      <= weight_sum[12:8];
+    resolve_low        <= accumulator_low;
+    for (int row = 0; row < 3; row++) begin
+      resolve_high[row][0] <= accumulator[row][0][ACC_WIDTH-1:LOW_WIDTH];
+      resolve_high[row][1] <= accumulator[row][1][ACC_WIDTH-1:LOW_WIDTH];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge stage
+  // --------------------------------------------------------------------------
+
+  logic [2:0][ACC_WIDTH-1:0] accumulator_total;
+  logic [17:0]               reciprocal;
+  logic [8:0]                reciprocal_negative;
+  logic [8:0]                reciprocal_one;
+  logic [8:0]                reciprocal_two;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      accumulator_total[row][LOW_WIDTH-1:0]         = resolve_low[row][LOW_WIDTH-1:0];
+      accumulator_total[row][ACC_WIDTH-1:LOW_WIDTH] = resolve_high[row][0] + resolve_high[row][1]
+                                                    + HIGH_WIDTH'(resolve_low[row][LOW_WIDTH]);
+    end
+  end
+
+  // The table is written as a sum of decoded constants rather than a case,
+  // so that synthesis cannot turn it into a ROM and pull the weight sum
+  // register behind it.
+  always_comb begin
+    reciprocal = '0;
+    for (int count = 1; count <= 16; count++) begin
+      if (resolve_count == 5'(count)) begin
+        reciprocal = reciprocal | {1'b0, norm_recip(5'(count))};
       end
     end
-    weight_sum                <= weight_sum_next;
-    reciprocal                <= norm_recip(weight_sum_next[12:8]);
-    accumulate_pixel.tag      <= weight_probe.tag;
-    accumulate_pixel.position <= weight_probe.position;
-    accumulate_pixel.both     <= weight_probe.both;
+  end
+
+  convert_booth_encode #(
+    .DIGITS (9)
+  ) u_encode_reciprocal (
+    .multiplier (reciprocal),
+    .negative   (reciprocal_negative),
+    .one        (reciprocal_one),
+    .two        (reciprocal_two)
+  );
+
+  logic                      merge_clk;
+  pixel_info_t               merge_pixel;
+  logic [2:0][ACC_WIDTH-1:0] merge_sum;
+  logic [8:0]                merge_negative;
+  logic [8:0]                merge_one;
+  logic [8:0]                merge_two;
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (resolve_valid),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_pixel    <= resolve_pixel;
+    merge_sum      <= accumulator_total;
+    merge_negative <= reciprocal_negative;
+    merge_one      <= reciprocal_one;
+    merge_two      <= reciprocal_two;
   end
 
   // --------------------------------------------------------------------------
   // Scale stage
   // --------------------------------------------------------------------------
 
-  // The 26x17 product is split on the reciprocal into two partial products,
-  // summed one stage later.
-  logic             scale_clk;
-  pixel_info_t      scale_pixel;
-  logic [2:0][34:0] scale_low;
-  logic [2:0][33:0] scale_high;
+  // The reciprocal is at most 2^16, so its top digit is never negative and
+  // needs no tail.
+  logic [2:0][1:0][SCALE_WIDTH-1:0] scaled;
+
+  for (genvar row = 0; row < 3; row++) begin : g_scale
+    logic [8:0][SCALE_WIDTH-1:0] rows;
+
+    convert_booth_rows #(
+      .MULTIPLICAND_WIDTH (ACC_WIDTH + 1),
+      .DIGITS             (9),
+      .WIDTH              (SCALE_WIDTH)
+    ) u_rows (
+      .multiplicand ({1'b0, merge_sum[row]}),
+      .negative     (merge_negative),
+      .one          (merge_one),
+      .two          (merge_two),
+      .rows         (rows)
+    );
+
+    filter_carry_save #(
+      .ROWS  (9),
+      .WIDTH (SCALE_WIDTH)
+    ) u_reduce (
+      .rows    (rows),
+      .reduced (scaled[row])
+    );
+  end
+
+  logic                             scale_clk;
+  pixel_info_t                      scale_pixel;
+  logic [2:0][1:0][SCALE_WIDTH-1:0] scale_rows;
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      (accumulate_done),
+    .enable      (merge_valid),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_pixel <= accumulate_pixel;
-    for (int row = 0; row < 3; row++) begin
-      scale_low[row]  <= accumulator[row] * reciprocal[8:0];
-      scale_high[row] <= accumulator[row] * reciprocal[16:9];
-    end
+    scale_pixel <= merge_pixel;
+    scale_rows  <= scaled;
   end
 
   // --------------------------------------------------------------------------
   // Normalize stage
   // --------------------------------------------------------------------------
 
-  logic             normal_clk;
-  pixel_info_t      normal_pixel;
-  logic [2:0][42:0] scale_sum;
-  logic [2:0][24:0] normal_value;
+  logic [2:0][SCALE_WIDTH-1:0] scale_total;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
-      scale_sum[row] = 43'(scale_low[row]) + {scale_high[row], 9'd0};
+      scale_total[row] = scale_rows[row][0] + scale_rows[row][1];
     end
   end
+
+  logic             normal_clk;
+  pixel_info_t      normal_pixel;
+  logic [2:0][30:0] normal_value;
 
   clock_gate u_normal_gate (
     .clk         (clk),
@@ -323,11 +686,7 @@ module convert_accumulate
   always_ff @(posedge normal_clk) begin
     normal_pixel <= scale_pixel;
     for (int row = 0; row < 3; row++) begin
-      if (|scale_sum[row][42:36]) begin
-        normal_value[row] <= 25'h1000000;
-      end else begin
-        normal_value[row] <= scale_sum[row][36:12];
-      end
+      normal_value[row] <= scale_total[row][SCALE_WIDTH-1:12];
     end
   end
 
@@ -335,26 +694,33 @@ module convert_accumulate
   // Align stage
   // --------------------------------------------------------------------------
 
-  logic             align_clk;
-  pixel_info_t      align_pixel;
+  // Values of 2^24 and above saturate to 1.0. The flag travels on and the
+  // result stage substitutes the constant.
   logic [2:0][3:0]  shift;
   logic [2:0][10:0] mantissa;
   logic [2:0]       guard;
   logic [2:0]       sticky;
-  logic [2:0][3:0]  align_shift;
-  logic [2:0][10:0] align_mantissa;
-  logic [2:0]       align_guard;
-  logic [2:0]       align_sticky;
+  logic [2:0]       saturated;
 
   for (genvar row = 0; row < 3; row++) begin : g_align
+    assign saturated[row] = |normal_value[row][30:24];
+
     fp16_align u_align (
-      .value    (normal_value[row]),
+      .value    (normal_value[row][23:0]),
       .shift    (shift[row]),
       .mantissa (mantissa[row]),
       .guard    (guard[row]),
       .sticky   (sticky[row])
     );
   end
+
+  logic             align_clk;
+  pixel_info_t      align_pixel;
+  logic [2:0]       align_saturated;
+  logic [2:0][3:0]  align_shift;
+  logic [2:0][10:0] align_mantissa;
+  logic [2:0]       align_guard;
+  logic [2:0]       align_sticky;
 
   clock_gate u_align_gate (
     .clk         (clk),
@@ -364,29 +730,35 @@ module convert_accumulate
   );
 
   always_ff @(posedge align_clk) begin
-    align_pixel    <= normal_pixel;
-    align_shift    <= shift;
-    align_mantissa <= mantissa;
-    align_guard    <= guard;
-    align_sticky   <= sticky;
+    align_pixel     <= normal_pixel;
+    align_saturated <= saturated;
+    align_shift     <= shift;
+    align_mantissa  <= mantissa;
+    align_guard     <= guard;
+    align_sticky    <= sticky;
   end
 
   // --------------------------------------------------------------------------
   // Result stage
   // --------------------------------------------------------------------------
 
-  logic             result_clk;
   logic [2:0][15:0] half;
 
   for (genvar row = 0; row < 3; row++) begin : g_round
+    logic [15:0] rounded;
+
     fp16_round u_round (
       .shift    (align_shift[row]),
       .mantissa (align_mantissa[row]),
       .guard    (align_guard[row]),
       .sticky   (align_sticky[row]),
-      .half     (half[row])
+      .half     (rounded)
     );
+
+    assign half[row] = align_saturated[row] ? 16'h3C00 : rounded;
   end
+
+  logic result_clk;
 
   clock_gate u_result_gate (
     .clk         (clk),

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fp16_align (
-  input  logic [24:0] value,
+  input  logic [23:0] value,
   output logic [3:0]  shift,
   output logic [10:0] mantissa,
   output logic        guard,
@@ -18,7 +18,7 @@ module fp16_align (
   // Values below 2048 keep shift 0, which also covers the subnormals.
   always_comb begin
     shift = 4'd0;
-    for (int i = 11; i <= 24; i++) begin
+    for (int i = 11; i <= 23; i++) begin
       if (value[i]) begin
         shift = 4'(i - 10);
       end
@@ -29,10 +29,10 @@ module fp16_align (
   // Mantissa and round bits
   // --------------------------------------------------------------------------
 
-  logic [24:0] below_mask;
+  logic [23:0] below_mask;
 
   assign mantissa   = 11'(value >> shift);
-  assign below_mask = (25'd1 << shift) - 25'd1;
+  assign below_mask = (24'd1 << shift) - 24'd1;
   assign guard      = |(value & (below_mask ^ (below_mask >> 1)));
   assign sticky     = |(value & (below_mask >> 1));
 

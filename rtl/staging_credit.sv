@@ -3,7 +3,9 @@
 // Texel return credit counter of one stream
 // ============================================================================
 
-module staging_credit (
+module staging_credit
+  import yuv_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic freed,
@@ -18,7 +20,7 @@ module staging_credit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed   <= 8'd128;
+      owed   <= 8'(FIFO_DEPTH);
       credit <= 1'b0;
     end else begin
       owed   <= owed + 8'(freed) - 8'(owing);

@@ -11,7 +11,7 @@ module staging_prefetch
   input  logic        scan_en,
   input  logic        context_ready,
   output logic        read_enable,
-  input  logic [63:0] read_data,
+  input  logic [61:0] read_data,
   input  logic        pop,
   output logic        head_valid,
   output context_t    head
@@ -21,9 +21,9 @@ module staging_prefetch
   // Occupancy
   // --------------------------------------------------------------------------
 
-  // Three entries let a read issue every cycle from registered state alone:
-  // one entry is being started, one read is in flight, one is spare. The
-  // read enable therefore never waits on this cycle's pop.
+  // Three entries let a read issue every cycle from registered state alone,
+  // because one entry can be starting while one read is in flight. The read
+  // enable therefore never waits on this cycle's pop.
   logic [2:0] valid;
   logic       in_flight;
 
@@ -36,36 +36,21 @@ module staging_prefetch
   // Entries are kept in order with the head in entry 0. A pop shifts every
   // entry down by one, and returning read data fills the first free entry
   // after the shift.
-  logic [3:0] valid_above;
+  logic [2:0] valid_above;
+  logic [2:0] valid_below;
   logic [2:0] arrive;
   logic [2:0] shift;
   logic [2:0] load;
   logic [2:0] valid_next;
 
-  assign valid_above = {1'b0, valid};
+  assign valid_above = {1'b0, valid[2:1]};
+  assign valid_below = {valid[1:0], 1'b1};
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      shift[i] = pop & valid_above[i+1];
-      if (pop) begin
-        arrive[i] = in_flight & valid[i] & !valid_above[i+1];
-      end else if (i == 0) begin
-        arrive[i] = in_flight & !valid[0];
-      end else begin
-        arrive[i] = in_flight & !valid[i] & valid[i-1];
-      end
-      load[i] = arrive[i] | shift[i];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      if (pop) begin
-        valid_next[i] = valid_above[i+1] | arrive[i];
-      end else begin
-        valid_next[i] = valid[i] | arrive[i];
-      end
-    end
+  for (genvar i = 0; i < 3; i++) begin : select
+    assign arrive[i]     = in_flight & (pop ? (valid[i] & !valid_above[i]) : (!valid[i] & valid_below[i]));
+    assign shift[i]      = pop & valid_above[i];
+    assign load[i]       = arrive[i] | shift[i];
+    assign valid_next[i] = (pop ? valid_above[i] : valid[i]) | arrive[i];
   end
 
   always_ff @(posedge clk) begin
@@ -83,32 +68,30 @@ module staging_prefetch
   // --------------------------------------------------------------------------
 
   // The two spare bits of a context entry are always 0 and are not stored.
-  logic [2:0]       entry_clk;
-  logic [2:0][61:0] entry;
-  logic [2:0][61:0] entry_next;
+  logic [3:0][61:0] entry;
 
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      if (arrive[i]) begin
-        entry_next[i] = read_data[61:0];
-      end else begin
-        entry_next[i] = entry[i+1];
-      end
-    end
-    entry_next[2] = read_data[61:0];
-  end
+  assign entry[3] = read_data;
 
-  for (genvar i = 0; i < 3; i++) begin : gate
+  for (genvar i = 0; i < 3; i++) begin : slot
+    logic        entry_clk;
+    logic [61:0] value;
+
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (load[i]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= entry_next[i];
+    always_ff @(posedge entry_clk) begin
+      if (arrive[i]) begin
+        value <= read_data;
+      end else begin
+        value <= entry[i+1];
+      end
     end
+
+    assign entry[i] = value;
   end
 
   // --------------------------------------------------------------------------

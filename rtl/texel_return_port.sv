@@ -3,17 +3,19 @@
 // Texel return input flops and slot broadcast
 // ============================================================================
 
-module texel_return_port (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             tex_rtn_valid,
+module texel_return_port
+  import yuv_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          tex_rtn_valid,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [255:0]     tex_rtn_data,
+  input  logic [255:0]                  tex_rtn_data,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [2:0]       rtn_valid,
-  output logic [2:0][83:0] rtn_slot,
-  output logic             busy
+  output logic [2:0]                    rtn_valid,
+  output logic [2:0][RTN_SLOT_USED-1:0] rtn_slot,
+  output logic                          busy
 );
 
   // --------------------------------------------------------------------------
@@ -39,20 +41,12 @@ module texel_return_port (
   );
 
   // Slot bit 84 and beat bit 255 are reserved and not captured.
-  always_ff @(posedge slot_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      rtn_slot[k] <= tex_rtn_data[85*k +: 84];
+  for (genvar k = 0; k < 3; k++) begin : slot
+    always_ff @(posedge slot_clk) begin
+      rtn_slot[k] <= tex_rtn_data[RTN_SLOT_BITS*k +: RTN_SLOT_USED];
     end
-  end
 
-  // --------------------------------------------------------------------------
-  // Slot valids
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      rtn_valid[k] = beat_valid & rtn_slot[k][83];
-    end
+    assign rtn_valid[k] = beat_valid & rtn_slot[k][RTN_SLOT_USED-1];
   end
 
   assign busy = beat_valid;

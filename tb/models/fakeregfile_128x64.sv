@@ -40,8 +40,8 @@ module fakeregfile_128x64 (
   // The macro gives no defined result for a read and a write of one address
   // on the same edge. The check is made on rclk because the block clocks
   // both ports from one clock.
-  always_ff @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+  always @(posedge rclk) begin
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
       else $error("fakeregfile_128x64: read and write of address %0d on one edge", raddr_in);
   end
 

@@ -1,0 +1,172 @@
+// ============================================================================
+// shader_model.sv
+// Shader-side pixel driver and result checker
+// ============================================================================
+
+module shader_model
+  import bench_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         pix_req_valid,
+  output logic [511:0] pix_req_data,
+  input  logic         pix_req_ready,
+  input  logic         res_valid,
+  input  logic [159:0] res_data,
+  output logic         res_ready
+);
+
+  // --------------------------------------------------------------------------
+  // Run controls, set by the test
+  // --------------------------------------------------------------------------
+
+  int offer_period  = 0;
+  int offer_percent = 100;
+  int ready_percent = 100;
+  bit hold_results  = 1'b0;
+  bit noisy_idle    = 1'b0;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  logic [511:0] beats        [$];
+  logic [175:0] expected     [$];
+  longint       result_cycle [$];
+  real          result_time  [$];
+  int           result_probes[$];
+  longint       cycle          = 0;
+  longint       offer_cycle    = -1000;
+  int           beats_sent     = 0;
+  int           results_seen   = 0;
+  int           results_lost   = 0;
+  bit           offering       = 1'b0;
+  bit           offering_empty = 1'b0;
+  bit           empty_pending  = 1'b0;
+  bit           stalled        = 1'b0;
+  logic [159:0] stalled_data   = '0;
+
+  initial begin
+    pix_req_valid = 1'b0;
+    pix_req_data  = '0;
+    res_ready     = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Test interface
+  // --------------------------------------------------------------------------
+
+  function automatic bit idle();
+    return beats.size() == 0 && expected.size() == 0 && !offering;
+  endfunction
+
+  // A beat whose two pixel valid bits are 0: accepted without a result.
+  function automatic logic [511:0] empty_beat();
+    logic [511:0] beat;
+    beat      = random_bits512();
+    beat[196] = 1'b0;
+    beat[452] = 1'b0;
+    return beat;
+  endfunction
+
+  function automatic string pixel_text(input logic [159:0] beat, input int p);
+    return $sformatf("valid %b tag %h RGBA %h %h %h %h", beat[128 + p],
+                     beat[130 + 15*p +: 15], beat[64*p +: 16], beat[64*p + 16 +: 16],
+                     beat[64*p + 32 +: 16], beat[64*p + 48 +: 16]);
+  endfunction
+
+  function automatic void check_result(input logic [159:0] beat);
+    logic [175:0] entry;
+
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected result beat %0d: pixel 0 %s, pixel 1 %s", results_seen,
+                     pixel_text(beat, 0), pixel_text(beat, 1)));
+      results_seen++;
+      return;
+    end
+
+    entry = expected.pop_front();
+    for (int p = 0; p < 2; p++) begin
+      if (beat[128 + p] !== entry[128 + p] || beat[130 + 15*p +: 15] !== entry[130 + 15*p +: 15]
+          || beat[64*p +: 64] !== entry[64*p +: 64]) begin
+        fail($sformatf("result beat %0d pixel %0d: expected %s, got %s", results_seen, p,
+                       pixel_text(entry[159:0], p), pixel_text(beat, p)));
+      end
+    end
+    results_seen++;
+    result_cycle.push_back(cycle);
+    result_time.push_back($realtime);
+    result_probes.push_back(int'(entry[175:160]));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocked behaviour
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    bit start;
+
+    cycle++;
+    if (!rst_n) begin
+      // The core reset clears the shader side of the port as well
+      results_lost  += expected.size();
+      beats.delete();
+      expected.delete();
+      stalled        = 1'b0;
+      empty_pending  = 1'b1;
+      if (!offering_empty) begin
+        pix_req_data <= empty_beat();
+      end
+      offering       = 1'b1;
+      offering_empty = 1'b1;
+      pix_req_valid <= 1'b1;
+    end else begin
+
+      // Results
+      if (stalled && !(res_valid && res_data === stalled_data)) begin
+        fail($sformatf("result beat changed while res_ready was 0: %h became %h (valid %b)",
+                       stalled_data, res_data, res_valid));
+      end
+      if (res_valid && res_ready) begin
+        check_result(res_data);
+      end
+      stalled      = res_valid && !res_ready;
+      stalled_data = res_data;
+
+      // Pixel beats
+      if (pix_req_valid && pix_req_ready) begin
+        if (offering_empty) begin
+          empty_pending = 1'b0;
+        end else begin
+          void'(beats.pop_front());
+          beats_sent++;
+        end
+        offering       = 1'b0;
+        offering_empty = 1'b0;
+      end
+
+      if (!offering) begin
+        start = 1'b0;
+        if (empty_pending) begin
+          pix_req_data  <= empty_beat();
+          offering_empty = 1'b1;
+          start          = 1'b1;
+        end else if (beats.size() != 0) begin
+          if (offer_period > 0 ? cycle - offer_cycle >= longint'(offer_period) : chance(offer_percent)) begin
+            pix_req_data <= beats[0];
+            start         = 1'b1;
+          end
+        end
+        if (start) begin
+          offering    = 1'b1;
+          offer_cycle = cycle;
+        end else if (noisy_idle) begin
+          pix_req_data <= random_bits512();
+        end
+        pix_req_valid <= start;
+      end
+    end
+    res_ready <= !hold_results && chance(ready_percent);
+  end
+
+endmodule

@@ -1,0 +1,815 @@
+// ============================================================================
+// yuv_sampler_tb.sv
+// Self-checking top-level testbench of yuv_sampler
+// ============================================================================
+
+module yuv_sampler_tb;
+  import bench_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  // ring_clk rises first at RING_PHASE and then every RING_PERIOD. The phase
+  // is not a multiple of the core period, so the two clocks drift.
+  localparam real RING_PERIOD = 4.0;
+  localparam real RING_PHASE  = 1.37;
+
+  logic  clk        = 1'b0;
+  logic  ring_clk   = 1'b0;
+  logic  rst_n      = 1'b1;
+  logic  ring_rst_n = 1'b1;
+  real   clk_period = 0.889;
+  real   clk_low    = 0.445;
+  string test_name  = "";
+  int    core_resets_since_group = 0;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic               pix_req_valid;
+  logic [511:0]       pix_req_data;
+  logic               pix_req_ready;
+  logic               res_valid;
+  logic [159:0]       res_data;
+  logic               res_ready;
+  logic               tex_req_valid;
+  logic [191:0]       tex_req_data;
+  logic               tex_req_ready;
+  logic               tex_rtn_valid;
+  logic [255:0]       tex_rtn_data;
+  logic [STREAMS-1:0] tex_rtn_credit;
+  logic               pt_in_valid;
+  logic [7:0]         pt_in_tag;
+  logic [511:0]       pt_in_data;
+  logic               pt_out_valid;
+  logic [7:0]         pt_out_tag;
+  logic [511:0]       pt_out_data;
+  logic               ring_in_valid;
+  logic [47:0]        ring_in_data;
+  logic               ring_out_valid;
+  logic [47:0]        ring_out_data;
+  logic               scan_en = 1'b0;
+  logic [15:0]        scan_in = '0;
+  logic [15:0]        scan_out;
+
+  yuv_sampler dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .pix_req_valid  (pix_req_valid),
+    .pix_req_data   (pix_req_data),
+    .pix_req_ready  (pix_req_ready),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_ready      (res_ready),
+    .tex_req_valid  (tex_req_valid),
+    .tex_req_data   (tex_req_data),
+    .tex_req_ready  (tex_req_ready),
+    .tex_rtn_valid  (tex_rtn_valid),
+    .tex_rtn_data   (tex_rtn_data),
+    .tex_rtn_credit (tex_rtn_credit),
+    .pt_in_valid    (pt_in_valid),
+    .pt_in_tag      (pt_in_tag),
+    .pt_in_data     (pt_in_data),
+    .pt_out_valid   (pt_out_valid),
+    .pt_out_tag     (pt_out_tag),
+    .pt_out_data    (pt_out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Port models
+  // --------------------------------------------------------------------------
+
+  shader_model u_shader (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_req_valid (pix_req_valid),
+    .pix_req_data  (pix_req_data),
+    .pix_req_ready (pix_req_ready),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .res_ready     (res_ready)
+  );
+
+  l1_model u_l1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tex_req_valid  (tex_req_valid),
+    .tex_req_data   (tex_req_data),
+    .tex_req_ready  (tex_req_ready),
+    .tex_rtn_valid  (tex_rtn_valid),
+    .tex_rtn_data   (tex_rtn_data),
+    .tex_rtn_credit (tex_rtn_credit)
+  );
+
+  ring_host u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  pass_stream u_pass (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pt_in_valid  (pt_in_valid),
+    .pt_in_tag    (pt_in_tag),
+    .pt_in_data   (pt_in_data),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_tag   (pt_out_tag),
+    .pt_out_data  (pt_out_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Outputs while the core is in reset
+  // --------------------------------------------------------------------------
+
+  // rst_n as sampled at the last three rising edges. The outputs are 0 from
+  // the first edge after rst_n falls until the reset synchronizer has
+  // released, two edges after rst_n rises.
+  logic [2:0] reset_history = 3'b111;
+
+  always @(posedge clk) begin
+    if (reset_history != 3'b111) begin
+      if (pix_req_ready !== 1'b0 || res_valid !== 1'b0 || tex_req_valid !== 1'b0
+          || tex_rtn_credit !== '0) begin
+        fail($sformatf("core in reset: pix_req_ready %b res_valid %b tex_req_valid %b tex_rtn_credit %b",
+                       pix_req_ready, res_valid, tex_req_valid, tex_rtn_credit));
+      end
+    end
+    reset_history = {reset_history[1:0], rst_n};
+  end
+
+  // --------------------------------------------------------------------------
+  // Progress watchdog
+  // --------------------------------------------------------------------------
+
+  longint core_cycle     = 0;
+  longint progress_cycle = 0;
+  longint progress_mark  = 0;
+
+  always @(negedge clk) begin
+    longint mark;
+    core_cycle++;
+    mark = longint'(u_shader.results_seen) + longint'(u_shader.beats_sent)
+         + longint'(u_l1.requests) + longint'(u_l1.returns);
+    if (mark != progress_mark || (u_shader.idle() && u_l1.idle())) begin
+      progress_mark  = mark;
+      progress_cycle = core_cycle;
+    end else if (core_cycle - progress_cycle > 5000) begin
+      fail($sformatf("no progress for 5000 cycles: %0d beats and %0d results waiting, %0d texel requests expected",
+                     u_shader.beats.size(), u_shader.expected.size(), u_l1.waiting()));
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Vectors
+  // --------------------------------------------------------------------------
+
+  localparam int VECTOR_DEPTH = 16384;
+
+  logic [519:0] vectors         [VECTOR_DEPTH];
+  logic [47:0]  config_packets  [MAX_CONFIGS][$];
+  logic [511:0] beat_list       [$];
+  int           beat_group      [$];
+  logic [175:0] result_list     [$];
+  int           result_group    [$];
+  logic [71:0]  request_list    [$];
+  int           request_group   [$];
+  int           group_config    [$];
+  int           group_lane      [$];
+  logic [31:0]  shadow          [256];
+  bit           shadow_known    [256];
+  int           active_config   = -1;
+
+  task automatic load_vectors();
+    string       path;
+    logic [7:0]  kind;
+    logic [47:0] packet;
+    int          config_index;
+    int          group;
+    bit          ended;
+
+    for (int i = 0; i < VECTOR_DEPTH; i++) begin
+      vectors[i] = '0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      shadow[a]       = '0;
+      shadow_known[a] = 1'b0;
+    end
+    path = {"tests/cases/bench/", test_name, ".hex"};
+    $readmemh(path, vectors);
+
+    group = -1;
+    ended = 1'b0;
+    for (int i = 0; i < VECTOR_DEPTH && !ended; i++) begin
+      kind = vectors[i][7:0];
+      case (kind)
+        RECORD_CONFIG: begin
+          packet       = vectors[i][55:8];
+          config_index = int'(vectors[i][63:56]);
+          config_packets[config_index].push_back(packet);
+          if (packet[39:32] < 8'h08) begin
+            u_l1.descriptors[config_index][packet[34:32]] = packet[12:0];
+          end
+        end
+        RECORD_PIXEL: begin
+          beat_list.push_back(vectors[i][519:8]);
+          beat_group.push_back(group);
+        end
+        RECORD_RESULT: begin
+          result_list.push_back(vectors[i][183:8]);
+          result_group.push_back(group);
+        end
+        RECORD_REQUEST: begin
+          request_list.push_back(vectors[i][79:8]);
+          request_group.push_back(group);
+        end
+        RECORD_GROUP: begin
+          group++;
+          group_config.push_back(int'(vectors[i][15:8]));
+          group_lane.push_back(int'(vectors[i][23:16]));
+        end
+        RECORD_END: begin
+          ended = 1'b1;
+        end
+        default: begin
+          fail($sformatf("%s: record %0d has unknown kind %h", path, i, kind));
+          $finish;
+        end
+      endcase
+    end
+    if (!ended) begin
+      fail($sformatf("%s has no end record", path));
+      $finish;
+    end
+    $display("%s: %0d groups, %0d pixel beats, %0d result beats, %0d texel requests",
+             path, group_config.size(), beat_list.size(), result_list.size(), request_list.size());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset sequences
+  // --------------------------------------------------------------------------
+
+  function automatic bit near_edge(input real t, input real first, input real period);
+    real phase;
+    phase = t - first - period * $floor((t - first) / period);
+    return phase < 0.08 || phase > period - 0.08;
+  endfunction
+
+  // First time at or after t that is clear of both clocks' rising edges
+  function automatic real clear_time(input real t);
+    real result;
+    result = t;
+    while (near_edge(result, clk_low, clk_period) || near_edge(result, RING_PHASE, RING_PERIOD)) begin
+      result += 0.05;
+    end
+    return result;
+  endfunction
+
+  task automatic wait_until(input real t);
+    if (t > $realtime) begin
+      #(t - $realtime);
+    end
+  endtask
+
+  // Both resets from time 0, each for its own number of cycles
+  task automatic power_on(input int core_cycles, input int ring_cycles);
+    #0.1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(core_cycles * clk_period);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ring_cycles * RING_PERIOD);
+        ring_rst_n = 1'b1;
+      end
+    join
+    core_resets_since_group++;
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // Resets starting at a time clear of the clock edges. Each lasts exactly
+  // its cycles of its own clock, so its release is clear of them too.
+  task automatic pulse_resets(input real start, input bit core, input bit ring,
+                              input int core_cycles, input int ring_cycles);
+    wait_until(clear_time(start));
+    if (core) begin
+      rst_n = 1'b0;
+      core_resets_since_group++;
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+    end
+    fork
+      begin
+        if (core) begin
+          #(core_cycles * clk_period);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (ring) begin
+          #(ring_cycles * RING_PERIOD);
+          ring_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring host sequences
+  // --------------------------------------------------------------------------
+
+  bit ring_traffic = 1'b0;
+
+  task automatic ring_wait();
+    do begin
+      @(negedge ring_clk);
+    end while (!u_ring.drained());
+  endtask
+
+  // Writes the registers of a configuration that differ from the shadow
+  function automatic void write_config(input int index);
+    logic [47:0] packet;
+    logic [7:0]  address;
+
+    foreach (config_packets[index][i]) begin
+      packet  = config_packets[index][i];
+      address = packet[39:32];
+      if (!shadow_known[address] || shadow[address] != packet[31:0]) begin
+        u_ring.write(address, packet[31:0]);
+        shadow[address]       = packet[31:0];
+        shadow_known[address] = 1'b1;
+        if (ring_traffic && chance(30)) begin
+          u_ring.forward();
+        end
+      end
+    end
+  endfunction
+
+  task automatic configure(input int index);
+    @(negedge ring_clk);
+    write_config(index);
+    u_ring.commit();
+    u_ring.status(1'b0);
+    ring_wait();
+    active_config = index;
+  endtask
+
+  task automatic recommit();
+    @(negedge ring_clk);
+    u_ring.commit();
+    u_ring.status(1'b0);
+    ring_wait();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pixel groups
+  // --------------------------------------------------------------------------
+
+  task automatic start_group(input int group);
+    @(negedge clk);
+    if (core_resets_since_group != 0 && group_lane[group] != 0) begin
+      fail($sformatf("group %0d starts on lane %0d, but a core reset has set the lane pointer to 0",
+                     group, group_lane[group]));
+    end
+    if (group_config[group] != active_config) begin
+      fail($sformatf("group %0d needs configuration %0d, but %0d is committed",
+                     group, group_config[group], active_config));
+    end
+    core_resets_since_group = 0;
+    foreach (result_list[i]) begin
+      if (result_group[i] == group) begin
+        u_shader.expected.push_back(result_list[i]);
+      end
+    end
+    foreach (request_list[i]) begin
+      if (request_group[i] == group) begin
+        u_l1.expect_request(request_list[i]);
+      end
+    end
+    foreach (beat_list[i]) begin
+      if (beat_group[i] == group) begin
+        u_shader.beats.push_back(beat_list[i]);
+      end
+    end
+  endtask
+
+  task automatic wait_group();
+    do begin
+      @(negedge clk);
+    end while (!(u_shader.idle() && u_l1.idle()));
+  endtask
+
+  // Every group in file order, committing its configuration when it changes
+  task automatic play_groups();
+    foreach (group_config[g]) begin
+      if (group_config[g] != active_config) begin
+        configure(group_config[g]);
+      end
+      start_group(g);
+      wait_group();
+    end
+  endtask
+
+  task automatic wait_results(input int count);
+    do begin
+      @(negedge clk);
+    end while (u_shader.results_seen < count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Figures
+  // --------------------------------------------------------------------------
+
+  // Steady-state window over the result beats, leaving out the L1 fill at the
+  // start and the drain at the end
+  function automatic void result_window(output int first, output int last);
+    int count;
+    count = u_shader.result_cycle.size();
+    first = count / 8;
+    last  = count - 1 - count / 16;
+  endfunction
+
+  function automatic void print_window(input int first, input int last);
+    $display("FIGURE window_start_ns %0.3f", u_shader.result_time[first]);
+    $display("FIGURE window_end_ns %0.3f", u_shader.result_time[last]);
+  endfunction
+
+  // Luma probes retired per lane per cycle, counted at the result port: each
+  // result beat carries the luma probe count of its pixels from the vectors.
+  task automatic report_probe_rate();
+    int     first;
+    int     last;
+    longint probes;
+    longint cycles;
+
+    result_window(first, last);
+    if (last - first < 16) begin
+      fail($sformatf("only %0d result beats, too few for a probe rate", u_shader.result_cycle.size()));
+      return;
+    end
+    probes = 0;
+    for (int k = first + 1; k <= last; k++) begin
+      probes += longint'(u_shader.result_probes[k]);
+    end
+    cycles = u_shader.result_cycle[last] - u_shader.result_cycle[first];
+    $display("FIGURE probe_rate_pct %0.1f", 100.0 * real'(probes) / (real'(LANES) * real'(cycles)));
+    $display("FIGURE cycles %0d", core_cycle);
+    print_window(first, last);
+  endtask
+
+  // Two result beats make one 2x2 quad
+  task automatic report_quad_cycles();
+    int first;
+    int last;
+
+    result_window(first, last);
+    if (last - first < 16) begin
+      fail($sformatf("only %0d result beats, too few for a quad rate", u_shader.result_cycle.size()));
+      return;
+    end
+    $display("FIGURE iso_quad_cycles %0.2f",
+             2.0 * real'(u_shader.result_cycle[last] - u_shader.result_cycle[first]) / real'(last - first));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    wait_group();
+    repeat (300) @(negedge clk);
+    ring_wait();
+    u_l1.check_quiet();
+    if (pix_req_ready !== 1'b1) begin
+      fail("pix_req_ready is 0 with the block quiet");
+    end
+    $display("%s: %0d pixel beats, %0d result beats, %0d lost to resets, %0d texel requests, %0d returns, %0d pass-through beats, %0d ring packets forwarded, %0d status replies",
+             test_name, u_shader.beats_sent, u_shader.results_seen, u_shader.results_lost,
+             u_l1.requests, u_l1.returns, u_pass.beats, u_ring.forwarded, u_ring.replies);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", errors);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    power_on(16, 6);
+    configure(0);
+    start_group(0);
+    wait_group();
+    report_probe_rate();
+  endtask
+
+  task automatic run_iso_quads();
+    power_on(16, 6);
+    configure(0);
+    start_group(0);
+    wait_group();
+    report_quad_cycles();
+  endtask
+
+  task automatic run_partial_load();
+    int first;
+    int last;
+
+    u_shader.offer_period = 8;
+    power_on(16, 6);
+    configure(0);
+    start_group(0);
+    wait_group();
+    result_window(first, last);
+    print_window(first, last);
+  endtask
+
+  task automatic run_idle();
+    real start;
+
+    power_on(16, 6);
+    configure(0);
+    repeat (100) @(negedge clk);
+    start = $realtime;
+    repeat (1500) @(negedge clk);
+    $display("FIGURE window_start_ns %0.3f", start);
+    $display("FIGURE window_end_ns %0.3f", $realtime);
+  endtask
+
+  task automatic run_random_traffic();
+    u_l1.latency_min        = 20;
+    u_l1.latency_max        = 200;
+    u_l1.ready_percent      = 70;
+    u_l1.send_percent       = 75;
+    u_l1.scatter            = 1'b1;
+    u_shader.offer_percent  = 60;
+    u_shader.ready_percent  = 65;
+    u_shader.noisy_idle     = 1'b1;
+    u_pass.valid_percent    = 30;
+    u_pass.noisy_idle       = 1'b1;
+    u_ring.forward_percent  = 25;
+    u_ring.noisy_idle       = 1'b1;
+    ring_traffic            = 1'b1;
+    power_on(12, 5);
+    play_groups();
+  endtask
+
+  // Pass-through beats stream through a core reset, checked every cycle
+  task automatic run_pass_through();
+    u_pass.valid_percent   = 70;
+    u_pass.noisy_idle      = 1'b1;
+    u_ring.forward_percent = 30;
+    u_l1.latency_min       = 40;
+    u_l1.latency_max       = 60;
+    ring_traffic           = 1'b1;
+    power_on(16, 6);
+    configure(0);
+    start_group(0);
+    wait_group();
+    repeat (200) @(negedge clk);
+    pulse_resets($realtime + 0.3, 1'b1, 1'b0, 12, 0);
+    recommit();
+    start_group(1);
+    wait_group();
+    repeat (200) @(negedge clk);
+  endtask
+
+  task automatic run_levels_depths();
+    u_l1.latency_min = 30;
+    u_l1.latency_max = 90;
+    power_on(16, 6);
+    play_groups();
+  endtask
+
+  // Core reset, then ring reset, each alone in mid-traffic
+  task automatic run_reset_alone();
+    u_l1.latency_min       = 30;
+    u_l1.latency_max       = 80;
+    u_l1.ready_percent     = 90;
+    u_shader.ready_percent = 90;
+    u_pass.valid_percent   = 40;
+    u_ring.forward_percent = 20;
+    ring_traffic           = 1'b1;
+    power_on(16, 6);
+    configure(0);
+
+    // Core reset with pixels, texel returns and results in flight
+    start_group(0);
+    wait_results(12);
+    if (u_shader.beats.size() == 0 || u_l1.idle()) begin
+      fail("core reset test: traffic drained before the reset");
+    end
+    pulse_resets($realtime + 0.2, 1'b1, 1'b0, 10, 0);
+    recommit();
+
+    // Ring reset with pixels in flight: the active configuration stays
+    start_group(1);
+    wait_results(u_shader.results_seen + 10);
+    if (u_shader.idle()) begin
+      fail("ring reset test: traffic drained before the reset");
+    end
+    pulse_resets($realtime + 0.2, 1'b0, 1'b1, 0, 6);
+    repeat (4) @(negedge ring_clk);
+    @(negedge ring_clk);
+    u_ring.status(1'b0);
+    ring_wait();
+    wait_group();
+
+    // The ring works after its reset
+    configure(group_config[2]);
+    start_group(2);
+    wait_group();
+  endtask
+
+  // Resets at their minimum length, stepped over the commit handshake. The
+  // configurations alternate, so every step ends with the new one checked.
+  task automatic run_reset_min();
+    int  group;
+    real commit_time;
+    bit  core;
+    bit  ring;
+
+    u_l1.latency_min = 20;
+    u_l1.latency_max = 30;
+    power_on(4, 4);
+    configure(group_config[0]);
+    start_group(0);
+    wait_group();
+    group = 1;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      core = kind != 1;
+      ring = kind != 0;
+      for (int step = 0; step < 26; step++) begin
+        @(negedge ring_clk);
+        write_config(group_config[group]);
+        u_ring.idle(3);
+        u_ring.commit();
+        do begin
+          @(negedge ring_clk);
+        end while (u_ring.send_queue.size() > 12);
+        commit_time = u_ring.commit_time;
+        pulse_resets(commit_time + 2.0 * real'(step + 1) + 0.3, core, ring, 4, 4);
+
+        // Let the handshake settle, then commit again
+        repeat (16) @(negedge ring_clk);
+        ring_wait();
+        u_ring.status(1'b0);
+        u_ring.commit();
+        u_ring.status(1'b0);
+        ring_wait();
+        active_config = group_config[group];
+        start_group(group);
+        wait_group();
+        group++;
+      end
+    end
+
+    // Both resets, then the core reset alone, in mid-traffic
+    for (int kind = 0; kind < 2; kind++) begin
+      start_group(group);
+      wait_results(u_shader.results_seen + 2);
+      pulse_resets($realtime + real'($urandom_range(1000)) / 1000.0, 1'b1, kind == 0, 4, 4);
+      repeat (16) @(negedge ring_clk);
+      recommit();
+      group++;
+      start_group(group);
+      wait_group();
+      group++;
+    end
+  endtask
+
+  // A commit while pixels are in flight and res_ready is held at 0
+  task automatic run_commit_in_flight();
+    int sent;
+
+    u_ring.forward_percent = 10;
+    power_on(16, 6);
+    configure(group_config[0]);
+    start_group(0);
+    do begin
+      @(negedge clk);
+    end while (u_shader.beats.size() != 0 || u_shader.offering);
+    u_shader.hold_results = 1'b1;
+
+    // New configuration, and a write inside the handshake that must be dropped
+    @(negedge ring_clk);
+    write_config(group_config[1]);
+    u_ring.commit_then_write(ADDR_ALPHA, ~shadow[ADDR_ALPHA]);
+    u_ring.status(1'b1);
+    u_ring.status(1'b0);
+    ring_wait();
+    active_config = group_config[1];
+
+    // The move waits for the old pixels, which wait for res_ready
+    start_group(1);
+    sent = u_shader.beats_sent;
+    repeat (300) begin
+      @(negedge clk);
+      if (pix_req_ready !== 1'b0) begin
+        fail("pix_req_ready is 1 while a configuration move waits");
+      end
+    end
+    if (u_shader.beats_sent != sent) begin
+      fail("a pixel beat was accepted while a configuration move waited");
+    end
+    if (u_shader.results_seen == 0 && u_shader.expected.size() == 0) begin
+      fail("commit test: no pixels were in flight");
+    end
+    u_shader.hold_results = 1'b0;
+    wait_group();
+
+    // A second commit shows that the dropped write never reached the shadow
+    recommit();
+    start_group(2);
+    wait_group();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    real watchdog_ns;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 0.889;
+    end
+    clk_low = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    $display("test %s, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, clk_period, RING_PERIOD);
+
+    fork
+      forever begin
+        #(clk_low);
+        clk = 1'b1;
+        #(clk_period - clk_low);
+        clk = 1'b0;
+      end
+      begin
+        #(RING_PHASE);
+        forever begin
+          ring_clk = 1'b1;
+          #(RING_PERIOD / 2.0);
+          ring_clk = 1'b0;
+          #(RING_PERIOD / 2.0);
+        end
+      end
+    join_none
+
+    load_vectors();
+
+    watchdog_ns = test_name == "reset_min" ? 60000.0 : 30000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload_full":    run_workload();
+      "iso_quads":        run_iso_quads();
+      "partial_load":     run_partial_load();
+      "idle":             run_idle();
+      "random_traffic":   run_random_traffic();
+      "pass_through":     run_pass_through();
+      "levels_depths":    run_levels_depths();
+      "reset_alone":      run_reset_alone();
+      "reset_min":        run_reset_min();
+      "commit_in_flight": run_commit_in_flight();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
