@@ -23,8 +23,8 @@ module convert_accumulate
   output logic        busy
 );
 
-  localparam int SUM_WIDTH    = 28;
-  localparam int SCALE_WIDTH  = 43;
+  localparam int SUM_WIDTH   = 28;
+  localparam int SCALE_WIDTH = 43;
 
   // --------------------------------------------------------------------------
   // Fields carried down the pipe
@@ -348,11 +348,11 @@ module convert_accumulate
     .two        (weight_digits.two)
   );
 
-  logic                               sum_clk;
-  probe_t                             sum_probe;
-  weight_digits_t                     sum_weight;
-  logic [2:0][1:0][SUM_WIDTH-1:10]    sum_rows;
-  logic [2:0]                         sum_carry;
+  logic                            sum_clk;
+  probe_t                          sum_probe;
+  weight_digits_t                  sum_weight;
+  logic [2:0][1:0][SUM_WIDTH-1:10] sum_rows;
+  logic [2:0]                      sum_carry;
 
   clock_gate u_sum_gate (
     .clk         (clk),
@@ -412,7 +412,7 @@ module convert_accumulate
   logic [2:0][1:0][ACC_WIDTH-1:0] weighted;
 
   for (genvar row = 0; row < 3; row++) begin : g_weight
-    logic [12:0]                  clamped;
+    logic [12:0]               clamped;
     logic [4:0][ACC_WIDTH-1:0] rows;
 
     always_comb begin
@@ -446,8 +446,8 @@ module convert_accumulate
     );
   end
 
-  logic                              weight_clk;
-  probe_t                            weight_probe;
+  logic                           weight_clk;
+  probe_t                         weight_probe;
   logic [2:0][1:0][ACC_WIDTH-1:0] weight_rows;
 
   clock_gate u_weight_gate (
@@ -528,11 +528,11 @@ module convert_accumulate
     end
   end
 
-  logic                                resolve_clk;
-  pixel_info_t                         resolve_pixel;
-  logic [4:0]                          resolve_count;
-  logic [2:0][LOW_WIDTH:0]             resolve_low;
-  logic [2:0][1:0][HIGH_WIDTH-1:0]     resolve_high;
+  logic                            resolve_clk;
+  pixel_info_t                     resolve_pixel;
+  logic [4:0]                      resolve_count;
+  logic [2:0][LOW_WIDTH:0]         resolve_low;
+  logic [2:0][1:0][HIGH_WIDTH-1:0] resolve_high;
 
   clock_gate u_resolve_gate (
     .clk         (clk),
