@@ -28,13 +28,6 @@ module result_buffer
   // holds the other RESULT_ENTRIES - 1 entries.
   localparam int ARRAY_ENTRIES = RESULT_ENTRIES - 1;
 
-  function automatic logic [3:0] next_index(input logic [3:0] index);
-    if (32'(index) == ARRAY_ENTRIES - 1) begin
-      return 4'd0;
-    end
-    return index + 4'd1;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Reservations
   // --------------------------------------------------------------------------
@@ -89,7 +82,7 @@ module result_buffer
   assign head_refill = head_free & !array_empty;
 
   // pop selects last between two prepared outcomes, because it is the
-  // latest input of the block.
+  // latest signal in the block.
   logic       refill_on_pop;
   logic       refill_on_hold;
   logic [3:0] count_on_refill;
@@ -103,8 +96,10 @@ module result_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
+    end else if (array_write & (write_pointer == 4'(ARRAY_ENTRIES - 1))) begin
+      write_pointer <= 4'd0;
     end else if (array_write) begin
-      write_pointer <= next_index(write_pointer);
+      write_pointer <= write_pointer + 4'd1;
     end
   end
 
@@ -158,8 +153,8 @@ module result_buffer
   // Head register
   // --------------------------------------------------------------------------
 
-  // The read side uses a one-hot pointer, so the head multiplexer is a
-  // single AND-OR level per entry instead of a binary tree.
+  // The read pointer is one-hot to keep a decoded select tree out of the
+  // head refill path.
   logic [64:0] array_head;
 
   always_comb begin

@@ -54,7 +54,6 @@ module ring_node
   logic [31:0] data;
   logic        take;
   logic        is_descriptor;
-  logic        is_coefficient;
   logic        is_register;
   logic        is_status;
   logic        is_commit;
@@ -66,8 +65,7 @@ module ring_node
   assign take = in_valid & (hop == 8'd0);
 
   assign is_descriptor  = address[7:3] == 5'b00000;
-  assign is_coefficient = (address >= 8'h10) & (address <= 8'h18);
-  assign is_register    = is_descriptor | is_coefficient | ((address >= 8'h19) & (address <= 8'h1B));
+  assign is_register    = is_descriptor | ((address >= 8'h10) & (address <= 8'h1B));
   assign is_status      = address == 8'hFE;
   assign is_commit      = address == 8'hFF;
 

@@ -24,6 +24,7 @@ package bench_pkg;
   localparam logic [7:0] RECORD_RESULT  = 8'h03;
   localparam logic [7:0] RECORD_REQUEST = 8'h04;
   localparam logic [7:0] RECORD_GROUP   = 8'h05;
+  localparam logic [7:0] RECORD_MOVED   = 8'h06;
   localparam logic [7:0] RECORD_END     = 8'hFF;
 
   // --------------------------------------------------------------------------

@@ -33,6 +33,7 @@ RECORD_PIXEL = 0x02
 RECORD_RESULT = 0x03
 RECORD_REQUEST = 0x04
 RECORD_GROUP = 0x05
+RECORD_MOVED = 0x06
 RECORD_END = 0xFF
 
 # Hex digits of each record's payload
@@ -41,7 +42,8 @@ DIGITS = {
     RECORD_PIXEL: 128,
     RECORD_RESULT: 44,
     RECORD_REQUEST: 18,
-    RECORD_GROUP: 4,
+    RECORD_GROUP: 6,
+    RECORD_MOVED: 40,
     RECORD_END: 1,
 }
 
@@ -90,13 +92,18 @@ class VectorSet:
             word |= lane << (256 * p)
         return pixels, word
 
-    def add_group(self, config_index: int, beats, fresh: bool = False):
+    def add_group(self, config_index: int, beats, fresh: bool = False, moved_index=None):
         """One group of beats. The lane pointer starts at 0 after a core reset
-        (fresh) and otherwise carries on from the previous group."""
+        (fresh) and otherwise carries on from the previous group. With
+        moved_index, every result is also given under that configuration, for
+        beats accepted after a configuration move; the two must ask for the
+        same texels."""
         if fresh:
             self.lane = 0
         config = self.configs[config_index]
-        self.record(RECORD_GROUP, (self.lane << 8) | config_index)
+        moved = None if moved_index is None else self.configs[moved_index]
+        moved_field = 0 if moved_index is None else moved_index + 1
+        self.record(RECORD_GROUP, (moved_field << 16) | (self.lane << 8) | config_index)
         results = []
         requests = []
 
@@ -105,6 +112,7 @@ class VectorSet:
             valid = [pixel is not None and pixel.valid for pixel in pixels]
             both = all(valid)
             entries = [None, None]
+            moved_entries = [None, None]
             probe_count = 0
             for position, pixel in enumerate(pixels):
                 if not valid[position]:
@@ -121,13 +129,20 @@ class VectorSet:
                         requests.append(ym.pack_request_slot(level, x0, y0, pixel.descriptor,
                                                              ym.PLANE_CHROMA, lane))
                 entries[position] = (sample.rgba, pixel.tag)
+                if moved is not None:
+                    moved_sample = ym.sample(moved, pixel, position, both)
+                    assert moved_sample.probes == sample.probes, "moved configuration changes texels"
+                    moved_entries[position] = (moved_sample.rgba, pixel.tag)
                 probe_count += len(sample.probes)
                 self.pixels += 1
             if any(valid):
-                results.append((probe_count << 160) | ym.pack_result_beat(*entries))
+                results.append(((probe_count << 160) | ym.pack_result_beat(*entries),
+                                ym.pack_result_beat(*moved_entries)))
 
-        for result in results:
+        for result, moved_result in results:
             self.record(RECORD_RESULT, result)
+            if moved is not None:
+                self.record(RECORD_MOVED, moved_result)
         for request in requests:
             self.record(RECORD_REQUEST, (config_index << 64) | request)
 
@@ -419,11 +434,32 @@ def commit_in_flight():
                       + random_beats(vectors, first, 30, two_level_share=0.6))
     vectors.add_group(second_index, random_beats(vectors, second, 30, two_level_share=0.6))
     vectors.add_group(second_index, random_beats(vectors, second, 10))
+
+    # Same texels, other colours: the group straddles a streaming commit
+    third = base_config(descriptors=second.descriptors, alpha=0x3555, lod_bias=-16,
+                        y_offset=16, c_offset=500)
+    third.coeff = [c + 37 * (k % 3) - 20 for k, c in enumerate(second.coeff)]
+    third_index = vectors.add_config(third)
+    vectors.add_group(second_index, iso_pair_beats(vectors, second, 60), moved_index=third_index)
+    vectors.add_group(third_index, iso_pair_beats(vectors, third, 6))
+    return vectors
+
+
+def commit_race():
+    """One beat per commit, the two configurations in turn; each beat is
+    checked against the configuration before or after its commit."""
+    vectors = VectorSet("commit_race", 11)
+    configs = [base_config(), alternate_config()]
+    indices = [vectors.add_config(config) for config in configs]
+    vectors.add_group(indices[0], iso_pair_beats(vectors, configs[0], 1))
+    for step in range(1, 49):
+        old, new = indices[(step - 1) % 2], indices[step % 2]
+        vectors.add_group(old, iso_pair_beats(vectors, configs[old], 1), moved_index=new)
     return vectors
 
 
 SETS = (workload_full, iso_quads, partial_load, idle, random_traffic, pass_through,
-        levels_depths, reset_alone, reset_min, commit_in_flight)
+        levels_depths, reset_alone, reset_min, commit_in_flight, commit_race)
 
 
 def main():

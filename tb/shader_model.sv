@@ -31,7 +31,10 @@ module shader_model
   // --------------------------------------------------------------------------
 
   logic [511:0] beats        [$];
-  logic [175:0] expected     [$];
+  // Expected entry: [336] moved result given, [335:176] result after a
+  // configuration move, [175:160] luma probes, [159:0] result
+  logic [336:0] expected     [$];
+  bit           moved        [$];
   longint       result_cycle [$];
   real          result_time  [$];
   int           result_probes[$];
@@ -45,6 +48,10 @@ module shader_model
   bit           empty_pending  = 1'b0;
   bit           stalled        = 1'b0;
   logic [159:0] stalled_data   = '0;
+  bit           move_armed     = 1'b0;
+  bit           move_seen      = 1'b0;
+  int           beats_before_move = 0;
+  int           beats_after_move  = 0;
 
   initial begin
     pix_req_valid = 1'b0;
@@ -76,7 +83,8 @@ module shader_model
   endfunction
 
   function automatic void check_result(input logic [159:0] beat);
-    logic [175:0] entry;
+    logic [336:0] entry;
+    bit           after_move;
 
     if (expected.size() == 0) begin
       fail($sformatf("unexpected result beat %0d: pixel 0 %s, pixel 1 %s", results_seen,
@@ -85,7 +93,16 @@ module shader_model
       return;
     end
 
+    if (moved.size() == 0) begin
+      fail($sformatf("result beat %0d came before its pixel beat was accepted", results_seen));
+      after_move = 1'b0;
+    end else begin
+      after_move = moved.pop_front();
+    end
     entry = expected.pop_front();
+    if (entry[336] && after_move) begin
+      entry[159:0] = entry[335:176];
+    end
     for (int p = 0; p < 2; p++) begin
       if (beat[128 + p] !== entry[128 + p] || beat[130 + 15*p +: 15] !== entry[130 + 15*p +: 15]
           || beat[64*p +: 64] !== entry[64*p +: 64]) begin
@@ -112,6 +129,7 @@ module shader_model
       results_lost  += expected.size();
       beats.delete();
       expected.delete();
+      moved.delete();
       stalled        = 1'b0;
       empty_pending  = 1'b1;
       if (!offering_empty) begin
@@ -133,13 +151,25 @@ module shader_model
       stalled      = res_valid && !res_ready;
       stalled_data = res_data;
 
-      // Pixel beats
+      // Pixel beats. Once a commit is armed, the first cycle with
+      // pix_req_ready at 0 starts the configuration move, and every beat
+      // accepted after it belongs to the new configuration.
+      if (move_armed && !pix_req_ready) begin
+        move_seen = 1'b1;
+      end
       if (pix_req_valid && pix_req_ready) begin
         if (offering_empty) begin
           empty_pending = 1'b0;
         end else begin
           void'(beats.pop_front());
           beats_sent++;
+          if (pix_req_data[196] || pix_req_data[452]) begin
+            moved.push_back(move_seen);
+          end
+          if (move_armed) begin
+            beats_before_move += !move_seen;
+            beats_after_move  += move_seen;
+          end
         end
         offering       = 1'b0;
         offering_empty = 1'b0;

@@ -185,12 +185,13 @@ module yuv_sampler_tb;
   logic [47:0]  config_packets  [MAX_CONFIGS][$];
   logic [511:0] beat_list       [$];
   int           beat_group      [$];
-  logic [175:0] result_list     [$];
+  logic [336:0] result_list     [$];
   int           result_group    [$];
   logic [71:0]  request_list    [$];
   int           request_group   [$];
   int           group_config    [$];
   int           group_lane      [$];
+  int           group_moved     [$];
   logic [31:0]  shadow          [256];
   bit           shadow_known    [256];
   int           active_config   = -1;
@@ -231,8 +232,11 @@ module yuv_sampler_tb;
           beat_group.push_back(group);
         end
         RECORD_RESULT: begin
-          result_list.push_back(vectors[i][183:8]);
+          result_list.push_back({161'h0, vectors[i][183:8]});
           result_group.push_back(group);
+        end
+        RECORD_MOVED: begin
+          result_list[$][336:176] = {1'b1, vectors[i][167:8]};
         end
         RECORD_REQUEST: begin
           request_list.push_back(vectors[i][79:8]);
@@ -242,6 +246,7 @@ module yuv_sampler_tb;
           group++;
           group_config.push_back(int'(vectors[i][15:8]));
           group_lane.push_back(int'(vectors[i][23:16]));
+          group_moved.push_back(int'(vectors[i][31:24]) - 1);
         end
         RECORD_END: begin
           ended = 1'b1;
@@ -631,8 +636,7 @@ module yuv_sampler_tb;
       fail("ring reset test: traffic drained before the reset");
     end
     pulse_resets($realtime + 0.2, 1'b0, 1'b1, 0, 6);
-    repeat (4) @(negedge ring_clk);
-    @(negedge ring_clk);
+    repeat (5) @(negedge ring_clk);
     u_ring.status(1'b0);
     ring_wait();
     wait_group();
@@ -745,6 +749,62 @@ module yuv_sampler_tb;
     recommit();
     start_group(2);
     wait_group();
+
+    // A commit while beats stream at a rate that never fills the block. Beats
+    // accepted before the move are checked against the old configuration.
+    u_shader.offer_period = 4;
+    start_group(3);
+    do begin
+      @(negedge clk);
+    end while (u_shader.beats_sent < 20);
+    @(negedge ring_clk);
+    write_config(group_config[4]);
+    ring_wait();
+    u_shader.move_armed = 1'b1;
+    u_ring.commit();
+    u_ring.status(1'b0);
+    ring_wait();
+    active_config = group_config[4];
+    wait_group();
+    if (!u_shader.move_seen || u_shader.beats_before_move == 0 || u_shader.beats_after_move == 0) begin
+      fail($sformatf("streaming commit: move seen %b, %0d beats before it, %0d after it",
+                     u_shader.move_seen, u_shader.beats_before_move, u_shader.beats_after_move));
+    end
+    start_group(4);
+    wait_group();
+  endtask
+
+  // A lone beat offered at a time stepped across the commit crossing, so that
+  // some steps hit the cycle in which the pending set arrives
+  task automatic run_commit_race();
+    u_l1.latency_min = 16;
+    u_l1.latency_max = 24;
+    power_on(16, 6);
+    configure(group_config[0]);
+    start_group(0);
+    wait_group();
+
+    for (int step = 1; step < group_config.size(); step++) begin
+      @(negedge ring_clk);
+      write_config(group_moved[step]);
+      ring_wait();
+      u_shader.move_seen  = 1'b0;
+      u_shader.move_armed = 1'b1;
+      u_ring.commit();
+      u_ring.status(1'b0);
+      do begin
+        @(negedge ring_clk);
+      end while (u_ring.send_queue.size() > 13);
+      wait_until(u_ring.commit_time + 6.0 + 0.25 * real'(step % 48));
+      start_group(step);
+      ring_wait();
+      active_config = group_moved[step];
+      wait_group();
+      if (!u_shader.move_seen) begin
+        fail($sformatf("commit step %0d: pix_req_ready never fell for the configuration move", step));
+      end
+      u_shader.move_armed = 1'b0;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -804,6 +864,7 @@ module yuv_sampler_tb;
       "reset_alone":      run_reset_alone();
       "reset_min":        run_reset_min();
       "commit_in_flight": run_commit_in_flight();
+      "commit_race":      run_commit_race();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
