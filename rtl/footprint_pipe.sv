@@ -233,12 +233,16 @@ module footprint_pipe
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: probe count and biased LOD
+  // Stage 3: probe counts and biased LOD candidates
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [1:0][4:0]  count;
-    logic [1:0][13:0] lod;
+    logic [4:0]       luma_count;
+    logic [13:0]      luma_lod;
+    logic [4:0]       chroma_count_free;
+    logic [13:0]      chroma_difference;
+    logic [13:0]      chroma_lod_minor;
+    logic [13:0]      chroma_lod_major;
     logic [1:0]       major_a;
     logic [31:0]      u;
     logic [31:0]      v;
@@ -253,14 +257,15 @@ module footprint_pipe
     logic             both;
   } stage3_t;
 
-  stage3_t                 s3;
-  logic [4:0]              limit;
-  logic signed [13:0]      limit_log;
-  logic signed [13:0]      bias;
-  logic [1:0][13:0]        difference;
-  logic [1:0]              capped;
-  logic [1:0][4:0]         count_free;
-  logic [1:0][13:0]        lod_base;
+  stage3_t          s3;
+  logic [4:0]       limit;
+  logic [13:0]      limit_log;
+  logic [13:0]      bias;
+  logic [1:0][13:0] lmaj_wide;
+  logic [1:0][13:0] difference;
+  logic [1:0][4:0]  count_free;
+  logic             luma_capped;
+  logic [13:0]      luma_lod_base;
 
   always_comb begin
     if (active.aniso_limit <= 5'd1) begin
@@ -272,14 +277,12 @@ module footprint_pipe
     end
   end
 
-  assign limit_log = $signed({3'd0, log2n(limit)});
+  assign limit_log = {3'd0, log2n(limit)};
   assign bias      = {{2{active.lod_bias[7]}}, active.lod_bias, 4'd0};
 
-  // A count held down by the limit always leaves lmaj - LOG2N[N] above
-  // lmin, and a free count never does, so the LOD base needs no compare.
   for (genvar plane = 0; plane < 2; plane++) begin : g_count
-    assign difference[plane] = $signed({s2.lmaj[plane][12], s2.lmaj[plane]}) - $signed({2'd0, s2.lmin[plane]});
-    assign capped[plane]     = $signed(difference[plane]) > limit_log;
+    assign lmaj_wide[plane]  = {s2.lmaj[plane][12], s2.lmaj[plane]};
+    assign difference[plane] = lmaj_wide[plane] - {2'd0, s2.lmin[plane]};
 
     always_comb begin
       count_free[plane] = 5'd16;
@@ -289,31 +292,38 @@ module footprint_pipe
         end
       end
     end
-
-    assign lod_base[plane] = capped[plane] ? $signed({s2.lmaj[plane][12], s2.lmaj[plane]}) - limit_log : {2'd0, s2.lmin[plane]};
   end
 
+  // A count held down by its cap always leaves lmaj - LOG2N[N] above lmin,
+  // and a free count never does, so the LOD base needs no max().
+  assign luma_capped   = $signed(difference[0]) > $signed(limit_log);
+  assign luma_lod_base = luma_capped ? lmaj_wide[0] - limit_log : {2'd0, s2.lmin[0]};
+
+  // The chroma cap is the luma count, known only at the end of this stage,
+  // so both chroma LOD candidates are carried to stage 4.
   always_ff @(posedge stage_clk[3]) begin
-    for (int plane = 0; plane < 2; plane++) begin
-      s3.count[plane] <= capped[plane] ? limit : count_free[plane];
-      s3.lod[plane]   <= lod_base[plane] + bias;
-    end
-    s3.major_a    <= s2.major_a;
-    s3.u          <= s2.u;
-    s3.v          <= s2.v;
-    s3.jacobian   <= s2.jacobian;
-    s3.lw         <= s2.lw;
-    s3.lh         <= s2.lh;
-    s3.last_level <= s2.last_level;
-    s3.depth10    <= s2.depth10;
-    s3.descriptor <= s2.descriptor;
-    s3.two_levels <= s2.two_levels;
-    s3.tag        <= s2.tag;
-    s3.both       <= s2.both;
+    s3.luma_count        <= luma_capped ? limit : count_free[0];
+    s3.luma_lod          <= luma_lod_base + bias;
+    s3.chroma_count_free <= count_free[1];
+    s3.chroma_difference <= difference[1];
+    s3.chroma_lod_minor  <= {2'd0, s2.lmin[1]} + bias;
+    s3.chroma_lod_major  <= lmaj_wide[1] + bias;
+    s3.major_a           <= s2.major_a;
+    s3.u                 <= s2.u;
+    s3.v                 <= s2.v;
+    s3.jacobian          <= s2.jacobian;
+    s3.lw                <= s2.lw;
+    s3.lh                <= s2.lh;
+    s3.last_level        <= s2.last_level;
+    s3.depth10           <= s2.depth10;
+    s3.descriptor        <= s2.descriptor;
+    s3.two_levels        <= s2.two_levels;
+    s3.tag               <= s2.tag;
+    s3.both              <= s2.both;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: LOD clamps and levels
+  // Stage 4: chroma cap, LOD clamps and levels
   // --------------------------------------------------------------------------
 
   typedef struct packed {
@@ -335,37 +345,65 @@ module footprint_pipe
   } stage4_t;
 
   stage4_t          s4;
-  logic [11:0]      lod_low;
-  logic [11:0]      lod_high;
-  logic [11:0]      last_lod;
-  logic [11:0]      lod_ceiling;
+  logic [13:0]      lod_low;
+  logic [13:0]      lod_high;
+  logic [13:0]      last_lod;
+  logic [13:0]      lod_ceiling;
   logic             low_below_ceiling;
+  logic [13:0]      cap_log;
+  logic             chroma_capped;
+  logic [4:0]       chroma_count;
+  logic [1:0][13:0] lod_candidate;
+  logic [1:0]       above_low;
+  logic [1:0]       below_ceiling;
   logic [1:0][11:0] lod;
   logic [1:0][3:0]  level;
   logic [1:0][3:0]  level2;
 
   // min(max(x, lo), hi) followed by min(max(x, 0), last * 256) reduces to
   // min(max(x, lo), min(hi, last * 256)) because lo is never negative.
-  assign lod_low           = {active.lod_min, 4'd0};
-  assign lod_high          = {active.lod_max, 4'd0};
-  assign last_lod          = {s3.last_level, 8'd0};
+  assign lod_low           = {2'd0, active.lod_min, 4'd0};
+  assign lod_high          = {2'd0, active.lod_max, 4'd0};
+  assign last_lod          = {2'd0, s3.last_level, 8'd0};
   assign lod_ceiling       = (lod_high < last_lod) ? lod_high : last_lod;
   assign low_below_ceiling = lod_low < lod_ceiling;
 
+  // Chroma count capped at the luma count, which is never above the limit
+  assign cap_log       = {3'd0, log2n(s3.luma_count)};
+  assign chroma_capped = $signed(s3.chroma_difference) > $signed(cap_log);
+  assign chroma_count  = chroma_capped ? s3.luma_count : s3.chroma_count_free;
+
+  assign lod_candidate[0] = s3.luma_lod;
+  assign lod_candidate[1] = chroma_capped ? s3.chroma_lod_major - cap_log : s3.chroma_lod_minor;
+
+  // Chroma bound compares are made on both candidates before the cap is known
+  logic [14:0] major_low_margin;
+  logic [14:0] major_ceiling_margin;
+
+  assign major_low_margin     = {s3.chroma_lod_major[13], s3.chroma_lod_major} - {1'b0, cap_log} - {1'b0, lod_low};
+  assign major_ceiling_margin = {s3.chroma_lod_major[13], s3.chroma_lod_major} - {1'b0, cap_log} - {1'b0, lod_ceiling};
+
+  assign above_low[0]     = $signed(s3.luma_lod) > $signed(lod_low);
+  assign below_ceiling[0] = $signed(s3.luma_lod) < $signed(lod_ceiling);
+
+  always_comb begin
+    if (chroma_capped) begin
+      above_low[1]     = !major_low_margin[14] & (major_low_margin != 15'd0);
+      below_ceiling[1] = major_ceiling_margin[14];
+    end else begin
+      above_low[1]     = $signed(s3.chroma_lod_minor) > $signed(lod_low);
+      below_ceiling[1] = $signed(s3.chroma_lod_minor) < $signed(lod_ceiling);
+    end
+  end
+
   for (genvar plane = 0; plane < 2; plane++) begin : g_level
-    logic above_low;
-    logic below_ceiling;
-
-    assign above_low     = $signed(s3.lod[plane]) > $signed({2'd0, lod_low});
-    assign below_ceiling = $signed(s3.lod[plane]) < $signed({2'd0, lod_ceiling});
-
     always_comb begin
-      if (!above_low) begin
-        lod[plane] = low_below_ceiling ? lod_low : lod_ceiling;
-      end else if (below_ceiling) begin
-        lod[plane] = s3.lod[plane][11:0];
+      if (!above_low[plane]) begin
+        lod[plane] = low_below_ceiling ? lod_low[11:0] : lod_ceiling[11:0];
+      end else if (below_ceiling[plane]) begin
+        lod[plane] = lod_candidate[plane][11:0];
       end else begin
-        lod[plane] = lod_ceiling;
+        lod[plane] = lod_ceiling[11:0];
       end
     end
 
@@ -382,7 +420,8 @@ module footprint_pipe
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    s4.count      <= s3.count;
+    s4.count[0]   <= s3.luma_count;
+    s4.count[1]   <= chroma_count;
     s4.level      <= level;
     s4.level2     <= level2;
     s4.level_frac <= s3.two_levels ? lod[0][7:0] : 8'd0;

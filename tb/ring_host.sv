@@ -74,6 +74,17 @@ module ring_host
     end
   endfunction
 
+  // A write to an address outside the register map, which the node ignores
+  function automatic void stray_write();
+    logic [7:0] address;
+    case ($urandom_range(2))
+      0:       address = 8'($urandom_range(8'h0F, 8'h08));
+      1:       address = 8'($urandom_range(8'h1F, 8'h1C));
+      default: address = 8'($urandom_range(8'hFD, 8'h20));
+    endcase
+    write(address, $urandom);
+  endfunction
+
   function automatic void forward();
     send_queue.push_back({2'b10, random_forward()});
   endfunction

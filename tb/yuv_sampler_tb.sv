@@ -365,6 +365,9 @@ module yuv_sampler_tb;
         if (ring_traffic && chance(30)) begin
           u_ring.forward();
         end
+        if (ring_traffic && chance(20)) begin
+          u_ring.stray_write();
+        end
       end
     end
   endfunction

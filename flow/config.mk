@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk
+# ORFS design settings for yuv_sampler on ASAP7
+# ============================================================================
+
+export DESIGN_NAME      = yuv_sampler
+export DESIGN_NICKNAME  = yuv_sampler
+export PLATFORM         = asap7
+
+PROJECT_ROOT           ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS            = $(PROJECT_ROOT)/flow/scripts
+export PROJECT_ROOT
+export FLOW_SCRIPTS
+
+# ----------------------------------------------------------------------------
+# Sources and macros
+# ----------------------------------------------------------------------------
+
+RTL_DIR                ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES    = $(RTL_DIR)/yuv_pkg.sv \
+                          $(filter-out $(RTL_DIR)/yuv_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The flow reads the func constraints with scan_en left free, so that the
+# scan paths get hold repair as well. FUNC_SDC stays set in later stages,
+# where ORFS has already cleared SDC_FILE.
+export FUNC_SDC               = $(PROJECT_ROOT)/constraints/yuv_sampler_func.sdc
+export SDC_FILE               = $(FLOW_SCRIPTS)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Slow corner throughout, RVT first so that flops and clock buffers are RVT.
+export CORNER                  = WC
+export ASAP7_USE_VT            = RVT LVT SLVT
+
+# Adders are left to ABC's delay script instead of the FA/HA map, which was
+# slow at this clock. ABC_AREA stays off because its SLVT share runs past 28%.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+
+# Keep every module so that cells carry their unit's instance path.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core sized from the synthesized cell and macro area, height 1.5 x width.
+export CORE_UTILIZATION    = 52
+export CORE_ASPECT_RATIO   = 1.5
+export CORE_MARGIN         = 2.16
+
+# Bands from north to south, heights in um before scaling to the core.
+export FLOORPLAN_BANDS     = front_end 31 lane0 53 lane1 53 pass_through 30
+
+# Utilization of the placed design (cells, taps and macros over the core).
+export UTILIZATION_RANGE   = 50 70
+
+export MACRO_MASTER        = fakeregfile_128x64
+export MACRO_HALO          = 1.08
+export MACRO_CHANNEL       = 5.4
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# Pin groups by edge. Long edges use horizontal layers, short edges vertical.
+export PINS_WEST           = pix_req_* res_* pt_out_*
+export PINS_EAST           = tex_req_* tex_rtn_* pt_in_*
+export PINS_NORTH          = clk rst_n ring_clk ring_rst_n scan_en ring_in_* scan_in*
+export PINS_SOUTH          = ring_out_* scan_out*
+export PINS_LONG_LAYERS    = M4 M6
+export PINS_SHORT_LAYERS   = M5 M7
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SUPPLY_PIN_LAYER    = M9
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS            = 16
+export TNS_END_PERCENT        = 100

@@ -1,0 +1,12 @@
+# ============================================================================
+# flow.sdc
+# Functional constraints with scan_en free, for the flow
+# ============================================================================
+
+source $::env(FUNC_SDC)
+
+# The flow times scan_en and the shift paths at the core clock, so that the
+# chains get hold repair. Sign-off holds scan_en by case analysis instead.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
