@@ -26,7 +26,7 @@ vectors:
 	$(PYTHON) tb/make_vectors.py
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants

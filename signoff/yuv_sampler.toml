@@ -52,3 +52,5 @@ reason = "scan flops and chains are stitched by the flow after synthesis"
 
 [power]
 workload = "test=workload_full"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

@@ -64,6 +64,13 @@ module ring_host
     idle(12);
   endfunction
 
+  // An ignored write inside the handshake, which must not set the dropped bit
+  function automatic void commit_then_stray();
+    send_queue.push_back({2'b10, 8'h00, ADDR_COMMIT, 32'h0});
+    stray_write();
+    idle(12);
+  endfunction
+
   function automatic void status(input bit dropped);
     send_queue.push_back({1'b1, dropped, 8'h00, ADDR_STATUS, 32'h0});
   endfunction

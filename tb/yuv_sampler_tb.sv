@@ -673,10 +673,11 @@ module yuv_sampler_tb;
         @(negedge ring_clk);
         write_config(group_config[group]);
         u_ring.idle(3);
+        commit_time = u_ring.commit_time;
         u_ring.commit();
         do begin
           @(negedge ring_clk);
-        end while (u_ring.send_queue.size() > 12);
+        end while (u_ring.commit_time == commit_time);
         commit_time = u_ring.commit_time;
         pulse_resets(commit_time + 2.0 * real'(step + 1) + 0.3, core, ring, 4, 4);
 
@@ -780,6 +781,8 @@ module yuv_sampler_tb;
   // A lone beat offered at a time stepped across the commit crossing, so that
   // some steps hit the cycle in which the pending set arrives
   task automatic run_commit_race();
+    real commit_time;
+
     u_l1.latency_min = 16;
     u_l1.latency_max = 24;
     power_on(16, 6);
@@ -793,11 +796,12 @@ module yuv_sampler_tb;
       ring_wait();
       u_shader.move_seen  = 1'b0;
       u_shader.move_armed = 1'b1;
-      u_ring.commit();
+      commit_time         = u_ring.commit_time;
+      u_ring.commit_then_stray();
       u_ring.status(1'b0);
       do begin
         @(negedge ring_clk);
-      end while (u_ring.send_queue.size() > 13);
+      end while (u_ring.commit_time == commit_time);
       wait_until(u_ring.commit_time + 6.0 + 0.25 * real'(step % 48));
       start_group(step);
       ring_wait();
