@@ -11,9 +11,13 @@ module footprint_pipe
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  config_t      active,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         in_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [255:0] in_data,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         in_both,
   input  logic         hold,
   output logic         out_valid,
@@ -28,36 +32,23 @@ module footprint_pipe
   // --------------------------------------------------------------------------
 
   // log2 of a .8 value in .8 fixed; 0 gives -4096
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [12:0] log8(input logic [23:0] value);
-    logic [23:0] norm;
-    logic [4:0]  zeros;
-    norm  = value;
-    zeros = 5'd0;
-    if (norm[23:8] == 16'd0) begin
-      norm  = norm << 16;
-      zeros = zeros + 5'd16;
+    logic [4:0]  top;
+    logic [31:0] window;
+    top = 5'd0;
+    for (int k = 0; k < 24; k++) begin
+      if (value[k]) begin
+        top = 5'(k);
+      end
     end
-    if (norm[23:16] == 8'd0) begin
-      norm  = norm << 8;
-      zeros = zeros + 5'd8;
-    end
-    if (norm[23:20] == 4'd0) begin
-      norm  = norm << 4;
-      zeros = zeros + 5'd4;
-    end
-    if (norm[23:22] == 2'd0) begin
-      norm  = norm << 2;
-      zeros = zeros + 5'd2;
-    end
-    if (!norm[23]) begin
-      norm  = norm << 1;
-      zeros = zeros + 5'd1;
-    end
+    window = {value, 8'd0} >> top;
     if (value == 24'd0) begin
       return 13'h1000;
     end
-    return {5'd15 - zeros, norm[22:15]};
+    return {top - 5'd8, window[7:0]};
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // --------------------------------------------------------------------------
   // Stage valid chain
@@ -378,7 +369,9 @@ module footprint_pipe
 
   // Chroma bound compares are made on both candidates before the cap is known
   logic [14:0] major_low_margin;
+  // verilator lint_off UNUSEDSIGNAL
   logic [14:0] major_ceiling_margin;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign major_low_margin     = {s3.chroma_lod_major[13], s3.chroma_lod_major} - {1'b0, cap_log} - {1'b0, lod_low};
   assign major_ceiling_margin = {s3.chroma_lod_major[13], s3.chroma_lod_major} - {1'b0, cap_log} - {1'b0, lod_ceiling};

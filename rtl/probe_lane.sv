@@ -76,9 +76,10 @@ module probe_lane
   end
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
-    logic write_first;
-    logic write_second;
-    logic entry_clk;
+    logic   write_first;
+    logic   write_second;
+    logic   entry_clk;
+    pixel_t data;
 
     assign write_first  = push_first & (write_pointer == PW'(k));
     assign write_second = push_second & (write_pointer_second == PW'(k));
@@ -91,8 +92,10 @@ module probe_lane
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[k] <= write_second ? push_second_pixel : push_first_pixel;
+      data <= write_second ? push_second_pixel : push_first_pixel;
     end
+
+    assign entry[k] = data;
   end
 
   assign head       = entry[read_pointer];
@@ -142,6 +145,7 @@ module probe_lane
 
   // Quad corner and fraction of an S13.10 position, optionally at the next
   // level down
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic [22:0] quad(input logic [23:0] position, input logic halve);
     logic [24:0] shifted;
     logic [24:0] corner;
@@ -149,6 +153,7 @@ module probe_lane
     corner  = shifted - 25'd512;
     return {corner[24:10], corner[9:2]};
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   assign first_of_pass = probe_index == 4'd0;
   assign last_of_pass  = {1'b0, probe_index} == head.luma.count - 5'd1;
@@ -250,7 +255,9 @@ module probe_lane
   logic [36:0] probe_luma_slot;
   logic [36:0] probe_chroma_slot;
   logic        probe_clk;
+  // verilator lint_off UNUSEDSIGNAL
   context_t    context_word;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign admit   = probe_valid & luma_space & luma_room & (!probe_new_chroma | (chroma_space & chroma_room));
   assign produce = head_valid & (!probe_valid | admit);

@@ -32,8 +32,12 @@ module probe_sequencer
   // A single lane takes both pixels of a beat, so it needs one more entry
   localparam int QUEUE_DEPTH = (LANES == 1) ? 3 : 2;
   localparam int MAX_PUSH    = (LANES == 1) ? 2 : 1;
-  localparam int SLOT_DEPTH  = 4;
   localparam int LW          = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // A stream takes at most one slot in and one out per cycle and its room
+  // flag already counts the pop, so two entries keep every slot of the
+  // request beat in use.
+  localparam int SLOT_DEPTH  = 2;
 
   // --------------------------------------------------------------------------
   // Lane assignment

@@ -137,39 +137,40 @@ module slot_packer #(
   // tex_req_ready only chooses between the two precomputed next states of
   // each register below (port transfer or hold), so it meets its short
   // input budget. The packer stops while both skid entries are in use.
-  logic       out_valid;
-  beat_t      out_beat;
-  logic [1:0] skid_count;
-  logic       skid_read;
-  logic       skid_write;
+  logic        out_valid;
+  beat_t       out_beat;
+  logic [1:0]  skid_count;
+  logic        skid_read;
+  logic        skid_write;
   beat_t [1:0] skid_beat;
-  logic       skid_any;
-  logic       hold_path;
+  logic        skid_any;
+  logic        hold_path;
 
   assign skid_any  = skid_count != 2'd0;
   assign hold_path = out_valid & !tex_req_ready;
 
-  // Next state on a transfer (or with the output empty)
+  // Next state on a transfer or with the output empty
   logic       move_out_load;
   logic       move_skid_push;
-  logic       move_skid_pop;
+  logic [1:0] move_skid_count;
 
-  assign move_out_load  = skid_any | issue;
-  assign move_skid_push = issue & skid_any;
-  assign move_skid_pop  = skid_any;
+  assign move_out_load   = skid_any | issue;
+  assign move_skid_push  = issue & skid_any;
+  assign move_skid_count = skid_count - {1'b0, skid_any} + {1'b0, move_skid_push};
 
   // Next state while the output holds
-  logic       hold_skid_push;
+  logic [1:0] hold_skid_count;
 
-  assign hold_skid_push = issue;
+  assign hold_skid_count = skid_count + {1'b0, issue};
 
-  logic       out_load;
-  logic       skid_push;
-  logic       skid_pop;
+  // Port ready selects
+  logic out_load;
+  logic skid_push;
+  logic skid_pop;
 
   assign out_load  = hold_path ? 1'b0 : move_out_load;
-  assign skid_push = hold_path ? hold_skid_push : move_skid_push;
-  assign skid_pop  = hold_path ? 1'b0 : move_skid_pop;
+  assign skid_push = hold_path ? issue : move_skid_push;
+  assign skid_pop  = hold_path ? 1'b0 : skid_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,17 +180,11 @@ module slot_packer #(
       skid_write <= 1'b0;
       skid_full  <= 1'b0;
     end else begin
-      if (!hold_path) begin
-        out_valid <= move_out_load;
-      end
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-      skid_full  <= (skid_count + {1'b0, skid_push} - {1'b0, skid_pop}) == 2'd2;
-      if (skid_push) begin
-        skid_write <= !skid_write;
-      end
-      if (skid_pop) begin
-        skid_read <= !skid_read;
-      end
+      out_valid  <= hold_path ? 1'b1 : move_out_load;
+      skid_count <= hold_path ? hold_skid_count : move_skid_count;
+      skid_full  <= hold_path ? (hold_skid_count == 2'd2) : (move_skid_count == 2'd2);
+      skid_write <= skid_write ^ skid_push;
+      skid_read  <= skid_read ^ skid_pop;
     end
   end
 
@@ -207,7 +202,8 @@ module slot_packer #(
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_skid
-    logic skid_clk;
+    logic  skid_clk;
+    beat_t data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -217,8 +213,10 @@ module slot_packer #(
     );
 
     always_ff @(posedge skid_clk) begin
-      skid_beat[k] <= beat;
+      data <= beat;
     end
+
+    assign skid_beat[k] = data;
   end
 
   // --------------------------------------------------------------------------

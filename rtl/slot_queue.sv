@@ -59,7 +59,8 @@ module slot_queue #(
   // --------------------------------------------------------------------------
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -69,8 +70,10 @@ module slot_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[k] <= push_data;
+      data <= push_data;
     end
+
+    assign entry[k] = data;
   end
 
 endmodule
