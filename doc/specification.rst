@@ -259,8 +259,12 @@ otherwise ``((p - 8) << 8) + (((v << 8) >> p) & 0xFF)`` with
     dlt  = lmaj - lmin
     N    = 1 if dlt <= 0 else (smallest n in 1..16 with dlt <= LOG2N[n], or 16)
     N    = min(N, clamp(aniso_limit, 1, 16))
+    Nc   = min(Nc, Nl)
 
-The luma count ``Nl`` is never smaller than the chroma count ``Nc``.
+The chroma count is capped at the luma count before the chroma level of
+detail and positions use it. Truncation in ``octagon`` and ``log8`` could
+otherwise give the chroma plane one probe more than luma when the two axes
+are nearly equal.
 
 7.3 Level of detail
 -------------------
