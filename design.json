@@ -88,7 +88,8 @@
       "+test=reset_alone",
       "+test=reset_min",
       "+test=commit_in_flight",
-      "+test=commit_race"
+      "+test=commit_race",
+      "+test=credit_overrun"
     ]
   },
   "spec": "doc/specification.rst",

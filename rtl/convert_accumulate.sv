@@ -320,9 +320,10 @@ module convert_accumulate
 
   // Only bits 27:10 of the row sum are kept. The carry out of bits 9:0 is
   // formed here, which leaves the total stage an 18-bit add.
-  logic [2:0][1:0][SUM_WIDTH-1:0] row_sum;
-  logic [2:0]                     row_carry;
-  weight_digits_t                 weight_digits;
+  logic [2:0][1:0][SUM_WIDTH-1:0]  row_sum;
+  logic [2:0][1:0][SUM_WIDTH-1:10] row_high;
+  logic [2:0]                      row_carry;
+  weight_digits_t                  weight_digits;
 
   for (genvar row = 0; row < 3; row++) begin : g_sum
     logic [10:0] low_sum;
@@ -335,8 +336,10 @@ module convert_accumulate
       .reduced (row_sum[row])
     );
 
-    assign low_sum        = {1'b0, row_sum[row][0][9:0]} + {1'b0, row_sum[row][1][9:0]};
-    assign row_carry[row] = low_sum[10];
+    assign low_sum          = {1'b0, row_sum[row][0][9:0]} + {1'b0, row_sum[row][1][9:0]};
+    assign row_carry[row]   = low_sum[10];
+    assign row_high[row][0] = row_sum[row][0][SUM_WIDTH-1:10];
+    assign row_high[row][1] = row_sum[row][1][SUM_WIDTH-1:10];
   end
 
   convert_booth_encode #(
@@ -365,10 +368,7 @@ module convert_accumulate
     sum_probe  <= product_probe;
     sum_weight <= weight_digits;
     sum_carry  <= row_carry;
-    for (int row = 0; row < 3; row++) begin
-      sum_rows[row][0] <= row_sum[row][0][SUM_WIDTH-1:10];
-      sum_rows[row][1] <= row_sum[row][1][SUM_WIDTH-1:10];
-    end
+    sum_rows   <= row_high;
   end
 
   // --------------------------------------------------------------------------
@@ -378,10 +378,8 @@ module convert_accumulate
   // Bit 27 is the sign and bits 26:10 the integer part of the 10.2 colour.
   logic [2:0][SUM_WIDTH-1:10] row_total;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      row_total[row] = sum_rows[row][0] + sum_rows[row][1] + (SUM_WIDTH-10)'(sum_carry[row]);
-    end
+  for (genvar row = 0; row < 3; row++) begin : g_total
+    assign row_total[row] = sum_rows[row][0] + sum_rows[row][1] + (SUM_WIDTH-10)'(sum_carry[row]);
   end
 
   logic                       total_clk;
@@ -519,13 +517,14 @@ module convert_accumulate
   localparam int LOW_WIDTH  = 13;
   localparam int HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
 
-  logic [2:0][LOW_WIDTH:0] accumulator_low;
+  logic [2:0][LOW_WIDTH:0]         accumulator_low;
+  logic [2:0][1:0][HIGH_WIDTH-1:0] accumulator_high;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      accumulator_low[row] = {1'b0, accumulator[row][0][LOW_WIDTH-1:0]}
-                           + {1'b0, accumulator[row][1][LOW_WIDTH-1:0]};
-    end
+  for (genvar row = 0; row < 3; row++) begin : g_split
+    assign accumulator_low[row]     = {1'b0, accumulator[row][0][LOW_WIDTH-1:0]}
+                                    + {1'b0, accumulator[row][1][LOW_WIDTH-1:0]};
+    assign accumulator_high[row][0] = accumulator[row][0][ACC_WIDTH-1:LOW_WIDTH];
+    assign accumulator_high[row][1] = accumulator[row][1][ACC_WIDTH-1:LOW_WIDTH];
   end
 
   logic                            resolve_clk;
@@ -545,10 +544,7 @@ module convert_accumulate
     resolve_pixel      <= accumulate_pixel;
     resolve_count      <= weight_sum[12:8];
     resolve_low        <= accumulator_low;
-    for (int row = 0; row < 3; row++) begin
-      resolve_high[row][0] <= accumulator[row][0][ACC_WIDTH-1:LOW_WIDTH];
-      resolve_high[row][1] <= accumulator[row][1][ACC_WIDTH-1:LOW_WIDTH];
-    end
+    resolve_high       <= accumulator_high;
   end
 
   // --------------------------------------------------------------------------
@@ -561,12 +557,10 @@ module convert_accumulate
   logic [8:0]                reciprocal_one;
   logic [8:0]                reciprocal_two;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      accumulator_total[row][LOW_WIDTH-1:0]         = resolve_low[row][LOW_WIDTH-1:0];
-      accumulator_total[row][ACC_WIDTH-1:LOW_WIDTH] = resolve_high[row][0] + resolve_high[row][1]
-                                                    + HIGH_WIDTH'(resolve_low[row][LOW_WIDTH]);
-    end
+  for (genvar row = 0; row < 3; row++) begin : g_merge
+    assign accumulator_total[row][LOW_WIDTH-1:0]         = resolve_low[row][LOW_WIDTH-1:0];
+    assign accumulator_total[row][ACC_WIDTH-1:LOW_WIDTH] = resolve_high[row][0] + resolve_high[row][1]
+                                                         + HIGH_WIDTH'(resolve_low[row][LOW_WIDTH]);
   end
 
   // The table is written as a sum of decoded constants rather than a case,
@@ -665,11 +659,11 @@ module convert_accumulate
   // --------------------------------------------------------------------------
 
   logic [2:0][SCALE_WIDTH-1:0] scale_total;
+  logic [2:0][30:0]            scale_high;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      scale_total[row] = scale_rows[row][0] + scale_rows[row][1];
-    end
+  for (genvar row = 0; row < 3; row++) begin : g_normal
+    assign scale_total[row] = scale_rows[row][0] + scale_rows[row][1];
+    assign scale_high[row]  = scale_total[row][SCALE_WIDTH-1:12];
   end
 
   logic             normal_clk;
@@ -685,9 +679,7 @@ module convert_accumulate
 
   always_ff @(posedge normal_clk) begin
     normal_pixel <= scale_pixel;
-    for (int row = 0; row < 3; row++) begin
-      normal_value[row] <= scale_total[row][SCALE_WIDTH-1:12];
-    end
+    normal_value <= scale_high;
   end
 
   // --------------------------------------------------------------------------

@@ -25,6 +25,7 @@ module l1_model
   int ready_percent = 100;
   int send_percent  = 100;
   bit scatter       = 1'b0;
+  int overrun       [$];
 
   // --------------------------------------------------------------------------
   // State
@@ -36,9 +37,12 @@ module l1_model
   longint       due         [STREAMS][$];
   logic [79:0]  quads       [STREAMS][$];
   int           credits     [STREAMS];
+  int           sent        [STREAMS];
+  logic [79:0]  recent      [STREAMS][$];
   longint       cycle         = 0;
   int           requests      = 0;
   int           returns       = 0;
+  int           overruns      = 0;
   int           chroma_turn   = 0;
   bit           stalled       = 1'b0;
   logic [191:0] stalled_data  = '0;
@@ -49,6 +53,7 @@ module l1_model
     tex_rtn_data  = '0;
     for (int s = 0; s < STREAMS; s++) begin
       credits[s] = 0;
+      sent[s]    = 0;
     end
   end
 
@@ -248,6 +253,38 @@ module l1_model
       slot[84]    = scatter ? 1'($urandom) : 1'b0;
       beat[85*positions[i] +: 85] = slot;
       returns++;
+      sent[stream]++;
+      recent[stream].push_back(slot[79:0]);
+      if (recent[stream].size() > FIFO_CREDITS) begin
+        void'(recent[stream].pop_front());
+      end
+    end
+
+    // Slots without a credit, one for each stream the test names. They take
+    // the free positions and bypass the credit check above. With a full
+    // FIFO, the quad is the oldest entry's with its 8-bit values inverted,
+    // so an overwrite of that entry shows in the result.
+    while (overrun.size() != 0 && picked.size() < 3) begin
+      stream = overrun[0];
+      foreach (picked[i]) begin
+        if (picked[i] == stream) begin
+          stream = -1;
+        end
+      end
+      if (stream < 0 || recent[stream].size() == 0) begin
+        break;
+      end
+      void'(overrun.pop_front());
+      slot        = '0;
+      slot[79:0]  = recent[stream][0] ^ {8{10'h0FF}};
+      slot[80]    = stream[0];
+      slot[82:81] = 2'(stream / 2);
+      slot[83]    = 1'b1;
+      beat[85*positions[picked.size()] +: 85] = slot;
+      picked.push_back(stream);
+      overruns++;
+      $display("L1 model at %0.3f ns: slot on stream %0d sent without a credit (credit check off for this slot)",
+               $realtime, stream);
     end
 
     // With no slot picked, scattered beats keep their random slot valid bits
@@ -274,7 +311,9 @@ module l1_model
         expected[s].delete();
         due[s].delete();
         quads[s].delete();
+        recent[s].delete();
         credits[s] = 0;
+        sent[s]    = 0;
       end
       stalled = 1'b0;
       tex_rtn_valid <= 1'b0;

@@ -22,6 +22,7 @@ module yuv_sampler_tb;
   real   clk_period = 0.889;
   real   clk_low    = 0.445;
   string test_name  = "";
+  string vector_name = "";
   int    core_resets_since_group = 0;
 
   // --------------------------------------------------------------------------
@@ -211,7 +212,7 @@ module yuv_sampler_tb;
       shadow[a]       = '0;
       shadow_known[a] = 1'b0;
     end
-    path = {"tests/cases/bench/", test_name, ".hex"};
+    path = {"tests/cases/bench/", vector_name, ".hex"};
     $readmemh(path, vectors);
 
     group = -1;
@@ -814,6 +815,85 @@ module yuv_sampler_tb;
     end
   endtask
 
+  // The L1 breaks the credit rule once on every stream, on the iso_quads
+  // vectors (one luma and one chroma probe per pixel). With res_ready held,
+  // the FIFOs fill to their 128 entries, and one more slot of each stream
+  // comes without a credit. The FIFOs must drop them, so every pixel whose
+  // texels are already in the FIFOs comes out right. Later results are
+  // undefined until a core reset.
+  task automatic run_credit_overrun();
+    int waited;
+    int quiet;
+    int complete;
+    bit full;
+
+    power_on(16, 6);
+    configure(0);
+    u_shader.hold_results = 1'b1;
+    start_group(0);
+
+    // A stream is full when the L1 holds no credit for it, has nothing left
+    // to return on it and the block grants none, for long enough that no
+    // slot is still on its way
+    waited = 0;
+    quiet  = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      full = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (u_l1.credits[s] != 0 || u_l1.due[s].size() != 0 || tex_rtn_credit[s]) begin
+          full = 1'b0;
+        end
+      end
+      quiet = full ? quiet + 1 : 0;
+    end while (quiet < 64 && waited < 4000);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (quiet < 64 || u_l1.sent[s] <= FIFO_CREDITS) begin
+        fail($sformatf("credit overrun: stream %0d not full after %0d cycles (%0d slots sent, %0d credits held)",
+                       s, waited, u_l1.sent[s], u_l1.credits[s]));
+      end
+    end
+    if (errors != 0) begin
+      $finish;
+    end
+
+    // Returns stop, so no pixel beyond the FIFO contents can complete
+    u_l1.send_percent = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      u_l1.overrun.push_back(s);
+    end
+    do begin
+      @(negedge clk);
+    end while (u_l1.overrun.size() != 0);
+    repeat (8) @(negedge clk);
+
+    complete = u_l1.sent[0];
+    for (int s = 1; s < STREAMS; s++) begin
+      complete = u_l1.sent[s] < complete ? u_l1.sent[s] : complete;
+    end
+    u_shader.hold_results = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (u_shader.results_seen < complete && waited < 3000);
+    repeat (200) @(negedge clk);
+    if (u_shader.results_seen != complete) begin
+      fail($sformatf("credit overrun: %0d result beats after the extra slots, expected %0d",
+                     u_shader.results_seen, complete));
+    end
+    $display("credit overrun: %0d extra slots, %0d result beats checked, %0d slots sent before them",
+             u_l1.overruns, u_shader.results_seen, u_l1.returns);
+
+    // Normal traffic after a core reset
+    u_l1.send_percent = 100;
+    pulse_resets($realtime + 0.3, 1'b1, 1'b0, 8, 0);
+    recommit();
+    start_group(0);
+    wait_group();
+  endtask
+
   // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
@@ -829,6 +909,7 @@ module yuv_sampler_tb;
       clk_period = 0.889;
     end
     clk_low = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    vector_name = test_name == "credit_overrun" ? "iso_quads" : test_name;
     $display("test %s, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, clk_period, RING_PERIOD);
 
     fork
@@ -872,6 +953,7 @@ module yuv_sampler_tb;
       "reset_min":        run_reset_min();
       "commit_in_flight": run_commit_in_flight();
       "commit_race":      run_commit_race();
+      "credit_overrun":   run_credit_overrun();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
