@@ -40,12 +40,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Shader side, west edge
+# Port budget reference
 # ----------------------------------------------------------------------------
 
+# Budgets count from the mean clock arrival at the registers, which this
+# helper finds once the tree is built (plain -clock before that).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
+
+# ----------------------------------------------------------------------------
+# Shader side, west edge
+# ----------------------------------------------------------------------------
 
 set pixel_inputs  [get_ports {pix_req_valid pix_req_data[*] res_ready}]
 set pixel_outputs [get_ports {pix_req_ready res_valid res_data[*]}]
@@ -102,8 +108,9 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Chain 15 holds the ring flops and shifts on ring_clk, the others on clk.
-# Its ports keep a budget here so that no chain end is left unconstrained.
+# The scan ports are timed here too, because the last flop of each chain is
+# a functional flop and scan_out follows it in every mode. Chain 15 holds
+# the ring flops and runs on ring_clk.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 

@@ -40,12 +40,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Scan ports
+# Port budget reference
 # ----------------------------------------------------------------------------
 
+# Budgets count from the mean clock arrival at the registers, which this
+# helper finds once the tree is built (plain -clock before that).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
 
 # Chain 15 holds the ring flops and shifts on ring_clk, the others on clk.
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

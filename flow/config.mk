@@ -44,8 +44,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER                  = WC
 export ASAP7_USE_VT            = RVT LVT SLVT
 
-# Adders are left to ABC's delay script instead of the FA/HA map, which was
-# slow at this clock. ABC_AREA stays off because its SLVT share runs past 28%.
+# The stock FA/HA adder map gives slow carry chains on ASAP7, so adders go
+# through ABC's delay script. ABC_AREA stays off, since it needs far more
+# SLVT cells than the 28% that the block allows.
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
@@ -58,7 +59,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core sized from the synthesized cell and macro area, height 1.5 x width.
+# Core sized from the synthesized cell and macro area (scan flops included),
+# height 1.5 x width.
 export CORE_UTILIZATION    = 52
 export CORE_ASPECT_RATIO   = 1.5
 export CORE_MARGIN         = 2.16
@@ -80,7 +82,6 @@ export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/taps.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
 
 # Pin groups by edge. Long edges use horizontal layers, short edges vertical.
 export PINS_WEST           = pix_req_* res_* pt_out_*
@@ -102,3 +103,10 @@ export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS            = 16
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock.tcl

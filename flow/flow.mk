@@ -18,6 +18,8 @@ PLACED_ODB    := $(FLOW_WORK)/placed.odb
 # add to it. DFFHQx4 has no scan twin and would block the scan swap.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# FLOW_ARGS passes further ORFS settings, for example RTL_DIR pointing at a
+# frozen copy of rtl/ while the sources are being edited.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
        PROJECT_ROOT=$(FLOW_ROOT) \
@@ -33,9 +35,21 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # ----------------------------------------------------------------------------
 
+# Synthesis maps to RVT alone, so that LVT and SLVT appear only where the
+# timing repair puts them. Given all three, ABC made 41% of the cells SLVT.
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+
+# The scan swap rewrites 1_synth.odb in place, once for each new synthesis,
+# and a stamp records it so that later stages are not rebuilt again.
+SCAN_STAMP := $(FLOW_RESULTS)/1_3_scan_replace.done
+
 synth:
-	$(ORFS) synth
-	$(ORFS) do-synth-report
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	if [ ! -f $(SCAN_STAMP) ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(SCAN_STAMP) ]; then \
+	    $(ORFS) do-synth-report && \
+	    $(ORFS) RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace run && \
+	    touch $(SCAN_STAMP); \
+	fi
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -50,10 +64,23 @@ place: floorplan
 # Reports
 # ----------------------------------------------------------------------------
 
-flow-reports: place
+flow-reports:
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_REPORT_ODB=$(PLACED_ODB) \
+	    FLOW_REPORT_SDC=$(FLOW_WORK)/placed.sdc \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/reports.tcl RUN_LOG_NAME_STEM=flow_reports run
+	cp $(FLOW_WORK)/logs/asap7/yuv_sampler/$(FLOW_VARIANT)/flow_reports.log $(FLOW_REPORTS)/
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/layout_image.py --dump $(FLOW_REPORTS)/layout.txt \
+	    --png $(FLOW_REPORTS)/placed.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# ----------------------------------------------------------------------------
+# Floorplan check on its bad case
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan-bad
+
+check-floorplan-bad:
+	BAD_CASE_DIR=$(FLOW_WORK)/bad_floorplan $(FLOW_ROOT)/tests/cases/floorplan/run.sh

@@ -10,3 +10,8 @@ source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# The ring registers see scan_en across the clock boundary, which has no
+# fixed phase. scan_en is static outside shift, where both clocks run at
+# 10 ns, so its paths into the ring domain are left out here.
+set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -90,10 +90,3 @@ foreach inst [macro_insts] {
                    [expr {min($core_ux, $macro_ux + $halo)}] [expr {min($core_uy, $macro_uy + $halo)}]]
   create_blockage -region $region -inst [$inst getName]
 }
-
-# Lane 1 logic may spill into the pass-through band, but only at half density
-# between the two stage columns, so that the bus keeps its M4 and M6 tracks.
-lassign [band pass_through] band_bottom band_top
-set column [expr {($core_ux - $core_lx) * 0.1}]
-create_blockage -region [list [expr {$core_lx + $column}] $band_bottom \
-                              [expr {$core_ux - $column}] $band_top] -max_density 50

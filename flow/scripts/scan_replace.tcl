@@ -6,6 +6,12 @@
 # scan_replace fails on ASAP7, so each DFFHQNx<n> becomes SDFHx<n> of the
 # same threshold flavour here. Until the chains are stitched, SE follows
 # scan_en and SI loops back from the flop's own QN.
+#
+# This runs on 1_synth.odb in a session without constraints. Rebuilt flops
+# keep their names, so 1_synth.sdc binds to them when the floorplan reads it,
+# whereas exceptions already read would lose their pins and widen.
+
+read_db $::env(RESULTS_DIR)/1_synth.odb
 
 set block    [ord::get_db_block]
 set db       [ord::get_db]
@@ -56,3 +62,5 @@ foreach inst $plain_flops {
 }
 
 puts "scan_replace: [llength $plain_flops] flops replaced by SDFH"
+
+write_db $::env(RESULTS_DIR)/1_synth.odb

@@ -171,6 +171,9 @@ set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match DFFHQN* $master_name]} {
+    error "[$inst getName] is no scan flop: 1_synth.odb was rebuilt without scan_replace.tcl"
+  }
   if {![string match SDFH* $master_name] && ![string match DFFASRHQN* $master_name]} {
     continue
   }
