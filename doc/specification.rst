@@ -24,33 +24,35 @@ named run once that run exists.
 =======================  ============================  ================  =====
 Figure                   Target                        Measured          Run
 =======================  ============================  ================  =====
-core clock               1.125 GHz (0.889 ns)          not yet measured
+core clock               1.125 GHz (0.889 ns)          -4.2 ps placed    R03
 setup corner             SS, 0.63 V, 100 C, 5% OCV     not yet measured
 hold corners             SS and FF, 5% OCV             not yet measured
 lanes (``LANES``)        2 (1 to 3 legal)
-standard cells           about 51,000                  not yet measured
+standard cells           about 51,000                  158,968           R01
 SRAM macros              8 ``fakeregfile_128x64``
-outline                  about 112 x 168 um (1.5:1)    not yet measured
-starting utilization     52%                           not yet measured
+outline                  about 112 x 168 um (1.5:1)    182.4 x 271.4 um  R03
+starting utilization     52%                           52.3%             R03
 =======================  ============================  ================  =====
 
 2 Units and Pipeline
 ====================
 
-The block contains the units below. The cell counts are estimates at two
-lanes and are replaced by the synthesized counts after the first synthesis.
+The block contains the units below. The estimate column gives the planned
+size at two lanes, and the synthesized column the hierarchical synthesis of
+run R01 (``runs/r01_first_synthesis.rst``), whose flat netlist (run R02)
+holds 120,755 cells in all.
 
-=====================  ==========================================  ======
-Unit                   Modules                                     Cells
-=====================  ==========================================  ======
-ports and staging      ``pixel_port``, ``result_port``,            3,000
+=====================  ==========================================  ========  ===========
+Unit                   Modules                                     Estimate  Synthesized
+=====================  ==========================================  ========  ===========
+ports and staging      ``pixel_port``, ``result_port``,            3,000     14,392
                        ``texel_return_port``, ``texel_staging``
-footprint              ``footprint``                               6,000
-probe sequencer        ``probe_sequencer``                         4,000
-lanes (two)            ``filter_lane``, ``convert_accumulate``     34,000
-pass-through           ``pass_through``                            2,500
-ring and control       ``config_ring``                             1,500
-=====================  ==========================================  ======
+footprint              ``footprint``                               6,000     48,328
+probe sequencer        ``probe_sequencer``                         4,000     12,224
+lanes (two)            ``filter_lane``, ``convert_accumulate``     34,000    78,758
+pass-through           ``pass_through``                            2,500     2,086
+ring and control       ``config_ring``, ``reset_sync``             1,500     2,460
+=====================  ==========================================  ========  ===========
 
 The footprint unit scales the Jacobian to texels for each plane, with the
 chroma plane at half resolution, and gives each plane a major axis, a probe
