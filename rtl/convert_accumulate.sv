@@ -78,9 +78,9 @@ module convert_accumulate
   logic weight_last;
   logic accumulate_done;
   logic pixel_open;
-  logic resolve_valid;
   logic merge_valid;
   logic scale_valid;
+  logic carry_valid;
   logic normal_valid;
   logic align_valid;
 
@@ -93,9 +93,9 @@ module convert_accumulate
       weight_valid    <= 1'b0;
       accumulate_done <= 1'b0;
       pixel_open      <= 1'b0;
-      resolve_valid   <= 1'b0;
       merge_valid     <= 1'b0;
       scale_valid     <= 1'b0;
+      carry_valid     <= 1'b0;
       normal_valid    <= 1'b0;
       align_valid     <= 1'b0;
       result_valid    <= 1'b0;
@@ -109,22 +109,33 @@ module convert_accumulate
       if (weight_valid) begin
         pixel_open <= !weight_last;
       end
-      resolve_valid   <= accumulate_done;
-      merge_valid     <= resolve_valid;
+      merge_valid     <= accumulate_done;
       scale_valid     <= merge_valid;
-      normal_valid    <= scale_valid;
+      carry_valid     <= scale_valid;
+      normal_valid    <= carry_valid;
       align_valid     <= normal_valid;
       result_valid    <= align_valid;
     end
   end
 
   assign busy = offset_valid | product_valid | sum_valid | total_valid | weight_valid
-              | accumulate_done | pixel_open | resolve_valid | merge_valid | scale_valid
-              | normal_valid | align_valid | result_valid;
+              | accumulate_done | pixel_open | merge_valid | scale_valid
+              | carry_valid | normal_valid | align_valid | result_valid;
 
   // --------------------------------------------------------------------------
   // Offset stage
   // --------------------------------------------------------------------------
+
+  // The offsets are copied next to the lane every cycle, so the long wires
+  // from the configuration registers end at flops. The active set only
+  // changes with the block empty, many cycles before a probe gets here.
+  logic [9:0] y_offset;
+  logic [9:0] c_offset;
+
+  always_ff @(posedge clk) begin
+    y_offset <= active.y_offset;
+    c_offset <= active.c_offset;
+  end
 
   // The differences leave this stage Booth coded, so the product stage
   // starts at the row select.
@@ -135,9 +146,9 @@ module convert_accumulate
   digits_t     digits_cb;
   digits_t     digits_cr;
 
-  assign difference_y  = {2'b00, filt_y} - {2'b00, active.y_offset, 2'b00};
-  assign difference_cb = {2'b00, filt_cb} - {2'b00, active.c_offset, 2'b00};
-  assign difference_cr = {2'b00, filt_cr} - {2'b00, active.c_offset, 2'b00};
+  assign difference_y  = {2'b00, filt_y} - {2'b00, y_offset, 2'b00};
+  assign difference_cb = {2'b00, filt_cb} - {2'b00, c_offset, 2'b00};
+  assign difference_cr = {2'b00, filt_cr} - {2'b00, c_offset, 2'b00};
 
   convert_booth_encode #(
     .DIGITS (7)
@@ -507,61 +518,24 @@ module convert_accumulate
   end
 
   // --------------------------------------------------------------------------
-  // Resolve stage
-  // --------------------------------------------------------------------------
-
-  // The next pixel may already be accumulating, so this stage copies the
-  // finished sums in the cycle after the last probe. The carry-save pair is
-  // resolved over two stages, the low 13 bits here and the high 13 bits in
-  // the merge stage.
-  localparam int LOW_WIDTH  = 13;
-  localparam int HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
-
-  logic [2:0][LOW_WIDTH:0]         accumulator_low;
-  logic [2:0][1:0][HIGH_WIDTH-1:0] accumulator_high;
-
-  for (genvar row = 0; row < 3; row++) begin : g_split
-    assign accumulator_low[row]     = {1'b0, accumulator[row][0][LOW_WIDTH-1:0]}
-                                    + {1'b0, accumulator[row][1][LOW_WIDTH-1:0]};
-    assign accumulator_high[row][0] = accumulator[row][0][ACC_WIDTH-1:LOW_WIDTH];
-    assign accumulator_high[row][1] = accumulator[row][1][ACC_WIDTH-1:LOW_WIDTH];
-  end
-
-  logic                            resolve_clk;
-  pixel_info_t                     resolve_pixel;
-  logic [4:0]                      resolve_count;
-  logic [2:0][LOW_WIDTH:0]         resolve_low;
-  logic [2:0][1:0][HIGH_WIDTH-1:0] resolve_high;
-
-  clock_gate u_resolve_gate (
-    .clk         (clk),
-    .enable      (accumulate_done),
-    .test_enable (scan_en),
-    .gated_clk   (resolve_clk)
-  );
-
-  always_ff @(posedge resolve_clk) begin
-    resolve_pixel      <= accumulate_pixel;
-    resolve_count      <= weight_sum[12:8];
-    resolve_low        <= accumulator_low;
-    resolve_high       <= accumulator_high;
-  end
-
-  // --------------------------------------------------------------------------
   // Merge stage
   // --------------------------------------------------------------------------
 
+  // The next pixel may already be accumulating, so this stage takes the
+  // finished sums in the cycle after the last probe and resolves the
+  // carry-save pairs.
   logic [2:0][ACC_WIDTH-1:0] accumulator_total;
   logic [17:0]               reciprocal;
   logic [8:0]                reciprocal_negative;
   logic [8:0]                reciprocal_one;
   logic [8:0]                reciprocal_two;
+  logic [4:0]                probe_total;
 
   for (genvar row = 0; row < 3; row++) begin : g_merge
-    assign accumulator_total[row][LOW_WIDTH-1:0]         = resolve_low[row][LOW_WIDTH-1:0];
-    assign accumulator_total[row][ACC_WIDTH-1:LOW_WIDTH] = resolve_high[row][0] + resolve_high[row][1]
-                                                         + HIGH_WIDTH'(resolve_low[row][LOW_WIDTH]);
+    assign accumulator_total[row] = accumulator[row][0] + accumulator[row][1];
   end
+
+  assign probe_total = weight_sum[12:8];
 
   // The table is written as a sum of decoded constants rather than a case,
   // so that synthesis cannot turn it into a ROM and pull the weight sum
@@ -569,7 +543,7 @@ module convert_accumulate
   always_comb begin
     reciprocal = '0;
     for (int count = 1; count <= 16; count++) begin
-      if (resolve_count == 5'(count)) begin
+      if (probe_total == 5'(count)) begin
         reciprocal = reciprocal | {1'b0, norm_recip(5'(count))};
       end
     end
@@ -593,13 +567,13 @@ module convert_accumulate
 
   clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (resolve_valid),
+    .enable      (accumulate_done),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_pixel    <= resolve_pixel;
+    merge_pixel    <= accumulate_pixel;
     merge_sum      <= accumulator_total;
     merge_negative <= reciprocal_negative;
     merge_one      <= reciprocal_one;
@@ -655,15 +629,59 @@ module convert_accumulate
   end
 
   // --------------------------------------------------------------------------
+  // Carry stage
+  // --------------------------------------------------------------------------
+
+  // The final add of the product is split at bit SPLIT over two stages.
+  // Bits 11:0 only feed the carry, so the low half keeps bits SPLIT-1:12
+  // and the carry out.
+  localparam int SPLIT = 22;
+
+  logic [2:0][SPLIT-1:12]               low_part;
+  logic [2:0]                           low_carry;
+  logic [2:0][1:0][SCALE_WIDTH-1:SPLIT] high_part;
+
+  for (genvar row = 0; row < 3; row++) begin : g_carry
+    logic [SPLIT:0] low_sum;
+
+    assign low_sum             = {1'b0, scale_rows[row][0][SPLIT-1:0]} + {1'b0, scale_rows[row][1][SPLIT-1:0]};
+    assign low_part[row]       = low_sum[SPLIT-1:12];
+    assign low_carry[row]      = low_sum[SPLIT];
+    assign high_part[row][0]   = scale_rows[row][0][SCALE_WIDTH-1:SPLIT];
+    assign high_part[row][1]   = scale_rows[row][1][SCALE_WIDTH-1:SPLIT];
+  end
+
+  logic                                 carry_clk;
+  pixel_info_t                          carry_pixel;
+  logic [2:0][SPLIT-1:12]               carry_low;
+  logic [2:0]                           carry_bit;
+  logic [2:0][1:0][SCALE_WIDTH-1:SPLIT] carry_high;
+
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (scale_valid),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_pixel <= scale_pixel;
+    carry_low   <= low_part;
+    carry_bit   <= low_carry;
+    carry_high  <= high_part;
+  end
+
+  // --------------------------------------------------------------------------
   // Normalize stage
   // --------------------------------------------------------------------------
 
-  logic [2:0][SCALE_WIDTH-1:0] scale_total;
-  logic [2:0][30:0]            scale_high;
+  logic [2:0][30:0] scale_high;
 
   for (genvar row = 0; row < 3; row++) begin : g_normal
-    assign scale_total[row] = scale_rows[row][0] + scale_rows[row][1];
-    assign scale_high[row]  = scale_total[row][SCALE_WIDTH-1:12];
+    logic [SCALE_WIDTH-1:SPLIT] high_sum;
+
+    assign high_sum        = carry_high[row][0] + carry_high[row][1] + (SCALE_WIDTH-SPLIT)'(carry_bit[row]);
+    assign scale_high[row] = {high_sum, carry_low[row]};
   end
 
   logic             normal_clk;
@@ -672,13 +690,13 @@ module convert_accumulate
 
   clock_gate u_normal_gate (
     .clk         (clk),
-    .enable      (scale_valid),
+    .enable      (carry_valid),
     .test_enable (scan_en),
     .gated_clk   (normal_clk)
   );
 
   always_ff @(posedge normal_clk) begin
-    normal_pixel <= scale_pixel;
+    normal_pixel <= carry_pixel;
     normal_value <= scale_high;
   end
 

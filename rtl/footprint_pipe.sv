@@ -1,6 +1,6 @@
 // ============================================================================
 // footprint_pipe.sv
-// Eight-stage footprint pipe for one pixel lane
+// Twelve-stage footprint pipe for one pixel lane
 // ============================================================================
 
 module footprint_pipe
@@ -25,7 +25,7 @@ module footprint_pipe
   output logic         busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 12;
 
   // --------------------------------------------------------------------------
   // Helpers
@@ -49,6 +49,45 @@ module footprint_pipe
     return {top - 5'd8, window[7:0]};
   endfunction
   // verilator lint_on UNUSEDSIGNAL
+
+  // Smallest n in 1..16 with difference <= LOG2N[n], or 16. The compares
+  // form a thermometer code whose single edge is encoded directly, to keep
+  // a sixteen-step priority chain out of the stage.
+  function automatic logic [4:0] free_count(input logic [13:0] difference);
+    logic [16:0] above;
+    logic [4:0]  count;
+    above[0]  = 1'b1;
+    above[16] = 1'b0;
+    for (int n = 1; n < 16; n++) begin
+      above[n] = $signed(difference) > $signed({3'd0, log2n(5'(n))});
+    end
+    count = 5'd0;
+    for (int n = 1; n <= 16; n++) begin
+      if (above[n-1] & !above[n]) begin
+        count = count | 5'(n);
+      end
+    end
+    return count;
+  endfunction
+
+  // One 3:2 carry-save level on 24-bit rows, returns {carry, sum}
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    logic [22:0] majority;
+    majority = (a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]);
+    return {majority, 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Second half of fp32_to_fixed: the decoded shift applied
+  function automatic logic [23:0] significand_shift(input logic [22:0] mantissa, input logic [4:0] right,
+                                                    input logic zero, input logic saturate);
+    if (zero) begin
+      return 24'd0;
+    end
+    if (saturate) begin
+      return 24'h7FFFFF;
+    end
+    return {1'b1, mantissa} >> right;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Stage valid chain
@@ -85,38 +124,90 @@ module footprint_pipe
   assign busy      = |valid;
 
   // --------------------------------------------------------------------------
-  // Stage 1: Jacobian magnitudes
+  // Configuration copies
   // --------------------------------------------------------------------------
 
+  // The LOD settings are decoded from the active registers into local flops
+  // every cycle, so the table and clamp logic stays out of stages 5 to 7.
+  // The active set only changes with the block empty, several cycles
+  // before a pixel reaches stage 5.
+  logic [4:0]  limit;
+  logic [13:0] limit_log;
+  logic [13:0] bias;
+  logic [13:0] lod_low;
+  logic [13:0] lod_high;
+  logic [4:0]  limit_next;
+
+  always_comb begin
+    if (active.aniso_limit <= 5'd1) begin
+      limit_next = 5'd1;
+    end else if (active.aniso_limit >= 5'd16) begin
+      limit_next = 5'd16;
+    end else begin
+      limit_next = active.aniso_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    limit     <= limit_next;
+    limit_log <= {3'd0, log2n(limit_next)};
+    bias      <= {{2{active.lod_bias[7]}}, active.lod_bias, 4'd0};
+    lod_low   <= {2'd0, active.lod_min, 4'd0};
+    lod_high  <= {2'd0, active.lod_max, 4'd0};
+  end
+
+  // --------------------------------------------------------------------------
+  // Carried fields
+  // --------------------------------------------------------------------------
+
+  // Pixel fields to the output
   typedef struct packed {
-    logic [23:0]      amax;
-    logic [23:0]      amin;
-    logic [23:0]      bmax;
-    logic [23:0]      bmin;
+    logic        two_levels;
+    logic        depth10;
+    logic [2:0]  descriptor;
+    logic [14:0] tag;
+    logic        both;
+  } info_t;
+
+  // Request fields to the position stages
+  typedef struct packed {
     logic [31:0]      u;
     logic [31:0]      v;
     logic [3:0][31:0] jacobian;
     logic [3:0]       lw;
     logic [3:0]       lh;
     logic [3:0]       last_level;
-    logic             depth10;
-    logic [2:0]       descriptor;
-    logic             two_levels;
-    logic [14:0]      tag;
-    logic             both;
+  } source_t;
+
+  // --------------------------------------------------------------------------
+  // Stage 1: descriptor and Jacobian exponents
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic            a_first;
+    logic            b_first;
+    logic [3:0][4:0] right;
+    logic [3:0]      zero;
+    logic [3:0]      saturate;
+    source_t         source;
+    info_t           info;
   } stage1_t;
 
-  stage1_t          s1;
-  descriptor_t      desc;
-  logic [3:0][31:0] jacobian;
-  logic [3:0][3:0]  jacobian_scale;
-  logic [3:0][23:0] jacobian_mag;
-  logic [3:0][32:0] jacobian_key;
-  logic             a_first;
-  logic             b_first;
+  stage1_t           s1;
+  descriptor_t [7:0] descriptors;
+  descriptor_t       desc;
+  logic [3:0][31:0]  jacobian;
+  logic [3:0][3:0]   jacobian_scale;
+  logic [3:0][32:0]  jacobian_key;
+  logic [3:0][4:0]   jacobian_right;
+  logic [3:0]        jacobian_zero;
+  logic [3:0]        jacobian_saturate;
+  source_t           source;
+  info_t             info;
 
-  assign desc     = active.descriptor[in_data[194:192]];
-  assign jacobian = in_data[191:64];
+  assign descriptors = active.descriptor;
+  assign desc        = descriptors[in_data[194:192]];
+  assign jacobian    = in_data[191:64];
 
   // dudx and dudy scale by the width, dvdx and dvdy by the height
   assign jacobian_scale[0] = desc.lw;
@@ -125,286 +216,280 @@ module footprint_pipe
   assign jacobian_scale[3] = desc.lh;
 
   for (genvar k = 0; k < 4; k++) begin : g_jacobian
-    logic unused_sign;
-    logic nonzero;
+    logic       nonzero;
+    logic [8:0] key_exponent;
 
-    fp32_to_fixed u_fixed (
-      .value     (jacobian[k]),
-      .offset    ($signed({6'd0, jacobian_scale[k]}) - 10'sd142),
-      .magnitude (jacobian_mag[k]),
-      .negative  (unused_sign)
+    fp32_to_fixed #(
+      .LIMIT (142)
+    ) u_fixed (
+      .value    (jacobian[k][30:0]),
+      .scale    (jacobian_scale[k]),
+      .level    (4'd0),
+      .right    (jacobian_right[k]),
+      .zero     (jacobian_zero[k]),
+      .saturate (jacobian_saturate[k])
     );
 
     // The conversion is monotonic in this key, so the larger key picks the
     // larger magnitude without waiting for the shifters.
-    assign nonzero = (jacobian[k][30:23] != 8'd0) & !((jacobian[k][30:23] == 8'hFF) & (jacobian[k][22:0] != 23'd0));
-    assign jacobian_key[k] = {nonzero, {1'b0, jacobian[k][30:23]} + {5'd0, jacobian_scale[k]}, jacobian[k][22:0]};
+    assign nonzero         = (jacobian[k][30:23] != 8'd0) & !((jacobian[k][30:23] == 8'hFF) & (jacobian[k][22:0] != 23'd0));
+    assign key_exponent    = {1'b0, jacobian[k][30:23]} + {5'd0, jacobian_scale[k]};
+    assign jacobian_key[k] = {nonzero, key_exponent, jacobian[k][22:0]};
   end
 
-  assign a_first = jacobian_key[0] >= jacobian_key[1];
-  assign b_first = jacobian_key[2] >= jacobian_key[3];
+  assign source.u          = in_data[31:0];
+  assign source.v          = in_data[63:32];
+  assign source.jacobian   = jacobian;
+  assign source.lw         = desc.lw;
+  assign source.lh         = desc.lh;
+  assign source.last_level = desc.last_level;
+
+  assign info.two_levels = in_data[195];
+  assign info.depth10    = desc.depth10;
+  assign info.descriptor = in_data[194:192];
+  assign info.tag        = in_data[211:197];
+  assign info.both       = in_both;
 
   always_ff @(posedge stage_clk[1]) begin
-    s1.amax       <= a_first ? jacobian_mag[0] : jacobian_mag[1];
-    s1.amin       <= a_first ? jacobian_mag[1] : jacobian_mag[0];
-    s1.bmax       <= b_first ? jacobian_mag[2] : jacobian_mag[3];
-    s1.bmin       <= b_first ? jacobian_mag[3] : jacobian_mag[2];
-    s1.u          <= in_data[31:0];
-    s1.v          <= in_data[63:32];
-    s1.jacobian   <= jacobian;
-    s1.lw         <= desc.lw;
-    s1.lh         <= desc.lh;
-    s1.last_level <= desc.last_level;
-    s1.depth10    <= desc.depth10;
-    s1.descriptor <= in_data[194:192];
-    s1.two_levels <= in_data[195];
-    s1.tag        <= in_data[211:197];
-    s1.both       <= in_both;
+    s1.a_first  <= jacobian_key[0] >= jacobian_key[1];
+    s1.b_first  <= jacobian_key[2] >= jacobian_key[3];
+    s1.right    <= jacobian_right;
+    s1.zero     <= jacobian_zero;
+    s1.saturate <= jacobian_saturate;
+    s1.source   <= source;
+    s1.info     <= info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: axis lengths and logarithms
+  // Stage 2: Jacobian magnitudes
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [23:0] amax;
+    logic [23:0] amin;
+    logic [23:0] bmax;
+    logic [23:0] bmin;
+    source_t     source;
+    info_t       info;
+  } stage2_t;
+
+  stage2_t          s2;
+  logic [3:0][23:0] jacobian_mag;
+
+  for (genvar k = 0; k < 4; k++) begin : g_magnitude
+    assign jacobian_mag[k] = significand_shift(s1.source.jacobian[k][22:0], s1.right[k], s1.zero[k], s1.saturate[k]);
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    s2.amax   <= s1.a_first ? jacobian_mag[0] : jacobian_mag[1];
+    s2.amin   <= s1.a_first ? jacobian_mag[1] : jacobian_mag[0];
+    s2.bmax   <= s1.b_first ? jacobian_mag[2] : jacobian_mag[3];
+    s2.bmin   <= s1.b_first ? jacobian_mag[3] : jacobian_mag[2];
+    s2.source <= s1.source;
+    s2.info   <= s1.info;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: axis lengths
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0][23:0] length_a;
+    logic [1:0][23:0] length_b;
+    source_t          source;
+    info_t            info;
+  } stage3_t;
+
+  stage3_t          s3;
+  logic [1:0][23:0] length_a;
+  logic [1:0][23:0] length_b;
+
+  // Luma octagon, then chroma on the magnitudes halved
+  assign length_a[0] = s2.amax + (s2.amin >> 2) + (s2.amin >> 3);
+  assign length_b[0] = s2.bmax + (s2.bmin >> 2) + (s2.bmin >> 3);
+  assign length_a[1] = (s2.amax >> 1) + (s2.amin >> 3) + (s2.amin >> 4);
+  assign length_b[1] = (s2.bmax >> 1) + (s2.bmin >> 3) + (s2.bmin >> 4);
+
+  always_ff @(posedge stage_clk[3]) begin
+    s3.length_a <= length_a;
+    s3.length_b <= length_b;
+    s3.source   <= s2.source;
+    s3.info     <= s2.info;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: major axis and logarithms
   // --------------------------------------------------------------------------
 
   typedef struct packed {
     logic [1:0][12:0] lmaj;
     logic [1:0][11:0] lmin;
     logic [1:0]       major_a;
-    logic [31:0]      u;
-    logic [31:0]      v;
-    logic [3:0][31:0] jacobian;
-    logic [3:0]       lw;
-    logic [3:0]       lh;
-    logic [3:0]       last_level;
-    logic             depth10;
-    logic [2:0]       descriptor;
-    logic             two_levels;
-    logic [14:0]      tag;
-    logic             both;
-  } stage2_t;
+    source_t          source;
+    info_t            info;
+  } stage4_t;
 
-  stage2_t          s2;
-  logic [1:0][23:0] length_a;
-  logic [1:0][23:0] length_b;
-  logic [1:0][12:0] log_a;
-  logic [1:0][12:0] log_b;
+  stage4_t          s4;
   logic [1:0]       major_a;
-  logic [1:0][12:0] log_minor;
-
-  // Luma octagon, then chroma on the magnitudes halved
-  assign length_a[0] = s1.amax + (s1.amin >> 2) + (s1.amin >> 3);
-  assign length_b[0] = s1.bmax + (s1.bmin >> 2) + (s1.bmin >> 3);
-  assign length_a[1] = (s1.amax >> 1) + (s1.amin >> 3) + (s1.amin >> 4);
-  assign length_b[1] = (s1.bmax >> 1) + (s1.bmin >> 3) + (s1.bmin >> 4);
+  logic [1:0][12:0] lmaj;
+  logic [1:0][11:0] lmin;
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_axis
-    assign major_a[plane]   = length_a[plane] >= length_b[plane];
-    assign log_a[plane]     = log8(length_a[plane]);
-    assign log_b[plane]     = log8(length_b[plane]);
-    assign log_minor[plane] = major_a[plane] ? log_b[plane] : log_a[plane];
+    logic [12:0] log_a;
+    logic [12:0] log_b;
+    logic [12:0] log_minor;
+
+    assign major_a[plane] = s3.length_a[plane] >= s3.length_b[plane];
+    assign log_a          = log8(s3.length_a[plane]);
+    assign log_b          = log8(s3.length_b[plane]);
+    assign log_minor      = major_a[plane] ? log_b : log_a;
+    assign lmaj[plane]    = major_a[plane] ? log_a : log_b;
+    assign lmin[plane]    = log_minor[12] ? 12'd0 : log_minor[11:0];
   end
 
-  always_ff @(posedge stage_clk[2]) begin
-    for (int plane = 0; plane < 2; plane++) begin
-      s2.lmaj[plane] <= major_a[plane] ? log_a[plane] : log_b[plane];
-      s2.lmin[plane] <= log_minor[plane][12] ? 12'd0 : log_minor[plane][11:0];
-    end
-    s2.major_a    <= major_a;
-    s2.u          <= s1.u;
-    s2.v          <= s1.v;
-    s2.jacobian   <= s1.jacobian;
-    s2.lw         <= s1.lw;
-    s2.lh         <= s1.lh;
-    s2.last_level <= s1.last_level;
-    s2.depth10    <= s1.depth10;
-    s2.descriptor <= s1.descriptor;
-    s2.two_levels <= s1.two_levels;
-    s2.tag        <= s1.tag;
-    s2.both       <= s1.both;
+  always_ff @(posedge stage_clk[4]) begin
+    s4.lmaj    <= lmaj;
+    s4.lmin    <= lmin;
+    s4.major_a <= major_a;
+    s4.source  <= s3.source;
+    s4.info    <= s3.info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: probe counts and biased LOD candidates
+  // Stage 5: probe counts and luma LOD
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [4:0]       luma_count;
-    logic [13:0]      luma_lod;
-    logic [4:0]       chroma_count_free;
-    logic [13:0]      chroma_difference;
-    logic [13:0]      chroma_lod_minor;
-    logic [13:0]      chroma_lod_major;
-    logic [1:0]       major_a;
-    logic [31:0]      u;
-    logic [31:0]      v;
-    logic [3:0][31:0] jacobian;
-    logic [3:0]       lw;
-    logic [3:0]       lh;
-    logic [3:0]       last_level;
-    logic             depth10;
-    logic [2:0]       descriptor;
-    logic             two_levels;
-    logic [14:0]      tag;
-    logic             both;
-  } stage3_t;
+    logic [4:0]  luma_count;
+    logic [13:0] luma_lod;
+    logic [4:0]  chroma_count_free;
+    logic [13:0] chroma_difference;
+    logic [13:0] chroma_lod_minor;
+    logic [13:0] chroma_lod_major;
+    logic [1:0]  major_a;
+    source_t     source;
+    info_t       info;
+  } stage5_t;
 
-  stage3_t          s3;
-  logic [4:0]       limit;
-  logic [13:0]      limit_log;
-  logic [13:0]      bias;
+  stage5_t          s5;
   logic [1:0][13:0] lmaj_wide;
   logic [1:0][13:0] difference;
   logic [1:0][4:0]  count_free;
   logic             luma_capped;
-  logic [13:0]      luma_lod_base;
-
-  always_comb begin
-    if (active.aniso_limit <= 5'd1) begin
-      limit = 5'd1;
-    end else if (active.aniso_limit >= 5'd16) begin
-      limit = 5'd16;
-    end else begin
-      limit = active.aniso_limit;
-    end
-  end
-
-  assign limit_log = {3'd0, log2n(limit)};
-  assign bias      = {{2{active.lod_bias[7]}}, active.lod_bias, 4'd0};
+  logic [13:0]      luma_lod_capped;
+  logic [13:0]      luma_lod_free;
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_count
-    assign lmaj_wide[plane]  = {s2.lmaj[plane][12], s2.lmaj[plane]};
-    assign difference[plane] = lmaj_wide[plane] - {2'd0, s2.lmin[plane]};
+    assign lmaj_wide[plane]  = {s4.lmaj[plane][12], s4.lmaj[plane]};
+    assign difference[plane] = lmaj_wide[plane] - {2'd0, s4.lmin[plane]};
 
-    always_comb begin
-      count_free[plane] = 5'd16;
-      for (int n = 16; n >= 1; n--) begin
-        if ($signed(difference[plane]) <= $signed({3'd0, log2n(5'(n))})) begin
-          count_free[plane] = 5'(n);
-        end
-      end
-    end
+    assign count_free[plane] = free_count(difference[plane]);
   end
 
   // A count held down by its cap always leaves lmaj - LOG2N[N] above lmin,
-  // and a free count never does, so the LOD base needs no max().
-  assign luma_capped   = $signed(difference[0]) > $signed(limit_log);
-  assign luma_lod_base = luma_capped ? lmaj_wide[0] - limit_log : {2'd0, s2.lmin[0]};
+  // and a free count never does, so the LOD base needs no max(). Both
+  // biased bases are formed while the cap compare settles.
+  assign luma_capped     = $signed(difference[0]) > $signed(limit_log);
+  assign luma_lod_capped = lmaj_wide[0] - limit_log + bias;
+  assign luma_lod_free   = {2'd0, s4.lmin[0]} + bias;
 
-  // The chroma cap is the luma count, known only at the end of this stage,
-  // so both chroma LOD candidates are carried to stage 4.
-  always_ff @(posedge stage_clk[3]) begin
-    s3.luma_count        <= luma_capped ? limit : count_free[0];
-    s3.luma_lod          <= luma_lod_base + bias;
-    s3.chroma_count_free <= count_free[1];
-    s3.chroma_difference <= difference[1];
-    s3.chroma_lod_minor  <= {2'd0, s2.lmin[1]} + bias;
-    s3.chroma_lod_major  <= lmaj_wide[1] + bias;
-    s3.major_a           <= s2.major_a;
-    s3.u                 <= s2.u;
-    s3.v                 <= s2.v;
-    s3.jacobian          <= s2.jacobian;
-    s3.lw                <= s2.lw;
-    s3.lh                <= s2.lh;
-    s3.last_level        <= s2.last_level;
-    s3.depth10           <= s2.depth10;
-    s3.descriptor        <= s2.descriptor;
-    s3.two_levels        <= s2.two_levels;
-    s3.tag               <= s2.tag;
-    s3.both              <= s2.both;
+  always_ff @(posedge stage_clk[5]) begin
+    s5.luma_count        <= luma_capped ? limit : count_free[0];
+    s5.luma_lod          <= luma_capped ? luma_lod_capped : luma_lod_free;
+    s5.chroma_count_free <= count_free[1];
+    s5.chroma_difference <= difference[1];
+    s5.chroma_lod_minor  <= {2'd0, s4.lmin[1]} + bias;
+    s5.chroma_lod_major  <= lmaj_wide[1] + bias;
+    s5.major_a           <= s4.major_a;
+    s5.source            <= s4.source;
+    s5.info              <= s4.info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: chroma cap, LOD clamps and levels
+  // Stage 6: chroma cap and LOD bounds
   // --------------------------------------------------------------------------
 
   typedef struct packed {
     logic [1:0][4:0]  count;
-    logic [1:0][3:0]  level;
-    logic [1:0][3:0]  level2;
-    logic [7:0]       level_frac;
+    logic [1:0][13:0] lod;
+    logic [11:0]      lod_ceiling;
+    logic [11:0]      lod_floor;
     logic [1:0]       major_a;
-    logic [31:0]      u;
-    logic [31:0]      v;
-    logic [3:0][31:0] jacobian;
-    logic [3:0]       lw;
-    logic [3:0]       lh;
-    logic             depth10;
-    logic [2:0]       descriptor;
-    logic             two_levels;
-    logic [14:0]      tag;
-    logic             both;
-  } stage4_t;
+    source_t          source;
+    info_t            info;
+  } stage6_t;
 
-  stage4_t          s4;
-  logic [13:0]      lod_low;
-  logic [13:0]      lod_high;
-  logic [13:0]      last_lod;
-  logic [13:0]      lod_ceiling;
-  logic             low_below_ceiling;
-  logic [13:0]      cap_log;
-  logic             chroma_capped;
-  logic [4:0]       chroma_count;
-  logic [1:0][13:0] lod_candidate;
-  logic [1:0]       above_low;
-  logic [1:0]       below_ceiling;
+  stage6_t     s6;
+  logic [13:0] cap_log;
+  logic        chroma_capped;
+  logic [13:0] last_lod;
+  logic [13:0] lod_ceiling;
+  logic [11:0] lod_floor;
+
+  // Chroma count capped at the luma count, which is never above the limit
+  assign cap_log       = {3'd0, log2n(s5.luma_count)};
+  assign chroma_capped = $signed(s5.chroma_difference) > $signed(cap_log);
+
+  // min(max(x, lo), hi) followed by min(max(x, 0), last * 256) reduces to
+  // min(max(x, lo), min(hi, last * 256)) because lo is never negative. The
+  // floor is the result for any x at or below lo.
+  assign last_lod    = {2'd0, s5.source.last_level, 8'd0};
+  assign lod_ceiling = (lod_high < last_lod) ? lod_high : last_lod;
+  assign lod_floor   = (lod_low < lod_ceiling) ? lod_low[11:0] : lod_ceiling[11:0];
+
+  always_ff @(posedge stage_clk[6]) begin
+    s6.count[0]    <= s5.luma_count;
+    s6.count[1]    <= chroma_capped ? s5.luma_count : s5.chroma_count_free;
+    s6.lod[0]      <= s5.luma_lod;
+    s6.lod[1]      <= chroma_capped ? s5.chroma_lod_major - cap_log : s5.chroma_lod_minor;
+    s6.lod_ceiling <= lod_ceiling[11:0];
+    s6.lod_floor   <= lod_floor;
+    s6.major_a     <= s5.major_a;
+    s6.source      <= s5.source;
+    s6.info        <= s5.info;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 7: LOD clamps and levels
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0][4:0] count;
+    logic [1:0][3:0] level;
+    logic [1:0][3:0] level2;
+    logic [7:0]      level_frac;
+    logic [1:0]      major_a;
+    source_t         source;
+    info_t           info;
+  } stage7_t;
+
+  stage7_t          s7;
   logic [1:0][11:0] lod;
   logic [1:0][3:0]  level;
   logic [1:0][3:0]  level2;
 
-  // min(max(x, lo), hi) followed by min(max(x, 0), last * 256) reduces to
-  // min(max(x, lo), min(hi, last * 256)) because lo is never negative.
-  assign lod_low           = {2'd0, active.lod_min, 4'd0};
-  assign lod_high          = {2'd0, active.lod_max, 4'd0};
-  assign last_lod          = {2'd0, s3.last_level, 8'd0};
-  assign lod_ceiling       = (lod_high < last_lod) ? lod_high : last_lod;
-  assign low_below_ceiling = lod_low < lod_ceiling;
-
-  // Chroma count capped at the luma count, which is never above the limit
-  assign cap_log       = {3'd0, log2n(s3.luma_count)};
-  assign chroma_capped = $signed(s3.chroma_difference) > $signed(cap_log);
-  assign chroma_count  = chroma_capped ? s3.luma_count : s3.chroma_count_free;
-
-  assign lod_candidate[0] = s3.luma_lod;
-  assign lod_candidate[1] = chroma_capped ? s3.chroma_lod_major - cap_log : s3.chroma_lod_minor;
-
-  // Chroma bound compares are made on both candidates before the cap is known
-  logic [14:0] major_low_margin;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [14:0] major_ceiling_margin;
-  // verilator lint_on UNUSEDSIGNAL
-
-  assign major_low_margin     = {s3.chroma_lod_major[13], s3.chroma_lod_major} - {1'b0, cap_log} - {1'b0, lod_low};
-  assign major_ceiling_margin = {s3.chroma_lod_major[13], s3.chroma_lod_major} - {1'b0, cap_log} - {1'b0, lod_ceiling};
-
-  assign above_low[0]     = $signed(s3.luma_lod) > $signed(lod_low);
-  assign below_ceiling[0] = $signed(s3.luma_lod) < $signed(lod_ceiling);
-
-  always_comb begin
-    if (chroma_capped) begin
-      above_low[1]     = !major_low_margin[14] & (major_low_margin != 15'd0);
-      below_ceiling[1] = major_ceiling_margin[14];
-    end else begin
-      above_low[1]     = $signed(s3.chroma_lod_minor) > $signed(lod_low);
-      below_ceiling[1] = $signed(s3.chroma_lod_minor) < $signed(lod_ceiling);
-    end
-  end
-
   for (genvar plane = 0; plane < 2; plane++) begin : g_level
+    logic above_low;
+    logic below_ceiling;
+
+    assign above_low     = $signed(s6.lod[plane]) > $signed(lod_low);
+    assign below_ceiling = $signed(s6.lod[plane]) < $signed({2'd0, s6.lod_ceiling});
+
     always_comb begin
-      if (!above_low[plane]) begin
-        lod[plane] = low_below_ceiling ? lod_low[11:0] : lod_ceiling[11:0];
-      end else if (below_ceiling[plane]) begin
-        lod[plane] = lod_candidate[plane][11:0];
+      if (!above_low) begin
+        lod[plane] = s6.lod_floor;
+      end else if (below_ceiling) begin
+        lod[plane] = s6.lod[plane][11:0];
       end else begin
-        lod[plane] = lod_ceiling[11:0];
+        lod[plane] = s6.lod_ceiling;
       end
     end
 
     // Rounding never passes last_level because lod is already clamped to it
     always_comb begin
-      if (s3.two_levels) begin
+      if (s6.info.two_levels) begin
         level[plane]  = lod[plane][11:8];
-        level2[plane] = (lod[plane][11:8] == s3.last_level) ? s3.last_level : lod[plane][11:8] + 4'd1;
+        level2[plane] = (lod[plane][11:8] == s6.source.last_level) ? s6.source.last_level : lod[plane][11:8] + 4'd1;
       end else begin
         level[plane]  = lod[plane][11:8] + {3'd0, lod[plane][7]};
         level2[plane] = lod[plane][11:8] + {3'd0, lod[plane][7]};
@@ -412,249 +497,332 @@ module footprint_pipe
     end
   end
 
-  always_ff @(posedge stage_clk[4]) begin
-    s4.count[0]   <= s3.luma_count;
-    s4.count[1]   <= chroma_count;
-    s4.level      <= level;
-    s4.level2     <= level2;
-    s4.level_frac <= s3.two_levels ? lod[0][7:0] : 8'd0;
-    s4.major_a    <= s3.major_a;
-    s4.u          <= s3.u;
-    s4.v          <= s3.v;
-    s4.jacobian   <= s3.jacobian;
-    s4.lw         <= s3.lw;
-    s4.lh         <= s3.lh;
-    s4.depth10    <= s3.depth10;
-    s4.descriptor <= s3.descriptor;
-    s4.two_levels <= s3.two_levels;
-    s4.tag        <= s3.tag;
-    s4.both       <= s3.both;
+  always_ff @(posedge stage_clk[7]) begin
+    s7.count      <= s6.count;
+    s7.level      <= level;
+    s7.level2     <= level2;
+    s7.level_frac <= s6.info.two_levels ? lod[0][7:0] : 8'd0;
+    s7.major_a    <= s6.major_a;
+    s7.source     <= s6.source;
+    s7.info       <= s6.info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: major vector in texels at the first level
+  // Stage 8: major vector and centre exponents at the first level
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [1:0][1:0][23:0] delta_mag;
+    logic [1:0][1:0][22:0] delta_mantissa;
     logic [1:0][1:0]       delta_negative;
+    logic [1:0][1:0][4:0]  delta_right;
+    logic [1:0][1:0]       delta_zero;
+    logic [1:0][1:0]       delta_saturate;
+    logic [1:0][22:0]      centre_mantissa;
+    logic [1:0]            centre_negative;
+    logic [1:0][1:0][4:0]  centre_right;
+    logic [1:0][1:0]       centre_zero;
+    logic [1:0][1:0]       centre_saturate;
     logic [1:0][11:0]      recip;
     logic [1:0][4:0]       count;
     logic [1:0][3:0]       level;
     logic [1:0][3:0]       level2;
     logic [7:0]            level_frac;
-    logic [31:0]           u;
-    logic [31:0]           v;
-    logic [3:0]            lw;
-    logic [3:0]            lh;
-    logic                  depth10;
-    logic [2:0]            descriptor;
-    logic                  two_levels;
-    logic [14:0]           tag;
-    logic                  both;
-  } stage5_t;
+    info_t                 info;
+  } stage8_t;
 
-  stage5_t               s5;
-  logic [1:0][1:0][9:0]  s4_offset;
+  stage8_t               s8;
+  logic [1:0][31:0]      centre_value;
+  logic [1:0][3:0]       axis_scale;
   logic [1:0][1:0][31:0] major_vector;
-  logic [1:0][1:0][23:0] delta_mag;
+  logic [1:0][1:0][4:0]  delta_right;
+  logic [1:0][1:0]       delta_zero;
+  logic [1:0][1:0]       delta_saturate;
+  logic [1:0][1:0][4:0]  centre_right;
+  logic [1:0][1:0]       centre_zero;
+  logic [1:0][1:0]       centre_saturate;
+  logic [1:0][1:0][22:0] delta_mantissa;
   logic [1:0][1:0]       delta_negative;
+  logic [1:0][11:0]      recip;
 
-  // Offset is plane size - level + 10 - 150; chroma planes are one size down
+  assign centre_value[0] = s7.source.u;
+  assign centre_value[1] = s7.source.v;
+  assign axis_scale[0]   = s7.source.lw;
+  assign axis_scale[1]   = s7.source.lh;
+
+  // Chroma planes are one size down, which adds one to the limit
   for (genvar plane = 0; plane < 2; plane++) begin : g_major
-    assign s4_offset[plane][0] = $signed({6'd0, s4.lw}) - $signed({6'd0, s4.level[plane]}) - 10'sd140 - 10'(plane);
-    assign s4_offset[plane][1] = $signed({6'd0, s4.lh}) - $signed({6'd0, s4.level[plane]}) - 10'sd140 - 10'(plane);
-    assign major_vector[plane] = s4.major_a[plane] ? s4.jacobian[1:0] : s4.jacobian[3:2];
+    assign major_vector[plane] = s7.major_a[plane] ? s7.source.jacobian[1:0] : s7.source.jacobian[3:2];
+    assign recip[plane]        = half_step_recip(s7.count[plane]);
 
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      fp32_to_fixed u_fixed (
-        .value     (major_vector[plane][axis]),
-        .offset    (s4_offset[plane][axis]),
-        .magnitude (delta_mag[plane][axis]),
-        .negative  (delta_negative[plane][axis])
+      assign delta_mantissa[plane][axis] = major_vector[plane][axis][22:0];
+      assign delta_negative[plane][axis] = major_vector[plane][axis][31];
+
+      fp32_to_fixed #(
+        .LIMIT (140 + plane)
+      ) u_delta (
+        .value    (major_vector[plane][axis][30:0]),
+        .scale    (axis_scale[axis]),
+        .level    (s7.level[plane]),
+        .right    (delta_right[plane][axis]),
+        .zero     (delta_zero[plane][axis]),
+        .saturate (delta_saturate[plane][axis])
+      );
+
+      fp32_to_fixed #(
+        .LIMIT (140 + plane)
+      ) u_centre (
+        .value    (centre_value[axis][30:0]),
+        .scale    (axis_scale[axis]),
+        .level    (s7.level[plane]),
+        .right    (centre_right[plane][axis]),
+        .zero     (centre_zero[plane][axis]),
+        .saturate (centre_saturate[plane][axis])
       );
     end
   end
 
-  always_ff @(posedge stage_clk[5]) begin
-    s5.delta_mag      <= delta_mag;
-    s5.delta_negative <= delta_negative;
-    for (int plane = 0; plane < 2; plane++) begin
-      s5.recip[plane] <= half_step_recip(s4.count[plane]);
-    end
-    s5.count      <= s4.count;
-    s5.level      <= s4.level;
-    s5.level2     <= s4.level2;
-    s5.level_frac <= s4.level_frac;
-    s5.u          <= s4.u;
-    s5.v          <= s4.v;
-    s5.lw         <= s4.lw;
-    s5.lh         <= s4.lh;
-    s5.depth10    <= s4.depth10;
-    s5.descriptor <= s4.descriptor;
-    s5.two_levels <= s4.two_levels;
-    s5.tag        <= s4.tag;
-    s5.both       <= s4.both;
+  always_ff @(posedge stage_clk[8]) begin
+    s8.delta_mantissa     <= delta_mantissa;
+    s8.delta_negative     <= delta_negative;
+    s8.delta_right        <= delta_right;
+    s8.delta_zero         <= delta_zero;
+    s8.delta_saturate     <= delta_saturate;
+    s8.centre_mantissa[0] <= s7.source.u[22:0];
+    s8.centre_mantissa[1] <= s7.source.v[22:0];
+    s8.centre_negative[0] <= s7.source.u[31];
+    s8.centre_negative[1] <= s7.source.v[31];
+    s8.centre_right       <= centre_right;
+    s8.centre_zero        <= centre_zero;
+    s8.centre_saturate    <= centre_saturate;
+    s8.recip              <= recip;
+    s8.count              <= s7.count;
+    s8.level              <= s7.level;
+    s8.level2             <= s7.level2;
+    s8.level_frac         <= s7.level_frac;
+    s8.info               <= s7.info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: half-step products, first half
+  // Stage 9: major vector and centre in texels
   // --------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [1:0][1:0][22:0] product_high;
-    logic [1:0][1:0][12:0] product_low;
+    logic [1:0][1:0][23:0] delta_mag;
     logic [1:0][1:0]       delta_negative;
+    logic [1:0][1:0][23:0] centre_mag;
+    logic [1:0]            centre_negative;
+    logic [1:0][6:0]       recip_negative;
+    logic [1:0][6:0]       recip_one;
+    logic [1:0][6:0]       recip_two;
     logic [1:0][4:0]       count;
     logic [1:0][3:0]       level;
     logic [1:0][3:0]       level2;
     logic [7:0]            level_frac;
-    logic [31:0]           u;
-    logic [31:0]           v;
-    logic [3:0]            lw;
-    logic [3:0]            lh;
-    logic                  depth10;
-    logic [2:0]            descriptor;
-    logic                  two_levels;
-    logic [14:0]           tag;
-    logic                  both;
-  } stage6_t;
+    info_t                 info;
+  } stage9_t;
 
-  stage6_t               s6;
-  logic [1:0][1:0][22:0] product_high;
-  logic [1:0][1:0][24:0] product_low;
+  stage9_t               s9;
+  logic [1:0][1:0][23:0] delta_mag;
+  logic [1:0][1:0][23:0] centre_mag;
+  logic [1:0][6:0]       recip_negative;
+  logic [1:0][6:0]       recip_one;
+  logic [1:0][6:0]       recip_two;
 
-  // The product is split at bit 12 of the magnitude so that each half fits
-  // in one stage. A negative value needs floor((|d| * R - 1) / 4096), so
-  // the 1 is taken off the low half here and only its bits 24:12 are kept.
-  for (genvar plane = 0; plane < 2; plane++) begin : g_product
+  for (genvar plane = 0; plane < 2; plane++) begin : g_shift
+    convert_booth_encode #(
+      .DIGITS (7)
+    ) u_encode (
+      .multiplier ({2'b00, s8.recip[plane]}),
+      .negative   (recip_negative[plane]),
+      .one        (recip_one[plane]),
+      .two        (recip_two[plane])
+    );
+
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [23:0] low_half;
-
-      assign product_high[plane][axis] = s5.delta_mag[plane][axis][22:12] * s5.recip[plane];
-      assign low_half                  = s5.delta_mag[plane][axis][11:0] * s5.recip[plane];
-      assign product_low[plane][axis]  = {1'b0, low_half} - {24'd0, s5.delta_negative[plane][axis]};
+      assign delta_mag[plane][axis]  = significand_shift(s8.delta_mantissa[plane][axis], s8.delta_right[plane][axis],
+                                                         s8.delta_zero[plane][axis], s8.delta_saturate[plane][axis]);
+      assign centre_mag[plane][axis] = significand_shift(s8.centre_mantissa[axis], s8.centre_right[plane][axis],
+                                                         s8.centre_zero[plane][axis], s8.centre_saturate[plane][axis]);
     end
   end
 
-  always_ff @(posedge stage_clk[6]) begin
-    for (int plane = 0; plane < 2; plane++) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        s6.product_high[plane][axis] <= product_high[plane][axis];
-        s6.product_low[plane][axis]  <= product_low[plane][axis][24:12];
-      end
-    end
-    s6.delta_negative <= s5.delta_negative;
-    s6.count          <= s5.count;
-    s6.level          <= s5.level;
-    s6.level2         <= s5.level2;
-    s6.level_frac     <= s5.level_frac;
-    s6.u              <= s5.u;
-    s6.v              <= s5.v;
-    s6.lw             <= s5.lw;
-    s6.lh             <= s5.lh;
-    s6.depth10        <= s5.depth10;
-    s6.descriptor     <= s5.descriptor;
-    s6.two_levels     <= s5.two_levels;
-    s6.tag            <= s5.tag;
-    s6.both           <= s5.both;
+  always_ff @(posedge stage_clk[9]) begin
+    s9.delta_mag       <= delta_mag;
+    s9.delta_negative  <= s8.delta_negative;
+    s9.centre_mag      <= centre_mag;
+    s9.centre_negative <= s8.centre_negative;
+    s9.recip_negative  <= recip_negative;
+    s9.recip_one       <= recip_one;
+    s9.recip_two       <= recip_two;
+    s9.count           <= s8.count;
+    s9.level           <= s8.level;
+    s9.level2          <= s8.level2;
+    s9.level_frac      <= s8.level_frac;
+    s9.info            <= s8.info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: half step and centre position
+  // Stage 10: half-step products in carry-save form
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0][1:0][1:0][35:0] product;
+    logic [1:0][1:0]            delta_negative;
+    logic [1:0][1:0][23:0]      centre_mag;
+    logic [1:0]                 centre_negative;
+    logic [1:0][4:0]            count;
+    logic [1:0][3:0]            level;
+    logic [1:0][3:0]            level2;
+    logic [7:0]                 level_frac;
+    info_t                      info;
+  } stage10_t;
+
+  stage10_t                   s10;
+  logic [1:0][1:0][1:0][35:0] product;
+
+  // delta = (d * R2N) >>> 12 is formed on |d|. A negative d needs
+  // floor((|d| * R - 1) / 4096), so the 1 is taken off as an all-ones row
+  // and the quotient is inverted in the next stage.
+  for (genvar plane = 0; plane < 2; plane++) begin : g_product
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      logic [6:0][35:0] rows;
+
+      convert_booth_rows #(
+        .MULTIPLICAND_WIDTH (24),
+        .DIGITS             (7),
+        .WIDTH              (36)
+      ) u_rows (
+        .multiplicand (s9.delta_mag[plane][axis]),
+        .negative     (s9.recip_negative[plane]),
+        .one          (s9.recip_one[plane]),
+        .two          (s9.recip_two[plane]),
+        .rows         (rows)
+      );
+
+      filter_carry_save #(
+        .ROWS  (8),
+        .WIDTH (36)
+      ) u_reduce (
+        .rows    ({{36{s9.delta_negative[plane][axis]}}, rows}),
+        .reduced (product[plane][axis])
+      );
+    end
+  end
+
+  always_ff @(posedge stage_clk[10]) begin
+    s10.product         <= product;
+    s10.delta_negative  <= s9.delta_negative;
+    s10.centre_mag      <= s9.centre_mag;
+    s10.centre_negative <= s9.centre_negative;
+    s10.count           <= s9.count;
+    s10.level           <= s9.level;
+    s10.level2          <= s9.level2;
+    s10.level_frac      <= s9.level_frac;
+    s10.info            <= s9.info;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 11: half step and signed centre
   // --------------------------------------------------------------------------
 
   typedef struct packed {
     logic [1:0][1:0][23:0] delta;
-    logic [1:0][1:0][23:0] centre_mag;
-    logic [1:0][1:0]       centre_negative;
+    logic [1:0][1:0][23:0] centre;
+    logic [1:0][3:0]       steps_back;
+    logic [1:0][2:0]       steps_ones;
     logic [1:0][4:0]       count;
     logic [1:0][3:0]       level;
     logic [1:0][3:0]       level2;
     logic [7:0]            level_frac;
-    logic                  depth10;
-    logic [2:0]            descriptor;
-    logic                  two_levels;
-    logic [14:0]           tag;
-    logic                  both;
-  } stage7_t;
+    info_t                 info;
+  } stage11_t;
 
-  stage7_t               s7;
-  logic [1:0][1:0][9:0]  s6_offset;
+  stage11_t              s11;
   logic [1:0][1:0][23:0] delta;
-  logic [1:0][1:0][23:0] centre_mag;
-  logic [1:0][1:0]       centre_negative;
+  logic [1:0][1:0][23:0] centre;
+  logic [1:0][3:0]       steps_back;
+  logic [1:0][2:0]       steps_ones;
 
-  for (genvar plane = 0; plane < 2; plane++) begin : g_centre
-    assign s6_offset[plane][0] = $signed({6'd0, s6.lw}) - $signed({6'd0, s6.level[plane]}) - 10'sd140 - 10'(plane);
-    assign s6_offset[plane][1] = $signed({6'd0, s6.lh}) - $signed({6'd0, s6.level[plane]}) - 10'sd140 - 10'(plane);
+  for (genvar plane = 0; plane < 2; plane++) begin : g_delta
+    assign steps_back[plane] = 4'(s10.count[plane] - 5'd1);
+    assign steps_ones[plane] = 3'(steps_back[plane][0]) + 3'(steps_back[plane][1])
+                             + 3'(steps_back[plane][2]) + 3'(steps_back[plane][3]);
 
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [23:0] quotient;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [35:0] total;
+      // verilator lint_on UNUSEDSIGNAL
+      logic        negative;
 
-      assign quotient            = {1'b0, s6.product_high[plane][axis]} + {{11{s6.product_low[plane][axis][12]}}, s6.product_low[plane][axis]};
-      assign delta[plane][axis]  = quotient ^ {24{s6.delta_negative[plane][axis]}};
-
-      fp32_to_fixed u_fixed (
-        .value     (axis == 0 ? s6.u : s6.v),
-        .offset    (s6_offset[plane][axis]),
-        .magnitude (centre_mag[plane][axis]),
-        .negative  (centre_negative[plane][axis])
-      );
+      assign total               = s10.product[plane][axis][0] + s10.product[plane][axis][1];
+      assign delta[plane][axis]  = total[35:12] ^ {24{s10.delta_negative[plane][axis]}};
+      assign negative            = s10.centre_negative[axis];
+      assign centre[plane][axis] = (s10.centre_mag[plane][axis] ^ {24{negative}}) + {23'd0, negative};
     end
   end
 
-  always_ff @(posedge stage_clk[7]) begin
-    s7.delta           <= delta;
-    s7.centre_mag      <= centre_mag;
-    s7.centre_negative <= centre_negative;
-    s7.count           <= s6.count;
-    s7.level           <= s6.level;
-    s7.level2          <= s6.level2;
-    s7.level_frac      <= s6.level_frac;
-    s7.depth10         <= s6.depth10;
-    s7.descriptor      <= s6.descriptor;
-    s7.two_levels      <= s6.two_levels;
-    s7.tag             <= s6.tag;
-    s7.both            <= s6.both;
+  always_ff @(posedge stage_clk[11]) begin
+    s11.delta      <= delta;
+    s11.centre     <= centre;
+    s11.steps_back <= steps_back;
+    s11.steps_ones <= steps_ones;
+    s11.count      <= s10.count;
+    s11.level      <= s10.level;
+    s11.level2     <= s10.level2;
+    s11.level_frac <= s10.level_frac;
+    s11.info       <= s10.info;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: first probe position and step
+  // Stage 12: first probe position and step
   // --------------------------------------------------------------------------
 
   plane_t [1:0]          plane_out;
   logic [1:0][1:0][23:0] start;
 
+  // start = centre - (N - 1) * delta. Each set bit i of N - 1 adds
+  // ~(delta << i) + 1, and the ones are counted in the previous stage. The
+  // six rows go through three carry-save levels before the one add.
   for (genvar plane = 0; plane < 2; plane++) begin : g_start
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [23:0] centre;
-      logic [3:0]  steps_back;
+      logic [3:0][23:0] back;
+      logic [1:0][23:0] first;
+      logic [1:0][23:0] second;
+      logic [1:0][23:0] third;
+      logic [1:0][23:0] last;
 
-      assign centre              = (s7.centre_mag[plane][axis] ^ {24{s7.centre_negative[plane][axis]}}) + {23'd0, s7.centre_negative[plane][axis]};
-      assign steps_back          = 4'(s7.count[plane] - 5'd1);
-      assign start[plane][axis]  = centre - 24'(s7.delta[plane][axis] * steps_back);
+      for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_row
+        assign back[bit_index] = s11.steps_back[plane][bit_index] ? ~(s11.delta[plane][axis] << bit_index) : 24'd0;
+      end
+
+      assign first  = compress(s11.centre[plane][axis], {21'd0, s11.steps_ones[plane]}, back[0]);
+      assign second = compress(back[1], back[2], back[3]);
+      assign third  = compress(first[0], first[1], second[0]);
+      assign last   = compress(third[0], third[1], second[1]);
+
+      assign start[plane][axis] = last[0] + last[1];
     end
 
     assign plane_out[plane].start_s = start[plane][0];
     assign plane_out[plane].start_t = start[plane][1];
-    assign plane_out[plane].step_s  = {s7.delta[plane][0][22:0], 1'b0};
-    assign plane_out[plane].step_t  = {s7.delta[plane][1][22:0], 1'b0};
-    assign plane_out[plane].count   = s7.count[plane];
-    assign plane_out[plane].level   = s7.level[plane];
-    assign plane_out[plane].level2  = s7.level2[plane];
+    assign plane_out[plane].step_s  = {s11.delta[plane][0][22:0], 1'b0};
+    assign plane_out[plane].step_t  = {s11.delta[plane][1][22:0], 1'b0};
+    assign plane_out[plane].count   = s11.count[plane];
+    assign plane_out[plane].level   = s11.level[plane];
+    assign plane_out[plane].level2  = s11.level2[plane];
   end
 
-  always_ff @(posedge stage_clk[8]) begin
+  always_ff @(posedge stage_clk[12]) begin
     out_pixel.luma       <= plane_out[0];
     out_pixel.chroma     <= plane_out[1];
-    out_pixel.two_levels <= s7.two_levels;
-    out_pixel.level_frac <= s7.level_frac;
-    out_pixel.depth10    <= s7.depth10;
-    out_pixel.descriptor <= s7.descriptor;
-    out_pixel.tag        <= s7.tag;
+    out_pixel.two_levels <= s11.info.two_levels;
+    out_pixel.level_frac <= s11.level_frac;
+    out_pixel.depth10    <= s11.info.depth10;
+    out_pixel.descriptor <= s11.info.descriptor;
+    out_pixel.tag        <= s11.info.tag;
     out_pixel.position   <= POSITION;
-    out_pixel.both       <= s7.both;
+    out_pixel.both       <= s11.info.both;
   end
 
 endmodule

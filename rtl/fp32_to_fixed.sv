@@ -1,52 +1,40 @@
 // ============================================================================
 // fp32_to_fixed.sv
-// FP32 to saturated fixed-point magnitude and sign
+// Shift and range decode of an FP32 to fixed conversion
 // ============================================================================
 
-module fp32_to_fixed (
-  input  logic [31:0]       value,
-  input  logic signed [9:0] offset,
-  output logic [23:0]       magnitude,
-  output logic              negative
+module fp32_to_fixed #(
+  parameter int LIMIT = 142
+) (
+  input  logic [30:0] value,
+  input  logic [3:0]  scale,
+  input  logic [3:0]  level,
+  output logic [4:0]  right,
+  output logic        zero,
+  output logic        saturate
 );
 
-  // offset is scale + fraction bits - 150, so the left shift applied to the
-  // 24-bit significand is exponent + offset. Every caller keeps it below
-  // zero for normal inputs that do not saturate.
+  // The significand {1, mantissa} is shifted right by LIMIT + level - scale
+  // - exponent, where LIMIT is 150 less the fraction bits. The caller
+  // applies the shift in the next stage.
 
-  logic [7:0]        exponent;
-  logic [22:0]       mantissa;
-  logic              zero;
-  logic              saturate;
-  logic signed [9:0] shift;
-  logic [9:0]        right;
-  logic [23:0]       shifted;
+  logic [7:0] exponent;
+  logic       special;
+  logic [9:0] distance;
+  logic       overflow;
 
   assign exponent = value[30:23];
-  assign mantissa = value[22:0];
-  assign negative = value[31];
 
   // Zero, denormal and NaN inputs
-  assign zero = (exponent == 8'd0) | ((exponent == 8'hFF) & (mantissa != 23'd0));
+  assign special = (exponent == 8'd0) | ((exponent == 8'hFF) & (value[22:0] != 23'd0));
 
-  // Shift amount
-  assign shift    = $signed({2'b00, exponent}) + offset;
-  assign saturate = !shift[9] | (exponent == 8'hFF);
-  assign right    = -shift;
+  assign distance = 10'(LIMIT) + {6'd0, level} - {6'd0, scale} - {2'd0, exponent};
+  assign overflow = distance[9] | (distance == 10'd0) | (exponent == 8'hFF);
 
-  // Right shifts of 24 and above leave nothing
-  assign shifted = {1'b1, mantissa} >> right[4:0];
-
-  always_comb begin
-    if (zero) begin
-      magnitude = 24'd0;
-    end else if (saturate) begin
-      magnitude = 24'h7FFFFF;
-    end else if (right[9:5] != 5'd0) begin
-      magnitude = 24'd0;
-    end else begin
-      magnitude = shifted;
-    end
-  end
+  // Shifts of 32 and above are flagged as zero here. Shifts of 24 to 31
+  // clear the significand in the shifter.
+  assign right    = distance[4:0];
+  assign zero     = special | (!overflow & (distance[9:5] != 5'd0));
+  assign saturate = !special & overflow;
 
 endmodule

@@ -32,89 +32,97 @@ module probe_lane
   output logic        busy
 );
 
-  localparam int PW = (QUEUE_DEPTH > 2) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int CW = $clog2(QUEUE_DEPTH + 1);
 
   // --------------------------------------------------------------------------
   // Pixel queue
   // --------------------------------------------------------------------------
 
+  // The queue shifts down on a pop, so the head always sits in entry 0 and
+  // the stepping logic starts from flops rather than from a read
+  // multiplexer.
   pixel_t [QUEUE_DEPTH-1:0] entry;
-  logic [PW-1:0]            write_pointer;
-  logic [PW-1:0]            write_pointer_second;
-  logic [PW-1:0]            read_pointer;
   logic [CW-1:0]            count;
+  logic [CW-1:0]            kept;
   logic [CW-1:0]            count_next;
   logic                     pop;
   pixel_t                   head;
   logic                     head_valid;
 
-  function automatic logic [PW-1:0] next_pointer(input logic [PW-1:0] pointer);
-    return (pointer == PW'(QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
-  endfunction
-
-  assign write_pointer_second = next_pointer(write_pointer);
-  assign count_next           = count + CW'(push_first) + CW'(push_second) - CW'(pop);
-  assign queue_full_next      = count_next > CW'(QUEUE_DEPTH - MAX_PUSH);
+  assign kept            = count - CW'(pop);
+  assign count_next      = kept + CW'(push_first) + CW'(push_second);
+  assign queue_full_next = count_next > CW'(QUEUE_DEPTH - MAX_PUSH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
+      count <= '0;
     end else begin
-      if (push_second) begin
-        write_pointer <= next_pointer(write_pointer_second);
-      end else if (push_first) begin
-        write_pointer <= write_pointer_second;
-      end
-      if (pop) begin
-        read_pointer <= next_pointer(read_pointer);
-      end
       count <= count_next;
     end
   end
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic   shift;
     logic   write_first;
     logic   write_second;
     logic   entry_clk;
+    pixel_t behind;
     pixel_t data;
 
-    assign write_first  = push_first & (write_pointer == PW'(k));
-    assign write_second = push_second & (write_pointer_second == PW'(k));
+    if (k < QUEUE_DEPTH - 1) begin : g_shift
+      assign shift  = pop & (count > CW'(k + 1));
+      assign behind = entry[k+1];
+    end else begin : g_last
+      assign shift  = 1'b0;
+      assign behind = '0;
+    end
+
+    assign write_first  = push_first & (kept == CW'(k));
+    assign write_second = push_second & (kept + CW'(1) == CW'(k));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_first | write_second),
+      .enable      (shift | write_first | write_second),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= write_second ? push_second_pixel : push_first_pixel;
+      if (shift) begin
+        data <= behind;
+      end else if (write_second) begin
+        data <= push_second_pixel;
+      end else begin
+        data <= push_first_pixel;
+      end
     end
 
     assign entry[k] = data;
   end
 
-  assign head       = entry[read_pointer];
+  assign head       = entry[0];
   assign head_valid = count != '0;
 
   // --------------------------------------------------------------------------
   // Stepping state
   // --------------------------------------------------------------------------
 
-  // Positions of the next luma and chroma probe are kept ready, so one probe
-  // leaves per cycle with a single 24-bit add in the loop.
+  // The positions of the next luma probe and of the next chroma advance are
+  // kept in flops. They step with a single 24-bit add, and they are loaded
+  // with the start of a pass as the pass begins, so no start multiplexer
+  // sits in front of the adders. The halving flags of the second level
+  // (at most one level below the first) are set as that pass begins.
   logic [3:0]  probe_index;
+  logic        at_first;
   logic        level_pass;
+  logic        luma_halve;
+  logic        chroma_halve;
   logic [4:0]  accumulator;
   logic        last_valid;
-  logic [23:0] luma_next_s;
-  logic [23:0] luma_next_t;
-  logic [23:0] chroma_next_s;
-  logic [23:0] chroma_next_t;
+  logic [23:0] luma_s;
+  logic [23:0] luma_t;
+  logic [23:0] chroma_s;
+  logic [23:0] chroma_t;
   logic [14:0] last_x;
   logic [14:0] last_y;
 
@@ -123,12 +131,11 @@ module probe_lane
   logic        last_probe;
   logic [5:0]  chroma_sum;
   logic        advance;
-  logic [23:0] luma_s;
-  logic [23:0] luma_t;
-  logic [23:0] chroma_s;
-  logic [23:0] chroma_t;
-  logic        luma_halve;
-  logic        chroma_halve;
+  logic        restart;
+  logic        load_start;
+  // verilator lint_off UNUSEDSIGNAL
+  pixel_t      start_source;
+  // verilator lint_on UNUSEDSIGNAL
   logic [14:0] luma_x;
   logic [14:0] luma_y;
   logic [7:0]  luma_fx;
@@ -155,20 +162,11 @@ module probe_lane
   endfunction
   // verilator lint_on UNUSEDSIGNAL
 
-  assign first_of_pass = probe_index == 4'd0;
+  assign first_of_pass = at_first;
   assign last_of_pass  = {1'b0, probe_index} == head.luma.count - 5'd1;
   assign last_probe    = last_of_pass & (level_pass == head.two_levels);
   assign chroma_sum    = {1'b0, accumulator} + {1'b0, head.chroma.count};
   assign advance       = first_of_pass | (chroma_sum >= {1'b0, head.luma.count});
-
-  assign luma_s   = first_of_pass ? head.luma.start_s : luma_next_s;
-  assign luma_t   = first_of_pass ? head.luma.start_t : luma_next_t;
-  assign chroma_s = first_of_pass ? head.chroma.start_s : chroma_next_s;
-  assign chroma_t = first_of_pass ? head.chroma.start_t : chroma_next_t;
-
-  // The second level is at most one below the first
-  assign luma_halve   = level_pass & (head.luma.level2 != head.luma.level);
-  assign chroma_halve = level_pass & (head.chroma.level2 != head.chroma.level);
 
   assign {luma_x, luma_fx}     = quad(luma_s, luma_halve);
   assign {luma_y, luma_fy}     = quad(luma_t, luma_halve);
@@ -190,14 +188,20 @@ module probe_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      probe_index <= 4'd0;
-      level_pass  <= 1'b0;
-      accumulator <= 5'd0;
-      last_valid  <= 1'b0;
+      probe_index  <= 4'd0;
+      at_first     <= 1'b1;
+      level_pass   <= 1'b0;
+      luma_halve   <= 1'b0;
+      chroma_halve <= 1'b0;
+      accumulator  <= 5'd0;
+      last_valid   <= 1'b0;
     end else if (produce) begin
+      at_first <= last_of_pass;
       if (last_of_pass) begin
-        probe_index <= 4'd0;
-        level_pass  <= !last_probe;
+        probe_index  <= 4'd0;
+        level_pass   <= !last_probe;
+        luma_halve   <= !last_probe & (head.luma.level2 != head.luma.level);
+        chroma_halve <= !last_probe & (head.chroma.level2 != head.chroma.level);
         accumulator <= 5'd0;
         last_valid  <= 1'b0;
       end else begin
@@ -216,33 +220,60 @@ module probe_lane
 
   assign pop = produce & last_probe;
 
-  logic step_clk;
-  logic chroma_step_clk;
+  // A pass starts on the same pixel for its second level, on the pixel
+  // behind the head after a pop, or on a pixel pushed into an empty queue.
+  assign restart      = produce & last_of_pass & !last_probe;
+  assign load_start   = restart | pop | (!head_valid & push_first);
+  assign start_source = restart ? head : ((count > CW'(1)) ? entry[1] : push_first_pixel);
 
-  clock_gate u_step_gate (
+  logic luma_clk;
+  logic chroma_clk;
+  logic last_clk;
+
+  clock_gate u_luma_gate (
     .clk         (clk),
-    .enable      (produce),
+    .enable      (load_start | produce),
     .test_enable (scan_en),
-    .gated_clk   (step_clk)
+    .gated_clk   (luma_clk)
   );
 
-  clock_gate u_chroma_step_gate (
+  clock_gate u_chroma_gate (
+    .clk         (clk),
+    .enable      (load_start | (produce & advance)),
+    .test_enable (scan_en),
+    .gated_clk   (chroma_clk)
+  );
+
+  clock_gate u_last_gate (
     .clk         (clk),
     .enable      (produce & advance),
     .test_enable (scan_en),
-    .gated_clk   (chroma_step_clk)
+    .gated_clk   (last_clk)
   );
 
-  always_ff @(posedge step_clk) begin
-    luma_next_s <= luma_s + head.luma.step_s;
-    luma_next_t <= luma_t + head.luma.step_t;
+  always_ff @(posedge luma_clk) begin
+    if (load_start) begin
+      luma_s <= start_source.luma.start_s;
+      luma_t <= start_source.luma.start_t;
+    end else begin
+      luma_s <= luma_s + head.luma.step_s;
+      luma_t <= luma_t + head.luma.step_t;
+    end
   end
 
-  always_ff @(posedge chroma_step_clk) begin
-    chroma_next_s <= chroma_s + head.chroma.step_s;
-    chroma_next_t <= chroma_t + head.chroma.step_t;
-    last_x        <= chroma_x;
-    last_y        <= chroma_y;
+  always_ff @(posedge chroma_clk) begin
+    if (load_start) begin
+      chroma_s <= start_source.chroma.start_s;
+      chroma_t <= start_source.chroma.start_t;
+    end else begin
+      chroma_s <= chroma_s + head.chroma.step_s;
+      chroma_t <= chroma_t + head.chroma.step_t;
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    last_x <= chroma_x;
+    last_y <= chroma_y;
   end
 
   // --------------------------------------------------------------------------

@@ -87,6 +87,9 @@ module result_port
   logic             first_both;
   logic [64:0]      first_head;
   logic             second_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [64:0]      second_entry;
+  // verilator lint_on UNUSEDSIGNAL
   logic [62:0]      second_head;
 
   always_comb begin
@@ -107,7 +110,8 @@ module result_port
   assign first_both   = |(head_both & first_select);
   assign first_head   = entry_by_lane[first_lane];
   assign second_valid = (LANES > 1) & (|(head_valid & second_select));
-  assign second_head  = entry_by_lane[second_lane][62:0];
+  assign second_entry = entry_by_lane[second_lane];
+  assign second_head  = second_entry[62:0];
 
   // --------------------------------------------------------------------------
   // Beat assembly

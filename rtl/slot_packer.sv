@@ -102,32 +102,43 @@ module slot_packer #(
   // Beat assembly
   // --------------------------------------------------------------------------
 
-  // Granted streams fill the slots from slot 0 in stream order
+  // Granted streams fill the slots from slot 0 in stream order. Slot k
+  // takes the granted stream that has k granted streams ahead of it.
   beat_t beat;
 
-  always_comb begin
-    int fill;
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    slot_t slot;
 
-    beat = '0;
-    fill = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (luma_grant[lane] && fill < SLOTS) begin
-        beat[fill].valid   = 1'b1;
-        beat[fill].lane    = 2'(lane);
-        beat[fill].plane   = 1'b0;
-        beat[fill].request = luma_head[lane];
-        fill               = fill + 1;
+    always_comb begin
+      int filled;
+
+      slot   = '0;
+      filled = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (luma_grant[lane]) begin
+          if (filled == k) begin
+            slot.valid   = 1'b1;
+            slot.lane    = 2'(lane);
+            slot.plane   = 1'b0;
+            slot.request = luma_head[lane];
+          end
+          filled = filled + 1;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (chroma_grant[lane]) begin
+          if (filled == k) begin
+            slot.valid   = 1'b1;
+            slot.lane    = 2'(lane);
+            slot.plane   = 1'b1;
+            slot.request = chroma_head[lane];
+          end
+          filled = filled + 1;
+        end
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (chroma_grant[lane] && fill < SLOTS) begin
-        beat[fill].valid   = 1'b1;
-        beat[fill].lane    = 2'(lane);
-        beat[fill].plane   = 1'b1;
-        beat[fill].request = chroma_head[lane];
-        fill               = fill + 1;
-      end
-    end
+
+    assign beat[k] = slot;
   end
 
   // --------------------------------------------------------------------------
