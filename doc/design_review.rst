@@ -25,64 +25,65 @@ placement run records in ``runs/``.
        isotropic quad needs 90 entries per lane for 3.0 cycles (34 with 8).
      - high
      - Reserve at the start of a pixel's first probe, 16 entries per lane.
-     - ``iso``
+     - ``iso_quads``
    * - R2
      - Probes 5 and 6 of lane 0 luma return in one beat. The FIFO has one
        write port, so a quad is lost and later entries pair wrongly.
      - high
      - At most one slot per stream in a beat, asserted by the L1 model.
-     - ``random``, ``workload_full``
+     - ``random_traffic``, ``workload_full``
    * - R3
      - A registered ``res_ready`` is seen a cycle late, so a beat is either
        repeated or the port runs at half rate.
      - high
      - Both ready inputs select the hold path in the same cycle, registers
        within 20 um of the pins.
-     - ``random``, placement run record
+     - ``random_traffic``, placement run record
    * - R4
      - With a toggle commit, a core reset alone makes the ring drop writes and
        the core copy an uncommitted shadow, and a ring reset alone forces a copy.
      - high
      - Four-phase level handshake, each reset clears only its own line, copy
        into a pending set.
-     - ``reset_min``, ``reset_each``
+     - ``reset_min``, ``reset_alone``
    * - R5
      - A core reset with 70 returns outstanding and 38 credits held leaves the
        L1 166 credits for 128 entries and 70 stale quads.
      - high
      - ``rst_n`` also resets the L1's and the shader's sides of the ports.
-     - ``reset_each``
+     - ``reset_alone``
    * - R6
      - An 8-cycle core reset drops about 12 retired load returns, and a ring
        reset drops packets for downstream nodes.
      - high
      - No reset on the pass-through stages or the ring forwarding stage.
-     - ``reset_each``, ``passthrough``
+     - ``reset_alone``, ``pass_through``
    * - R7
      - An acknowledge after a full drain takes about 280 core cycles, and
        without bound while ``res_ready`` is low, so ring writes are lost.
      - medium
      - Acknowledge after the copy, move to active on drain, 12-cycle bound.
-     - ``commit_drain``
+     - ``commit_in_flight``
    * - R8
      - With 4:1 pixels back to back the footprint must hold three cycles in
        four, which valid bits alone cannot do.
      - medium
      - Elastic front end held by a registered almost-full.
-     - ``workload_full``, ``random``
+     - ``workload_full``, ``random_traffic``
    * - R9
      - A 45 um lane band holds cells and macros at 72% (free area 75%), while
        a 36 um pass-through band is 9 to 13% full.
      - high
      - Bands of 31, 53, 53 and 30 um, lane 1 logic allowed in the
        pass-through band at reduced density.
-     - first placement run record
+     - run R03: bands at 45.6, 58.1, 58.2 and 38.7%
    * - R10
      - The stage budget leaves 678 ps of logic after derate, clock variation,
        scan flop delay and setup, not 760 ps.
      - medium
      - Pipeline to 0.68 ns at RVT (0.71 ns with LVT flops).
-     - placement run record
+     - run R03: placed WNS -4.2 ps at SS with scan flops, clock gates,
+       5% OCV and 25 ps uncertainty
 
 2 Checked Without a Finding
 ===========================

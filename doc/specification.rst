@@ -430,7 +430,7 @@ Load     Workload (run)                                   Limit        Measured
 full     4:1 anisotropic bilinear pixels back to back,    reference    not yet measured
          one level, LOD 0 (``workload_full``)
 partial  the same pixels at one per 8 cycles              40% of full  not yet measured
-         (``partial``)
+         (``partial_load``)
 idle     clocks running, no requests (``idle``)           15% of full  not yet measured
 =======  ===============================================  ===========  ================
 
@@ -550,7 +550,7 @@ cycles. The loop is the L1's latency plus about 6 cycles in the block (slot
 queue, texel request register, return register, FIFO write, the
 read-after-write cycle and the read). A lane therefore keeps full rate with an
 L1 latency of up to about 120 cycles, and beyond that its rate falls to 128
-divided by the loop. Against the 100-cycle L1 model of the ``iso`` run this
+divided by the loop. Against the 100-cycle L1 model of the ``iso_quads`` run this
 leaves about 20 cycles of margin. The chroma and context FIFOs run the same
 loop at the same or a lower rate.
 
@@ -632,22 +632,25 @@ with the reference model. Its L1 model serves texel requests from the hash in
 section 7.9 and asserts the return rules (credits, one slot per stream per
 beat, order per stream). Its runs are listed below.
 
-=================  =============================================================
-Run                Content
-=================  =============================================================
-``workload_full``  full load, prints ``probe_rate_pct``, activity for full power
-``iso``            isotropic quads with a 100-cycle L1, prints ``iso_quad_cycles``
-``partial``        partial load, activity for partial power
-``idle``           clocks running and no requests, activity for idle power
-``random``         random back-pressure on ``res_ready`` and ``tex_req_ready``
-``passthrough``    pass-through streaming, two-cycle latency on each beat
-``formats``        8-bit and 10-bit surfaces, 16 probes x 2 levels, LOD clamps
-``reset_each``     each reset alone in mid-traffic, then a commit and a pixel in
-                   the first cycle after it
-``reset_min``      minimum-length resets, alone and together, from a random
-                   state and in each phase of the commit handshake
-``commit_drain``   commit with pixels in flight and ``res_ready`` low
-=================  =============================================================
+====================  ==========================================================
+Run                   Content
+====================  ==========================================================
+``workload_full``     full load, prints ``probe_rate_pct``, activity for full power
+``iso_quads``         isotropic quads with a 100-cycle L1, prints ``iso_quad_cycles``
+``partial_load``      partial load, activity for partial power
+``idle``              clocks running and no requests, activity for idle power
+``random_traffic``    random back-pressure on ``res_ready`` and ``tex_req_ready``
+``pass_through``      pass-through streaming, two-cycle latency on each beat
+``levels_depths``     8-bit and 10-bit surfaces, 16 probes x 2 levels, LOD clamps
+``reset_alone``       each reset alone in mid-traffic, then a commit and a pixel
+                      in the first cycle after it
+``reset_min``         minimum-length resets, alone and together, from a random
+                      state and in each phase of the commit handshake
+``commit_in_flight``  commit with pixels in flight and ``res_ready`` low
+``commit_race``       single beats offered at steps across the commit crossing
+``credit_overrun``    one slot per stream sent without a credit into full FIFOs,
+                      which must be discarded, then a core reset
+====================  ==========================================================
 
 The sign-off command checks the testbench, equivalence, clock-domain
 crossings, timing, the physical checks and static IR drop. The project's own
@@ -656,13 +659,13 @@ checks cover the remaining targets, listed below.
 ================================  ==========  ================  =====
 Check                             Limit       Measured          Run
 ================================  ==========  ================  =====
-placed utilization                52%         not yet measured
+placed utilization                52%         52.3%             R03
 partial power over full power     <= 40%      not yet measured
 idle power over full power        <= 15%      not yet measured
-SLVT share of cells               <= 28%      not yet measured
-gated share of flops              >= 90%      not yet measured
+SLVT share of cells               <= 28%      41.3% (missed)    R01
+gated share of flops              >= 90%      98.1%             R01
 scan shift through all 16 chains  pass        not yet run
-four-state reset simulation       pass        not yet run
+four-state reset simulation       pass        pass              452c56b
 ================================  ==========  ================  =====
 
 The four-state simulation (Icarus) checks that no control output is unknown

@@ -29,6 +29,19 @@ name = "shift"
 sdc  = ["constraints/yuv_sampler_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan port budgets in functional mode
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift mode only. In func the
+# last flop of each chain still drives scan_out, so the flow gives the scan
+# ports a budget of a third of a core period, and a ring chain at the ring's.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
