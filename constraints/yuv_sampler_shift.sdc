@@ -43,8 +43,8 @@ set_load 5 [all_outputs]
 # Port budget reference
 # ----------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers, which this
-# helper finds once the tree is built (plain -clock before that).
+# Budgets count from the mean clock arrival at the registers, which sdc.tcl
+# finds once the tree is built (plain -clock before that).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]

@@ -51,9 +51,12 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 
-# Keep every module so that cells carry their unit's instance path.
+# Keep every module so that cells carry their unit's instance path. Without
+# optimization across the kept boundaries, inputs tied off by a parent stayed
+# as tie cells inside the child (one NAND2 held 249 loads at a constant).
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_OPT_HIER          = 1
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -35,9 +35,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stages
 # ----------------------------------------------------------------------------
 
-# Synthesis maps to RVT alone, so that LVT and SLVT appear only where the
-# timing repair puts them. Given all three, ABC made 41% of the cells SLVT.
-SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+# Synthesis maps to RVT and LVT, so that SLVT appears only where the timing
+# repair puts it. Given all three, ABC made 41% of the cells SLVT; on RVT
+# alone placed timing missed by 183 ps.
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 # The scan swap rewrites 1_synth.odb in place, once for each new synthesis,
 # and a stamp records it so that later stages are not rebuilt again.

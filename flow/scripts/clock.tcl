@@ -10,6 +10,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/flow.sdc
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing
 detailed_placement
 estimate_parasitics -placement

@@ -5,12 +5,12 @@
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-# ORFS sources this file inside a procedure, so shared state is global.
+# ORFS sources this file inside a procedure, so state kept across procedures is global.
 set ::pin_length 0.24
 set ::used_slots [dict create]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 
 proc compare_port_names {a b} {

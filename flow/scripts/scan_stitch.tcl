@@ -17,7 +17,7 @@ set ::inverter_master [$db findMaster INVx1_ASAP7_75t_R]
 set ::mux_master      [$db findMaster AO22x1_ASAP7_75t_R]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 
 # Name of the clock port behind a register, traced back through clock gates,

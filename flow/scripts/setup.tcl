@@ -1,6 +1,6 @@
 # ============================================================================
 # setup.tcl
-# Shared floorplan geometry for the flow scripts
+# Common floorplan geometry for the flow scripts
 # ============================================================================
 
 proc microns {dbu} {
