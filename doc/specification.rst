@@ -24,14 +24,14 @@ named run once that run exists.
 =======================  ============================  ================  =====
 Figure                   Target                        Measured          Run
 =======================  ============================  ================  =====
-core clock               1.125 GHz (0.889 ns)          -4.2 ps placed    R03
+core clock               1.125 GHz (0.889 ns)          -3.8 ps placed    R04
 setup corner             SS, 0.63 V, 100 C, 5% OCV     not yet measured
 hold corners             SS and FF, 5% OCV             not yet measured
 lanes (``LANES``)        2 (1 to 3 legal)
-standard cells           about 51,000                  158,968           R01
+standard cells           about 51,000                  144,579           R04
 SRAM macros              8 ``fakeregfile_128x64``
-outline                  about 112 x 168 um (1.5:1)    182.4 x 271.4 um  R03
-starting utilization     52%                           52.3%             R03
+outline                  about 112 x 168 um (1.5:1)    175.3 x 260.8 um  R04
+starting utilization     52%                           52.0%             R04
 =======================  ============================  ================  =====
 
 2 Units and Pipeline
@@ -659,11 +659,11 @@ checks cover the remaining targets, listed below.
 ================================  ==========  ================  =====
 Check                             Limit       Measured          Run
 ================================  ==========  ================  =====
-placed utilization                52%         52.3%             R03
+placed utilization                52%         52.0%             R04
 partial power over full power     <= 40%      not yet measured
 idle power over full power        <= 15%      not yet measured
-SLVT share of cells               <= 28%      41.3% (missed)    R01
-gated share of flops              >= 90%      98.1%             R01
+SLVT share of cells               <= 28%      0.9% placed       R04
+gated share of flops              >= 90%      97.7%             R04
 scan shift through all 16 chains  pass        not yet run
 four-state reset simulation       pass        pass              452c56b
 ================================  ==========  ================  =====
