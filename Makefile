@@ -13,7 +13,7 @@ PYTHON  ?= python3
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test bench place early check-floorplan
+ci: model-test bench place early check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and bench

@@ -101,8 +101,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/yuv_sampler_func.sdc",
-      "constraints/yuv_sampler_shift.sdc"
+      "constraints/yuv_sampler_func.sdc"
     ]
   },
   "goal": {

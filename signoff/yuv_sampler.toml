@@ -12,9 +12,9 @@ patience = 4
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/results/asap7/yuv_sampler/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/yuv_sampler/base/6_final.odb"
+gds   = "build/flow/results/asap7/yuv_sampler/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,7 +55,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched by the flow after synthesis"
 

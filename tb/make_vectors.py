@@ -387,6 +387,17 @@ def levels_depths():
                 beats.append(vectors.beat(random_pixel(vectors, config, 0.8),
                                           random_pixel(vectors, config, 0.8)))
         vectors.add_group(index, beats)
+
+    # Infinite Jacobian terms saturate; a NaN term reads as zero
+    index = vectors.add_config(configs[0])
+    beats = []
+    for field in ("dudx", "dvdx", "dudy", "dvdy"):
+        for value in (0x7F800000, 0xFF800000, 0x7FC00000):
+            pixels = [random_pixel(vectors, configs[0], 0.5), random_pixel(vectors, configs[0], 0.5)]
+            for pixel in pixels:
+                setattr(pixel, field, value)
+            beats.append(vectors.beat(pixels[0], pixels[1]))
+    vectors.add_group(index, beats)
     return vectors
 
 
