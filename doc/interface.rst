@@ -74,8 +74,9 @@ Bits        Field           Meaning
 ``pix_req_ready`` is registered, and a 2-entry skid buffer absorbs the beat
 that arrives in the cycle after it falls. The block does not require
 ``pix_req_valid`` to stay high until the transfer. ``pix_req_ready`` is 0
-during a core reset, while a committed configuration waits to become active,
-and while the front end is held.
+during a core reset, from power-up or a core reset until a configuration
+copied after it has become active, while a committed configuration waits to
+become active, and while the front end is held.
 
 The valid pixels of a beat go to the lanes in round-robin order, pixel 0
 before pixel 1. The pointer is at lane 0 after a core reset. A beat whose two
@@ -315,15 +316,17 @@ busy, and that write or commit is discarded.
 Shadow writes take effect only through a commit. A commit copies the shadow
 into a pending set in the core, and the pending set becomes the active
 configuration once no pixel is in flight. While the pending set waits,
-``pix_req_ready`` is 0. With no pending set waiting, the handshake completes
-within 12 ring cycles of the commit leaving ``ring_in``. The host must leave
-12 ring cycles after a commit before its next write or commit to the node. A
-status read may follow at once.
+``pix_req_ready`` is 0. A commit that arrives while an earlier pending set
+still waits overwrites that set. While ``rst_n`` is high, the handshake
+completes within 12 ring cycles of the commit leaving ``ring_in``, however
+long the drain lasts. The host must leave 12 ring cycles after a commit
+before its next write or commit to the node. A status read may follow at
+once.
 
-After a core reset the active configuration is all zeros and the shadow is
-kept, so the host must commit again. Pixels accepted before that commit are
-processed with the zero configuration, which returns 0 in R, G, B and A but
-still sends texel requests.
+After power-up and after a core reset the active configuration is all zeros
+and not valid, and the shadow is kept. ``pix_req_ready`` stays 0 until a
+configuration copied after the reset has become active, so the host must
+commit again and no pixel is processed with the zero configuration.
 
 8 Reset Behaviour
 =================
@@ -399,8 +402,9 @@ below. Where the order is free, the table says so.
        Pixels accepted before the move use the old configuration throughout,
        and later pixels the new one.
    * - A second commit while the first pending set waits
-     - Its handshake is acknowledged only after the first move. It then
-       copies the shadow as it stands, and both commits take effect in order.
+     - Acknowledged within the normal bound. Its copy overwrites the waiting
+       set, which never becomes active. No pixel is accepted in between, so
+       every pixel accepted after the drain uses the second set.
    * - A register write or commit while the handshake is busy
      - Discarded, and ``dropped`` is set.
    * - A status read while the handshake is busy
@@ -411,14 +415,17 @@ below. Where the order is free, the table says so.
    * - A write after a completed handshake, while its pending set waits
      - Written to the shadow, and made active by the next commit.
    * - A core reset during the commit handshake
-     - The core's ``ack`` and pending set are cleared. If the ring still
-       holds ``req``, the core repeats the copy after the reset, otherwise
-       the handshake ends idle. Either way the host commits again after the
-       core reset.
+     - The core's ``ack``, pending set and active set are cleared. If the
+       ring still holds ``req``, the core repeats the copy after the reset,
+       otherwise the handshake ends idle. ``pix_req_ready`` stays 0 until a
+       copy made after the reset has become active, and the host commits
+       again after the core reset.
    * - A ring reset during the commit handshake
      - ``req`` is cleared. If the core has already seen ``req``, its copy is
        made and becomes active, otherwise no copy is made, so the host must
-       repeat the commit to be certain of it. The ring side can stay busy for
+       repeat the commit to be certain of it. The shadow registers have no
+       reset, so a copy made while the ring reset acts takes the committed
+       shadow, never a cleared one. The ring side can stay busy for
        a few cycles after the reset while the core's ``ack`` falls.
    * - A core reset while load returns stream through the pass-through
      - Each beat passes with its two-cycle latency.

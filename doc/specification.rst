@@ -160,11 +160,15 @@ sets the credits owed to each stream to 128. It keeps the shadow registers
 and ``dropped``, and the pass-through keeps streaming. ``rst_n`` is also the
 reset of the shader's and the L1's sides of the ports, so after it the L1
 holds no credits and no outstanding returns for the block and the shader
-holds no outstanding pixels. The host must commit again after a core reset
-before it sends pixels.
+holds no outstanding pixels. ``pix_req_ready`` stays 0 after a core reset
+and after power-up until a configuration copied after the reset has become
+active, so the host must commit again and no pixel is converted with the
+cleared set.
 
 A ring reset alone clears the commit request and ``dropped``, and keeps the
-shadow registers, the pending set and the active configuration. The ring
+shadow registers, the pending set and the active configuration. The shadow
+registers have no reset, so a copy that the core makes while a ring reset
+acts takes the committed shadow and never a cleared one. The ring
 forwarding stage keeps forwarding packets for other nodes.
 
 6 Configuration Crossing and Commit
@@ -176,9 +180,8 @@ starts a four-phase handshake on two level signals, each synchronized by a
 
 1. The ring node raises ``req`` if the handshake is idle (``req`` and the
    synchronized ``ack`` are both 0).
-2. The core, on seeing ``req`` with ``ack`` low and no pending set waiting,
-   copies the shadow into the pending set in one cycle, sets
-   ``pending_valid`` and raises ``ack``.
+2. The core, on seeing ``req`` with ``ack`` low, copies the shadow into the
+   pending set in one cycle, sets ``pending_valid`` and raises ``ack``.
 3. The ring node lowers ``req`` when it sees ``ack``.
 4. The core lowers ``ack`` when it sees ``req`` low.
 
@@ -196,7 +199,7 @@ seen. While ``pending_valid`` is 1, ``pix_req_ready`` is 0, so a commit
 drains the block. With full FIFOs the drain takes about 280 core cycles, and
 it lasts as long as ``res_ready`` stays 0.
 
-With no pending set waiting, the handshake completes within 12 ring cycles of
+While ``rst_n`` is high, the handshake completes within 12 ring cycles of
 the commit packet leaving ``ring_in``. Counting each synchronizer at its
 worst case (one extra edge for the phase) and a core response of at most 4
 core cycles (3.6 ns, within one ring cycle), ``req`` rises at ring edge 1,
@@ -208,10 +211,11 @@ is dropped and sets the sticky ``dropped`` flag, which the status read
 returns and clears.
 
 A second commit that arrives after the first handshake, while the first
-pending set still waits for its drain, starts its handshake but is not
-acknowledged until the first set has moved. Its copy then takes the shadow as
-it stands, so both commits take effect in order. Writes and commits that
-arrive before the second handshake completes are dropped and flagged.
+pending set still waits for its drain, is acknowledged within the same bound,
+and its copy overwrites the waiting set. ``pix_req_ready`` stays 0 from the
+first copy until the last set has moved, so no pixel is converted with the
+overwritten set, and the bound never depends on the shader or the L1. During
+a core reset the request waits, and the copy is made once the reset ends.
 
 7 Arithmetic
 ============

@@ -16,7 +16,7 @@ module config_commit
 
   input  logic    pipe_busy,
   output config_t active,
-  output logic    commit_pending
+  output logic    config_hold
 );
 
   // --------------------------------------------------------------------------
@@ -33,9 +33,11 @@ module config_commit
     .q     (request_sync)
   );
 
-  // A second commit is not acknowledged until the first pending set has
-  // moved, so the shadow is never copied over a set that is still waiting.
-  assign copy = request_sync & !commit_acknowledge & !commit_pending;
+  // A commit that arrives while an earlier set still waits for the drain
+  // overwrites that set. No pixel is accepted while a set waits, so nothing
+  // is converted with the overwritten set, and the handshake never waits for
+  // the drain.
+  assign copy = request_sync & !commit_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,6 +75,7 @@ module config_commit
 
   // A beat accepted in the cycle after the copy reaches pipe_busy two cycles
   // later, so the move waits until settle reaches 3 before sampling it.
+  logic       commit_pending;
   logic [1:0] settle;
   logic       move;
 
@@ -118,5 +121,24 @@ module config_commit
       active <= pending;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Pixel hold
+  // --------------------------------------------------------------------------
+
+  // A core reset clears the active set, and the ring does not repeat a commit
+  // that completed before it. Pixels are held off until a commit made after
+  // the reset has moved, so none is converted with the cleared set.
+  logic active_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+    end else if (move) begin
+      active_valid <= 1'b1;
+    end
+  end
+
+  assign config_hold = commit_pending | !active_valid;
 
 endmodule

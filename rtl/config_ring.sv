@@ -19,7 +19,7 @@ module config_ring
 
   input  logic        pipe_busy,
   output config_t     active,
-  output logic        commit_pending
+  output logic        config_hold
 );
 
   config_t shadow;
@@ -56,7 +56,7 @@ module config_ring
     .commit_acknowledge (commit_acknowledge),
     .pipe_busy          (pipe_busy),
     .active             (active),
-    .commit_pending     (commit_pending)
+    .config_hold        (config_hold)
   );
 
 endmodule

@@ -12,7 +12,7 @@ module pixel_port (
   input  logic [511:0] pix_req_data,
   output logic         pix_req_ready,
 
-  input  logic         commit_pending,
+  input  logic         config_hold,
 
   output logic         fe_valid,
   output logic [511:0] fe_data,
@@ -91,7 +91,7 @@ module pixel_port (
     if (!rst_n) begin
       pix_req_ready <= 1'b0;
     end else begin
-      pix_req_ready <= !commit_pending & !(input_valid_next & head_valid_next & tail_valid_next);
+      pix_req_ready <= !config_hold & !(input_valid_next & head_valid_next & tail_valid_next);
     end
   end
 

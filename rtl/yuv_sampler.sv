@@ -75,7 +75,7 @@ module yuv_sampler
   // --------------------------------------------------------------------------
 
   config_t active;
-  logic    commit_pending;
+  logic    config_hold;
   logic    pipe_busy;
 
   config_ring u_config (
@@ -90,7 +90,7 @@ module yuv_sampler
     .ring_out_data  (ring_out_data),
     .pipe_busy      (pipe_busy),
     .active         (active),
-    .commit_pending (commit_pending)
+    .config_hold    (config_hold)
   );
 
   // --------------------------------------------------------------------------
@@ -109,7 +109,7 @@ module yuv_sampler
     .pix_req_valid  (pix_req_valid),
     .pix_req_data   (pix_req_data),
     .pix_req_ready  (pix_req_ready),
-    .commit_pending (commit_pending),
+    .config_hold    (config_hold),
     .fe_valid       (fe_valid),
     .fe_data        (fe_data),
     .fe_hold        (fe_hold),
