@@ -85,10 +85,10 @@
       "+test=random_traffic",
       "+test=pass_through",
       "+test=levels_depths",
-      "+test=reset_alone",
+      "+test=reset_alone,core_reset_config",
       "+test=reset_min",
-      "+test=commit_in_flight",
-      "+test=commit_race",
+      "+test=commit_in_flight,commit_overwrite",
+      "+test=commit_race,ring_reset_commit",
       "+test=credit_overrun"
     ]
   },

@@ -11,6 +11,10 @@ stood, and the specification carries the fix. No fix relaxes a target. The
 runs are the testbench runs of the specification, section 12, and the
 placement run records in ``runs/``.
 
+R11 to R13 come from a second pass over the plan once the RTL was built.
+Their runs failed on the design as it then stood (commit ad9d233) and pass
+since the commit crossing was changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 27 20
@@ -84,6 +88,33 @@ placement run records in ``runs/``.
      - Pipeline to 0.68 ns at RVT (0.71 ns with LVT flops).
      - run R03: placed WNS -4.2 ps at SS with scan flops, clock gates,
        5% OCV and 25 ps uncertainty
+
+   * - R11
+     - With ``res_ready`` low for 10 us, a second commit waits behind the
+       first pending set for the whole drain. The host's writes 12 ring
+       cycles later are dropped, and the next commit activates a mix of two
+       sets.
+     - high
+     - A later commit overwrites a pending set that has not moved. No pixel
+       is accepted in between, and the 12-cycle bound holds while ``rst_n``
+       is high.
+     - ``commit_overwrite``
+   * - R12
+     - A ring reset with a second commit waiting clears the request and the
+       shadow on one edge, while the core's synchronized request stays 1 and
+       can copy the cleared shadow.
+     - high
+     - The shadow registers have no reset, so any copy takes committed
+       contents. The host writes every register before the first commit.
+     - ``ring_reset_commit``
+   * - R13
+     - After a core reset alone the active set is cleared and nothing repeats
+       the completed commit, so the shader's next pixels are converted with
+       zeros.
+     - high
+     - ``pix_req_ready`` stays 0 after power-up and after a core reset until
+       a set copied after it has become active.
+     - ``core_reset_config``
 
 2 Checked Without a Finding
 ===========================

@@ -636,25 +636,33 @@ with the reference model. Its L1 model serves texel requests from the hash in
 section 7.9 and asserts the return rules (credits, one slot per stream per
 beat, order per stream). Its runs are listed below.
 
-====================  ==========================================================
-Run                   Content
-====================  ==========================================================
-``workload_full``     full load, prints ``probe_rate_pct``, activity for full power
-``iso_quads``         isotropic quads with a 100-cycle L1, prints ``iso_quad_cycles``
-``partial_load``      partial load, activity for partial power
-``idle``              clocks running and no requests, activity for idle power
-``random_traffic``    random back-pressure on ``res_ready`` and ``tex_req_ready``
-``pass_through``      pass-through streaming, two-cycle latency on each beat
-``levels_depths``     8-bit and 10-bit surfaces, 16 probes x 2 levels, LOD clamps
-``reset_alone``       each reset alone in mid-traffic, then a commit and a pixel
-                      in the first cycle after it
-``reset_min``         minimum-length resets, alone and together, from a random
-                      state and in each phase of the commit handshake
-``commit_in_flight``  commit with pixels in flight and ``res_ready`` low
-``commit_race``       single beats offered at steps across the commit crossing
-``credit_overrun``    one slot per stream sent without a credit into full FIFOs,
-                      which must be discarded, then a core reset
-====================  ==========================================================
+A run can hold more than one part, each starting from its own power-up.
+
+========================================  ==========================================================
+Run                                       Content
+========================================  ==========================================================
+``workload_full``                         full load, prints ``probe_rate_pct``, activity for full power
+``iso_quads``                             isotropic quads with a 100-cycle L1, prints ``iso_quad_cycles``
+``partial_load``                          partial load, activity for partial power
+``idle``                                  clocks running and no requests, activity for idle power
+``random_traffic``                        random back-pressure on ``res_ready`` and ``tex_req_ready``
+``pass_through``                          pass-through streaming, two-cycle latency on each beat
+``levels_depths``                         8-bit and 10-bit surfaces, 16 probes x 2 levels, LOD clamps
+``reset_alone,core_reset_config``         each reset alone in mid-traffic, then a commit and a
+                                          pixel offered at once, then no beat accepted for 600
+                                          cycles after power-up or a core reset without a commit
+``reset_min``                             minimum-length resets, alone and together, from a random
+                                          state and in each phase of the commit handshake
+``commit_in_flight,commit_overwrite``     commit with pixels in flight and ``res_ready`` low, then
+                                          three commits 12 ring cycles apart while the first
+                                          waits, nothing dropped and later pixels on the last set
+``commit_race,ring_reset_commit``         single beats offered at steps across the commit
+                                          crossing, then a minimum ring reset stepped across a
+                                          second commit's handshake, which must leave the first or
+                                          the second set active, never a cleared or mixed one
+``credit_overrun``                        one slot per stream sent without a credit into full
+                                          FIFOs, which must be discarded, then a core reset
+========================================  ==========================================================
 
 The sign-off command checks the testbench, equivalence, clock-domain
 crossings, timing, the physical checks and static IR drop. The project's own

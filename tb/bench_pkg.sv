@@ -39,14 +39,16 @@ package bench_pkg;
   // Reporting
   // --------------------------------------------------------------------------
 
-  int errors = 0;
+  int    errors     = 0;
+  int    max_errors = MAX_ERRORS;
+  string part       = "";
 
   // The run stops after a few failures so that a broken design does not
   // flood the log.
   function automatic void fail(input string message);
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $display("BENCH FAIL at %0.3f ns in %s: %s", $realtime, part, message);
     errors++;
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL stopped after %0d failures", errors);
       $finish;
     end

@@ -469,8 +469,65 @@ def commit_race():
     return vectors
 
 
+def colour_variant(rng: random.Random, alpha: int) -> ym.Config:
+    """base_config with other offsets, coefficients and alpha, so it asks
+    for the same texels."""
+    config = base_config(alpha=alpha, y_offset=rng.randint(16, 112),
+                         c_offset=rng.randint(472, 552))
+    config.coeff = [c + rng.randint(-300, 300) for c in config.coeff]
+    return config
+
+
+def commit_overwrite():
+    """Old pixels held in the block, then three commits in a row. Only the
+    last set may reach the pixels offered after them."""
+    vectors = VectorSet("commit_overwrite", 12)
+    before = base_config()
+    sets = [random_config(vectors.rng) for _ in range(3)]
+    for config, alpha in zip(sets, (0x3A00, 0x3600, 0x3D00)):
+        config.alpha = alpha
+    before_index = vectors.add_config(before)
+    last_index = [vectors.add_config(config) for config in sets][-1]
+    vectors.add_group(before_index, aniso_beats(vectors, before, 12)
+                      + random_beats(vectors, before, 4, two_level_share=0.3))
+    vectors.add_group(last_index, random_beats(vectors, sets[-1], 12))
+    return vectors
+
+
+def ring_reset_commit():
+    """Per step: old pixels held, a check group that may come out under the
+    first or the second of two commits, and a group after a fresh commit."""
+    vectors = VectorSet("ring_reset_commit", 13)
+    rng = vectors.rng
+    configs = [base_config()] + [colour_variant(rng, alpha) for alpha in (0x3800, 0x3A00, 0x3555)]
+    before, first, second, after = [vectors.add_config(config) for config in configs]
+    held = before
+    for _ in range(20):
+        vectors.add_group(held, aniso_beats(vectors, configs[held], 6))
+        vectors.add_group(first, iso_pair_beats(vectors, configs[first], 3), moved_index=second)
+        vectors.add_group(after, iso_pair_beats(vectors, configs[after], 2))
+        held = after
+    return vectors
+
+
+def core_reset_config():
+    """A beat offered from power-on, a group cut by a core reset, and a beat
+    offered from the end of that reset, each before any commit."""
+    vectors = VectorSet("core_reset_config", 14)
+    before = base_config()
+    after = random_config(vectors.rng)
+    before_index = vectors.add_config(before)
+    after_index = vectors.add_config(after)
+    vectors.add_group(before_index, iso_pair_beats(vectors, before, 1), fresh=True)
+    vectors.add_group(before_index, aniso_beats(vectors, before, 20)
+                      + random_beats(vectors, before, 10, two_level_share=0.3))
+    vectors.add_group(after_index, random_beats(vectors, after, 2), fresh=True)
+    return vectors
+
+
 SETS = (workload_full, iso_quads, partial_load, idle, random_traffic, pass_through,
-        levels_depths, reset_alone, reset_min, commit_in_flight, commit_race)
+        levels_depths, reset_alone, reset_min, commit_in_flight, commit_race,
+        commit_overwrite, ring_reset_commit, core_reset_config)
 
 
 def main():

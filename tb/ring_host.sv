@@ -31,6 +31,7 @@ module ring_host
   logic [48:0] expect_queue [$];
   longint      edges         = 0;
   real         commit_time   = 0.0;
+  int          commits       = 0;
   longint      last_edge     = -1;
   int          forwarded     = 0;
   int          replies       = 0;
@@ -129,6 +130,9 @@ module ring_host
       if (ring_out_valid !== outcome[48]) begin
         fail($sformatf("ring_out_valid is %b, expected %b (packet %h)", ring_out_valid,
                        outcome[48], outcome[47:0]));
+      end else if (outcome[48] && outcome[47:32] == {8'hFF, ADDR_STATUS}
+                   && ring_out_data[47:1] === outcome[47:1] && ring_out_data[0] !== outcome[0]) begin
+        fail($sformatf("status read returned dropped %b, expected %b", ring_out_data[0], outcome[0]));
       end else if (outcome[48] && ring_out_data !== outcome[47:0]) begin
         fail($sformatf("ring_out_data is %h, expected %h", ring_out_data, outcome[47:0]));
       end else if (outcome[48]) begin
@@ -161,6 +165,7 @@ module ring_host
       last_edge     = edges;
       if (packet[47:40] == 8'h00 && packet[39:32] == ADDR_COMMIT) begin
         commit_time = $realtime;
+        commits++;
       end
     end else if (noisy_idle) begin
       ring_in_data <= {$urandom, 16'($urandom)};

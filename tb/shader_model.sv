@@ -25,6 +25,8 @@ module shader_model
   int ready_percent = 100;
   bit hold_results  = 1'b0;
   bit noisy_idle    = 1'b0;
+  bit reset_offer   = 1'b1;
+  bit either        = 1'b0;
 
   // --------------------------------------------------------------------------
   // State
@@ -52,6 +54,7 @@ module shader_model
   bit           move_seen      = 1'b0;
   int           beats_before_move = 0;
   int           beats_after_move  = 0;
+  int           either_pick       = -1;
 
   initial begin
     pix_req_valid = 1'b0;
@@ -82,6 +85,42 @@ module shader_model
                      beat[64*p + 32 +: 16], beat[64*p + 48 +: 16]);
   endfunction
 
+  function automatic bit same_result(input logic [159:0] beat, input logic [159:0] entry);
+    for (int p = 0; p < 2; p++) begin
+      if (beat[128 + p] !== entry[128 + p] || beat[130 + 15*p +: 15] !== entry[130 + 15*p +: 15]
+          || beat[64*p +: 64] !== entry[64*p +: 64]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // With either set, a result given under two configurations may match
+  // either one, but every such result must then match the same one.
+  // either_pick stays -1 while the results cannot tell them apart.
+  function automatic bit pick_either(input logic [159:0] beat, inout logic [336:0] entry);
+    bit matches_first;
+    bit matches_second;
+
+    if (either_pick < 0) begin
+      matches_first  = same_result(beat, entry[159:0]);
+      matches_second = same_result(beat, entry[335:176]);
+      if (matches_first != matches_second) begin
+        either_pick = matches_second;
+      end else if (!matches_first) begin
+        fail($sformatf("result beat %0d matches neither configuration: got %s / %s, first %s / %s, second %s / %s",
+                       results_seen, pixel_text(beat, 0), pixel_text(beat, 1),
+                       pixel_text(entry[159:0], 0), pixel_text(entry[159:0], 1),
+                       pixel_text(entry[335:176], 0), pixel_text(entry[335:176], 1)));
+        return 1'b0;
+      end
+    end
+    if (either_pick == 1) begin
+      entry[159:0] = entry[335:176];
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_result(input logic [159:0] beat);
     logic [336:0] entry;
     bit           after_move;
@@ -100,7 +139,12 @@ module shader_model
       after_move = moved.pop_front();
     end
     entry = expected.pop_front();
-    if (entry[336] && after_move) begin
+    if (entry[336] && either) begin
+      if (!pick_either(beat, entry)) begin
+        results_seen++;
+        return;
+      end
+    end else if (entry[336] && after_move) begin
       entry[159:0] = entry[335:176];
     end
     for (int p = 0; p < 2; p++) begin
@@ -131,13 +175,13 @@ module shader_model
       expected.delete();
       moved.delete();
       stalled        = 1'b0;
-      empty_pending  = 1'b1;
-      if (!offering_empty) begin
+      empty_pending  = reset_offer;
+      if (reset_offer && !offering_empty) begin
         pix_req_data <= empty_beat();
       end
-      offering       = 1'b1;
-      offering_empty = 1'b1;
-      pix_req_valid <= 1'b1;
+      offering       = reset_offer;
+      offering_empty = reset_offer;
+      pix_req_valid <= reset_offer;
     end else begin
 
       // Results

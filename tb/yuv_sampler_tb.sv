@@ -22,7 +22,9 @@ module yuv_sampler_tb;
   real   clk_period = 0.889;
   real   clk_low    = 0.445;
   string test_name  = "";
+  string test_list  = "";
   string vector_name = "";
+  int    part_errors = 0;
   int    core_resets_since_group = 0;
 
   // --------------------------------------------------------------------------
@@ -208,6 +210,19 @@ module yuv_sampler_tb;
     for (int i = 0; i < VECTOR_DEPTH; i++) begin
       vectors[i] = '0;
     end
+    for (int c = 0; c < MAX_CONFIGS; c++) begin
+      config_packets[c].delete();
+    end
+    beat_list.delete();
+    beat_group.delete();
+    result_list.delete();
+    result_group.delete();
+    request_list.delete();
+    request_group.delete();
+    group_config.delete();
+    group_lane.delete();
+    group_moved.delete();
+    active_config = -1;
     for (int a = 0; a < 256; a++) begin
       shadow[a]       = '0;
       shadow_known[a] = 1'b0;
@@ -292,9 +307,10 @@ module yuv_sampler_tb;
     end
   endtask
 
-  // Both resets from time 0, each for its own number of cycles
+  // Both resets from time 0, or from the start of a later part of the run,
+  // each for its own number of cycles
   task automatic power_on(input int core_cycles, input int ring_cycles);
-    #0.1;
+    wait_until(clear_time($realtime + 0.1));
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     fork
@@ -503,7 +519,7 @@ module yuv_sampler_tb;
   // End of run
   // --------------------------------------------------------------------------
 
-  task automatic finish_run();
+  task automatic finish_part();
     wait_group();
     repeat (300) @(negedge clk);
     ring_wait();
@@ -514,12 +530,74 @@ module yuv_sampler_tb;
     $display("%s: %0d pixel beats, %0d result beats, %0d lost to resets, %0d texel requests, %0d returns, %0d pass-through beats, %0d ring packets forwarded, %0d status replies",
              test_name, u_shader.beats_sent, u_shader.results_seen, u_shader.results_lost,
              u_l1.requests, u_l1.returns, u_pass.beats, u_ring.forwarded, u_ring.replies);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d failures", errors);
+    $display("%s: %0d failures", test_name, errors - part_errors);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Parts of a run
+  // --------------------------------------------------------------------------
+
+  // +test= may name several tests, separated by commas. Each is a part of
+  // the run with its own vectors, and starts from its own power-on.
+  function automatic void split_list(input string list, output string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) begin
+          names.push_back(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
     end
-    $finish;
+  endfunction
+
+  // Run controls and counters back to their starting values
+  function automatic void restore_controls();
+    u_shader.offer_period      = 0;
+    u_shader.offer_percent     = 100;
+    u_shader.ready_percent     = 100;
+    u_shader.hold_results      = 1'b0;
+    u_shader.noisy_idle        = 1'b0;
+    u_shader.reset_offer       = 1'b1;
+    u_shader.either            = 1'b0;
+    u_shader.either_pick       = -1;
+    u_shader.move_armed        = 1'b0;
+    u_shader.move_seen         = 1'b0;
+    u_shader.beats_before_move = 0;
+    u_shader.beats_after_move  = 0;
+    u_shader.beats_sent        = 0;
+    u_shader.results_seen      = 0;
+    u_shader.results_lost      = 0;
+    u_shader.result_cycle.delete();
+    u_shader.result_time.delete();
+    u_shader.result_probes.delete();
+    u_l1.latency_min           = 100;
+    u_l1.latency_max           = 100;
+    u_l1.ready_percent         = 100;
+    u_l1.send_percent          = 100;
+    u_l1.scatter               = 1'b0;
+    u_l1.overrun.delete();
+    u_l1.requests              = 0;
+    u_l1.returns               = 0;
+    u_l1.overruns              = 0;
+    u_pass.valid_percent       = 0;
+    u_pass.noisy_idle          = 1'b0;
+    u_pass.beats               = 0;
+    u_ring.forward_percent     = 0;
+    u_ring.noisy_idle          = 1'b0;
+    u_ring.forwarded           = 0;
+    u_ring.replies             = 0;
+    ring_traffic               = 1'b0;
+  endfunction
+
+  task automatic start_part(input string name);
+    test_name   = name;
+    part        = name;
+    vector_name = name == "credit_overrun" ? "iso_quads" : name;
+    part_errors = errors;
+    restore_controls();
+    load_vectors();
   endtask
 
   // --------------------------------------------------------------------------
@@ -895,22 +973,222 @@ module yuv_sampler_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Configuration commit and resets
+  // --------------------------------------------------------------------------
+
+  task automatic wait_sent(input int limit, input string what);
+    int waited;
+
+    waited = 0;
+    while ((u_shader.beats.size() != 0 || u_shader.offering) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_shader.beats.size() != 0 || u_shader.offering) begin
+      fail($sformatf("%s: %0d beats still waiting after %0d cycles", what, u_shader.beats.size(), limit));
+    end
+  endtask
+
+  // pix_req_ready must stay 0 while a beat is offered
+  task automatic watch_ready(input int cycles, input string moment);
+    int sent;
+    int ready_cycles;
+
+    sent         = u_shader.beats_sent;
+    ready_cycles = 0;
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge clk);
+      if (pix_req_ready !== 1'b0) begin
+        if (ready_cycles == 0) begin
+          fail($sformatf("pix_req_ready is %b in cycle %0d of %0d %s", pix_req_ready, c, cycles, moment));
+        end
+        ready_cycles++;
+      end
+    end
+    if (ready_cycles != 0 || u_shader.beats_sent != sent) begin
+      $display("%s: pix_req_ready was 1 in %0d of %0d cycles %s, %0d beats accepted",
+               test_name, ready_cycles, cycles, moment, u_shader.beats_sent - sent);
+    end
+    if (ready_cycles == 0 && u_shader.beats_sent != sent) begin
+      fail($sformatf("%0d beats accepted %s", u_shader.beats_sent - sent, moment));
+    end
+  endtask
+
+  // Three commits 12 ring cycles apart while old pixels hold the first one
+  // pending. Only the last set may reach the pixels offered meanwhile.
+  task automatic run_commit_overwrite();
+    int  commits;
+    real hold_end;
+
+    u_l1.latency_min = 20;
+    u_l1.latency_max = 40;
+    power_on(16, 6);
+    configure(0);
+
+    // Old pixels held in the block
+    u_shader.hold_results = 1'b1;
+    start_group(0);
+    wait_sent(2000, "old pixels");
+
+    // Sets 1, 2 and 3, then a status read
+    commits = u_ring.commits;
+    @(negedge ring_clk);
+    for (int index = 1; index <= 3; index++) begin
+      write_config(index);
+      u_ring.commit();
+    end
+    u_ring.status(1'b0);
+    do begin
+      @(negedge ring_clk);
+    end while (u_ring.commits == commits);
+    hold_end = u_ring.commit_time + 3000.0;
+
+    // New pixels offered until res_ready returns
+    repeat (13) @(negedge ring_clk);
+    active_config = 3;
+    start_group(1);
+    watch_ready(int'((hold_end - $realtime) / clk_period), "while a commit waited for its drain");
+    if (!u_ring.drained() || u_ring.commits != commits + 3) begin
+      fail($sformatf("%0d of 3 commits sent before res_ready returned", u_ring.commits - commits));
+    end
+    if (u_shader.results_seen != 0) begin
+      fail("results left the block while res_ready was 0");
+    end
+    u_shader.hold_results = 1'b0;
+    wait_group();
+  endtask
+
+  // Ring reset stepped across the handshake of a second commit, made while
+  // the first one waits for its drain. Before the node can raise req the
+  // first set must move, and after the 12-cycle bound the second one.
+  task automatic run_ring_reset_commit();
+    real   offsets [20] = '{4.6, 6.3, 7.7, 8.3, 9.1, 9.8, 10.4, 10.9, 11.6, 13.4,
+                            16.2, 19.7, 23.5, 28.8, 34.1, 41.3, 47.9, 52.6, 55.1, 58.9};
+    real   request_edge;
+    real   bound;
+    real   commit_time;
+    real   offset;
+    int    group;
+    int    commits;
+    string moved;
+
+    request_edge     = 2.0 * RING_PERIOD;
+    bound            = 13.0 * RING_PERIOD;
+    u_l1.latency_min = 20;
+    u_l1.latency_max = 30;
+    u_shader.either  = 1'b1;
+    power_on(16, 6);
+    configure(group_config[0]);
+    if (group_config.size() != 3 * $size(offsets)) begin
+      fail($sformatf("%0d groups in the vectors, expected %0d", group_config.size(), 3 * $size(offsets)));
+      return;
+    end
+
+    foreach (offsets[step]) begin
+      group = 3 * step;
+
+      // Old pixels held in the block
+      u_shader.hold_results = 1'b1;
+      start_group(group);
+      wait_sent(2000, $sformatf("step %0d old pixels", step));
+
+      // Both commits, then the ring reset at its step
+      commits = u_ring.commits;
+      @(negedge ring_clk);
+      write_config(group_config[group + 1]);
+      u_ring.commit();
+      write_config(group_moved[group + 1]);
+      u_ring.commit();
+      do begin
+        @(negedge ring_clk);
+      end while (u_ring.commits < commits + 2);
+      commit_time = u_ring.commit_time;
+      offset      = clear_time(commit_time + offsets[step]) - commit_time;
+      pulse_resets(commit_time + offset, 1'b0, 1'b1, 0, 4);
+      ring_wait();
+      repeat (4) @(negedge ring_clk);
+
+      // Drain, then the check group shows which set moved
+      u_shader.either_pick = -1;
+      active_config        = group_config[group + 1];
+      start_group(group + 1);
+      u_shader.hold_results = 1'b0;
+      wait_group();
+      moved = u_shader.either_pick == 0 ? "first" : (u_shader.either_pick == 1 ? "second" : "neither");
+      $display("step %0d: ring reset %0.2f ns after the second commit, %s set active", step, offset, moved);
+      if (u_shader.either_pick < 0) begin
+        fail($sformatf("step %0d: the check group did not show which set is active", step));
+      end else if (offset < request_edge - 0.1 && u_shader.either_pick != 0) begin
+        fail($sformatf("step %0d: ring reset %0.2f ns after the second commit, before req could rise, but the second set is active",
+                       step, offset));
+      end else if (offset > bound + 0.1 && u_shader.either_pick != 1) begin
+        fail($sformatf("step %0d: ring reset %0.2f ns after the second commit, after its handshake bound, but the first set is active",
+                       step, offset));
+      end
+
+      // A commit after the reset
+      configure(group_config[group + 2]);
+      start_group(group + 2);
+      wait_group();
+    end
+  endtask
+
+  // A beat offered from power-on and from the end of a core reset must wait
+  // for a commit made after that reset
+  task automatic run_core_reset_config();
+    u_shader.reset_offer = 1'b0;
+    u_l1.latency_min     = 20;
+    u_l1.latency_max     = 40;
+    power_on(4, 4);
+
+    // From power-on
+    active_config = group_config[0];
+    start_group(0);
+    watch_ready(600, "after power-on with no commit");
+    configure(group_config[0]);
+    wait_group();
+
+    // Core reset alone with pixels in flight
+    start_group(1);
+    wait_results(u_shader.results_seen + 2);
+    if (u_shader.idle()) begin
+      fail("traffic drained before the core reset");
+    end
+    pulse_resets($realtime + 0.2, 1'b1, 1'b0, 4, 0);
+
+    // From the end of the core reset
+    active_config = group_config[2];
+    start_group(2);
+    watch_ready(600, "after the core reset with no commit");
+    configure(group_config[2]);
+    wait_group();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
 
   initial begin
-    real watchdog_ns;
+    string names [$];
+    real   watchdog_ns;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list)) begin
       $display("BENCH FAIL no +test=NAME given");
       $finish;
+    end
+    split_list(test_list, names);
+    if (names.size() == 0) begin
+      $display("BENCH FAIL +test= names no test");
+      $finish;
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = MAX_ERRORS;
     end
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 0.889;
     end
     clk_low = $floor(clk_period * 500.0 + 0.5) / 1000.0;
-    vector_name = test_name == "credit_overrun" ? "iso_quads" : test_name;
-    $display("test %s, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, clk_period, RING_PERIOD);
+    $display("test %s, clk period %0.3f ns, ring_clk period %0.3f ns", test_list, clk_period, RING_PERIOD);
 
     fork
       forever begin
@@ -930,36 +1208,53 @@ module yuv_sampler_tb;
       end
     join_none
 
-    load_vectors();
-
-    watchdog_ns = test_name == "reset_min" ? 60000.0 : 30000.0;
+    watchdog_ns = 0.0;
+    foreach (names[i]) begin
+      watchdog_ns += names[i] == "reset_min" ? 60000.0 : 30000.0;
+    end
     fork
       begin
         #(watchdog_ns);
-        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_list, watchdog_ns));
         $finish;
       end
     join_none
 
+    foreach (names[i]) begin
+      start_part(names[i]);
+      run_part();
+      finish_part();
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", errors);
+    end
+    $finish;
+  end
+
+  task automatic run_part();
     case (test_name)
-      "workload_full":    run_workload();
-      "iso_quads":        run_iso_quads();
-      "partial_load":     run_partial_load();
-      "idle":             run_idle();
-      "random_traffic":   run_random_traffic();
-      "pass_through":     run_pass_through();
-      "levels_depths":    run_levels_depths();
-      "reset_alone":      run_reset_alone();
-      "reset_min":        run_reset_min();
-      "commit_in_flight": run_commit_in_flight();
-      "commit_race":      run_commit_race();
-      "credit_overrun":   run_credit_overrun();
+      "workload_full":     run_workload();
+      "iso_quads":         run_iso_quads();
+      "partial_load":      run_partial_load();
+      "idle":              run_idle();
+      "random_traffic":    run_random_traffic();
+      "pass_through":      run_pass_through();
+      "levels_depths":     run_levels_depths();
+      "reset_alone":       run_reset_alone();
+      "reset_min":         run_reset_min();
+      "commit_in_flight":  run_commit_in_flight();
+      "commit_race":       run_commit_race();
+      "credit_overrun":    run_credit_overrun();
+      "commit_overwrite":  run_commit_overwrite();
+      "ring_reset_commit": run_ring_reset_commit();
+      "core_reset_config": run_core_reset_config();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
       end
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
