@@ -52,3 +52,50 @@ check-floorplan: place
 
 signoff:
 	signoff run $(CONFIG) --out build/signoff/full
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB)
+
+scan-shift-bad:
+	tests/cases/scan/run.sh
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+CLOCK_REPORT_ODB     ?= $(FLOW_RESULTS)/4_1_cts.odb
+CLOCK_REPORT_SPEF    ?=
+CLOCK_REPORT_CORNERS ?= slow fast typical
+
+.PHONY: clock-report
+
+clock-report:
+	mkdir -p $(FLOW_REPORTS)
+	for corner in $(CLOCK_REPORT_CORNERS); do \
+	    $(ORFS) FLOW_REPORTS=$(FLOW_REPORTS) CLOCK_REPORT_ODB=$(abspath $(CLOCK_REPORT_ODB)) \
+	        CLOCK_REPORT_SPEF=$(abspath $(CLOCK_REPORT_SPEF)) CLOCK_REPORT_CORNER=$$corner \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner run || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Load power
+# ----------------------------------------------------------------------------
+
+# The final database once it exists, else the placed one
+POWER_ODB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(PLACED_ODB))
+
+.PHONY: load-power load-power-bad
+
+load-power:
+	$(PYTHON) scripts/load_power.py --odb $(POWER_ODB) --out build/power
+
+load-power-bad:
+	POWER_DIR=build/power POWER_ODB=$(POWER_ODB) tests/cases/power/run.sh

@@ -113,3 +113,39 @@ export TNS_END_PERCENT        = 100
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock.tcl
+
+# Before the tree, the SRAM clock pins come off the tree builder's view, and
+# after it they join the nearest leaf of the register tree (clock.tcl).
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+
+# Clock gates are cloned beside their flops before the tree (cts_pre.tcl), at
+# most 20 sinks a clone. With ICGx2 the clock pins behind a full clone saw
+# 70 ps of slew at TT, over the 60 ps limit, so the clones are ICGx4.
+export CLOCK_GATE_SINKS       = 20
+export CLOCK_GATE_MASTER      = ICGx4_ASAP7_75t_R
+
+# BUFx12 for the whole tree: clock pins must see at most 60 ps of slew at the
+# typical corner, and fewer, stronger stages give less insertion delay.
+# Gated branches are balanced level by level against the free ones.
+# Leaf clusters of 12 sinks within 30 um keep the slew at clock gate and SRAM
+# clock pins under 60 ps at TT, where clusters of the stock size reached
+# 74 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -balance_levels -buf_list BUFx12_ASAP7_75t_R \
+                                -sink_clustering_size 12 \
+                                -sink_clustering_max_diameter 30
+
+# ----------------------------------------------------------------------------
+# Corners and repair margins
+# ----------------------------------------------------------------------------
+
+# Every OpenROAD stage times at the slow and the fast corner, so that setup is
+# repaired at SS and hold at FF. The SRAM has one view, used at both.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Hold is repaired with 10 ps to spare at FF, for the difference between the
+# flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

@@ -27,9 +27,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       SET_RC_TCL=$(FLOW_DIR)/scripts/set_rc.tcl \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place flow-reports clean-flow
+.PHONY: synth floorplan place cts route final flow-reports clean-flow
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -60,6 +61,24 @@ place: floorplan
 	$(ORFS) place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(PLACED_ODB)
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/placed.sdc
+
+# The stock clock tree stage reads 3_place.odb, which ORFS copies from the
+# detailed placement before the placement repair. The repaired database
+# takes its place, once for each new repair.
+CTS_INPUT_STAMP := $(FLOW_RESULTS)/3_place_repaired.done
+
+cts: place
+	if [ ! -f $(CTS_INPUT_STAMP) ] || [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(CTS_INPUT_STAMP) ]; then \
+	    cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb && \
+	    touch $(CTS_INPUT_STAMP); \
+	fi
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
 # Reports
