@@ -7,7 +7,8 @@ SHELL   := /bin/bash
 CONFIG  := signoff/yuv_sampler.toml
 PYTHON  ?= python3
 
-.PHONY: ci model-test vectors bench mutants coverage early check-floorplan signoff clean-signoff
+.PHONY: ci model-test vectors bench mutants coverage early check-floorplan signoff clean-signoff \
+        check-utilization check-shares four-state
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -50,8 +51,26 @@ check-floorplan: place
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG) --out build/signoff/full
+# The whole sign-off from an empty build/: the flow through GDS, the sign-off
+# command, then the project's own checks. Every check runs even when an
+# earlier one fails, and the target fails if any did.
+OWN_CHECKS := check-utilization check-shares four-state scan-shift load-power clock-report
+
+signoff: final
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+check-utilization:
+	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb
+
+check-shares:
+	$(PYTHON) scripts/netlist_shares.py $(FLOW_RESULTS)/6_final.v
+
+four-state:
+	scripts/four_state_reset.sh
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -149,3 +149,13 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # flow's parasitics and sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+
+# ORFS sources the platform's RC table in every stage. The project's own
+# settings (clock wires on M5, resistance on M8 and M9, without which the
+# final report's drop analysis stops) are added in each stage's hook.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/set_rc.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/set_rc.tcl

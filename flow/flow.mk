@@ -27,7 +27,6 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-       SET_RC_TCL=$(FLOW_DIR)/scripts/set_rc.tcl \
        $(FLOW_ARGS)
 
 .PHONY: synth floorplan place cts route final flow-reports clean-flow

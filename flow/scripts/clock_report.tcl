@@ -57,7 +57,7 @@ source $::env(FLOW_SCRIPTS)/flow.sdc
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-source $::env(SET_RC_TCL)
+source $::env(FLOW_SCRIPTS)/set_rc.tcl
 set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : ""}]
 if {$spef ne ""} {
   read_spef $spef
