@@ -13,6 +13,14 @@ export PROJECT_ROOT
 export FLOW_SCRIPTS
 
 # ----------------------------------------------------------------------------
+# Parasitic estimates
+# ----------------------------------------------------------------------------
+
+# Every stage reads the project's RC settings (the platform's table, clock
+# wires on M5, resistance on M8 and M9) in place of the platform's file.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# ----------------------------------------------------------------------------
 # Sources and macros
 # ----------------------------------------------------------------------------
 
@@ -151,11 +159,10 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
-# Routing and final report
+# ECO
 # ----------------------------------------------------------------------------
 
-# ORFS sources the platform's RC table in every stage. The project's own
-# settings (clock wires on M5, resistance on M8 and M9, without which the
-# final report's drop analysis stops) are added in each stage's hook.
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/set_rc.tcl
-export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/set_rc.tcl
+# Port registers further than 35 ps from their clock's mean arrival move to
+# a leaf of their own gate family within 40 um (sign-off allows 44 ps).
+export PORT_CLOCK_LIMIT       = 35
+export PORT_CLOCK_REACH       = 40

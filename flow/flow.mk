@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final flow-reports clean-flow
+.PHONY: synth floorplan place cts route final eco flow-reports clean-flow
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -78,6 +78,23 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# ECO on the routed block, as the flow variant eco: port clocks and the last
+# timing repair, then the final report and the GDS of that variant.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/eco
+ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+ECO_STAMP   := $(ECO_RESULTS)/5_4_eco.done
+
+eco: final
+	if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_STAMP) ]; then \
+	    mkdir -p $(ECO_RESULTS) && \
+	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_input.odb && \
+	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_input.sdc && \
+	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_4_eco_input.spef && \
+	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	    $(ORFS_ECO) do-6_report do-gds && \
+	    touch $(ECO_STAMP); \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reports

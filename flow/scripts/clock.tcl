@@ -113,7 +113,6 @@ proc hang_sram_clock_pins {} {
 }
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
-source $::env(FLOW_SCRIPTS)/set_rc.tcl
 hang_sram_clock_pins
 
 # ----------------------------------------------------------------------------

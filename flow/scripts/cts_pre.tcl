@@ -7,8 +7,6 @@
 # far ahead of the registers that feed and read them. Their clock pins are
 # disconnected here and hung on a leaf of the register tree after the tree
 # is built (clock.tcl), so that they see the registers' insertion delay.
-source $::env(FLOW_SCRIPTS)/set_rc.tcl
-
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} {

@@ -1,0 +1,124 @@
+# ============================================================================
+# eco.tcl
+# Last timing and port-clock fixes on the routed block
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/port_clocks.tcl
+
+load_design 5_4_eco_input.odb 5_4_eco_input.sdc
+
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/flow.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The final report's extraction stands for both corners, since the kit has
+# one set of rules. Nets that the ECO touches are estimated from their new
+# global routes.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
+}
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+proc instance_signatures {} {
+  set signatures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set signatures [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $signatures
+}
+
+set before [instance_signatures]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Rerouting
+# ----------------------------------------------------------------------------
+
+# Every net of an instance that was added, moved, resized or reconnected
+# loses its wires, so that the router takes it up again.
+set after [instance_signatures]
+set touched [dict create]
+dict for {name signature} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+    foreach net [lindex $signature 2] {
+      dict set touched $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach net [lindex [dict get $before $name] 2] {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+dict for {name signature} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $signature 2] {
+      dict set touched $net 1
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set cleared 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: [dict size $touched] nets touched, $cleared rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+estimate_parasitics -global_routing
+puts "eco: after, with touched nets estimated"
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
