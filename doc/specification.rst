@@ -496,9 +496,25 @@ mesh. The block's supply pins are on M9. Signals route on M2 to M7, within
 the permitted M1 to M7. Static IR drop must stay within 3% of the supply on
 each rail, with each macro counted at 3 mW.
 
-The clock tree starts at ``clk`` on the north edge. Clock gates are placed
-beside the flops they drive, and the port registers on all four edges are
-balanced to the mean clock arrival.
+The clock tree starts at ``clk`` on the north edge and is built of BUFx12
+at leaf clusters of at most 12 sinks within 30 um. Before the tree is built,
+each clock gate of the RTL is cloned so that every clone drives at most 20
+flops, and each clone is placed at the centre of its flops. A clone's enable,
+test enable and clock are its gate's. The tree then ends at the clones and at
+the free-running flops, and a gated flop sits one gate delay below the leaf
+level with no buffers of its own, so that gated and free branches differ by
+that delay alone. Before the tree, the flow gives every gate's clock pin a
+latency of -100 ps, the gate delay measured on the first tree, so that
+placement repairs the enable paths against the clock they will see. The SRAM
+clock pins are left out of the tree builder's view, which would give them a
+tree of their own, and each is joined to the nearest leaf that drives
+registers. Clock wires are estimated with the RC of M5.
+
+The port registers must lie within 5% of the period (44 ps) of the mean
+register arrival at every corner. After routing, the ECO stage moves each
+port register that is more than 35 ps off the mean onto a leaf of its own
+gate family (the clones that share its enable) within 40 um that lies
+nearer the mean.
 
 10 Derived Sizes and Margins
 ============================

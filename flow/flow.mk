@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final eco flow-reports clean-flow
+.PHONY: synth floorplan place cts route final eco views flow-reports clean-flow
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -95,6 +95,24 @@ eco: final
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, SPEF and the constraints of the ECO'd block, with a Liberty
+# model at SS and at FF, each written in a session with that corner alone so
+# that neither view takes the other's delays.
+VIEWS_DIR := $(FLOW_ROOT)/build/views
+
+views: eco
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS_ECO) CORNERS= CORNER=WC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ss run
+	$(ORFS_ECO) CORNERS= CORNER=BC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ff run
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(FLOW_ROOT)/constraints/yuv_sampler_func.sdc $(FLOW_ROOT)/constraints/yuv_sampler_shift.sdc $(VIEWS_DIR)/
 
 # ----------------------------------------------------------------------------
 # Reports
