@@ -193,9 +193,9 @@ copy. The copy's data paths are bounded by ``set_max_delay`` of one core
 period with ``-ignore_clock_latency``.
 
 The pending set moves to the active registers when every unit reports that
-it holds no pixel, probe or result. The check starts at least 3 cycles after
-``pending_valid`` rises, so a beat accepted in the cycle the commit arrived is
-seen. While ``pending_valid`` is 1, ``pix_req_ready`` is 0, so a commit
+it holds no pixel, probe or result. The units' busy flags are ORed and
+registered, and the check starts 4 cycles after ``pending_valid`` rises, so
+a beat accepted in the cycle the commit arrived is seen. While ``pending_valid`` is 1, ``pix_req_ready`` is 0, so a commit
 drains the block. With full FIFOs the drain takes about 280 core cycles, and
 it lasts as long as ``res_ready`` stays 0.
 

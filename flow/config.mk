@@ -159,10 +159,11 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
-# ECO
+# Port clocks and ECO
 # ----------------------------------------------------------------------------
 
 # Port registers further than 35 ps from their clock's mean arrival move to
-# a leaf of their own gate family within 40 um (sign-off allows 44 ps).
+# a leaf of their own gate family within 40 um (sign-off allows 44 ps), once
+# after the tree (clock.tcl) and again in the ECO on routed parasitics.
 export PORT_CLOCK_LIMIT       = 35
 export PORT_CLOCK_REACH       = 40

@@ -73,13 +73,24 @@ module config_commit
   // Drain wait
   // --------------------------------------------------------------------------
 
-  // A beat accepted in the cycle after the copy reaches pipe_busy two cycles
-  // later, so the move waits until settle reaches 3 before sampling it.
+  // The busy flags of every unit are ORed across the whole block, which left
+  // no time for the active set's gate enable, so the OR is registered. A beat
+  // accepted in the cycle after the copy reaches pipe_busy two cycles later
+  // and busy_seen three, so the move waits until settle reaches 4.
+  logic       busy_seen;
   logic       commit_pending;
-  logic [1:0] settle;
+  logic [2:0] settle;
   logic       move;
 
-  assign move = commit_pending & (settle == 2'd3) & !pipe_busy;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= pipe_busy;
+    end
+  end
+
+  assign move = commit_pending & (settle == 3'd4) & !busy_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,11 +104,11 @@ module config_commit
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle <= 2'd0;
+      settle <= 3'd0;
     end else if (copy) begin
-      settle <= 2'd0;
-    end else if (commit_pending & (settle != 2'd3)) begin
-      settle <= settle + 2'd1;
+      settle <= 3'd0;
+    end else if (commit_pending & (settle != 3'd4)) begin
+      settle <= settle + 3'd1;
     end
   end
 

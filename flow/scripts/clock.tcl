@@ -131,6 +131,10 @@ estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
 
+source $::env(FLOW_SCRIPTS)/port_clocks.tcl
+balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
