@@ -73,25 +73,36 @@ proc net_driver_xy {net} {
   return {}
 }
 
-# Each SRAM clock pin joins the nearest leaf of its own clock's tree, and so
-# sees about the insertion delay of the registers around it.
+# Each SRAM gets a BUFx12 of its own beside its clock pins, driven from the
+# net above the nearest register leaf, so that it sees the leaf level's
+# insertion delay. Hung directly on that leaf, the pins' long wires slowed
+# the leaf's edges to 180 ps at TT.
 proc hang_sram_clock_pins {} {
   if {![info exists ::sram_clock_pins]} {
     error "cts_pre.tcl did not run: no SRAM clock pins recorded"
   }
   set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   set leaf_cache [dict create]
+  set macros [dict create]
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin net_name
+    dict lappend macros [list $inst_name $net_name] $pin
+  }
+
+  set index 0
+  dict for {key pins} $macros {
+    lassign $key inst_name net_name
     if {![dict exists $leaf_cache $net_name]} {
       dict set leaf_cache $net_name [clock_leaf_nets $net_name]
     }
-    set leaves [dict get $leaf_cache $net_name]
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    lassign [lrange [$iterm getAvgXY] 1 2] px py
+    set inst [$block findInst $inst_name]
+    set iterms [lmap pin $pins {$inst findITerm $pin}]
+    lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] px py
+
     set best ""
     set best_distance 0
-    foreach net $leaves {
+    foreach net [dict get $leaf_cache $net_name] {
       set xy [net_driver_xy $net]
       if {[llength $xy] != 2} {
         continue
@@ -104,11 +115,27 @@ proc hang_sram_clock_pins {} {
       }
     }
     if {$best eq ""} {
-      error "no leaf of $net_name for $inst_name/$pin"
+      error "no leaf of $net_name for $inst_name"
     }
-    $iterm connect $best
-    puts [format "clock.tcl: %s/%s on %s, %.1f um from its driver" \
-      $inst_name $pin [$best getName] [microns $best_distance]]
+
+    foreach iterm [$best getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$index"]
+    set net [odb::dbNet_create $block "sram_clknet_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$px - [dbu 3.0]}] $py
+    $buffer setPlacementStatus PLACED
+    puts [format "clock.tcl: %s on sram_clkbuf_%d, fed from %s" \
+      $inst_name $index [$parent getName]]
   }
 }
 
