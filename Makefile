@@ -54,20 +54,24 @@ check-floorplan: place
 # The whole sign-off from an empty build/: the flow through GDS, the sign-off
 # command, then the project's own checks. Every check runs even when an
 # earlier one fails, and the target fails if any did.
-OWN_CHECKS := check-utilization check-shares four-state scan-shift load-power clock-report
+# The final block is the ECO variant's.
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
+OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
 
-signoff: final
+signoff: eco
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) POWER_ODB=$(FINAL_ODB) \
+	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 check-utilization:
-	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(FINAL_ODB)
 
 check-shares:
-	$(PYTHON) scripts/netlist_shares.py $(FLOW_RESULTS)/6_final.v
+	$(PYTHON) scripts/netlist_shares.py $(FINAL_RESULTS)/6_final.v
 
 four-state:
 	scripts/four_state_reset.sh
@@ -75,8 +79,6 @@ four-state:
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
-
-FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: scan-shift scan-shift-bad
 
