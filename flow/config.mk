@@ -70,11 +70,12 @@ export SYNTH_OPT_HIER          = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core sized from the synthesized cell and macro area (scan flops included),
-# height 1.5 x width.
-export CORE_UTILIZATION    = 52
+# The outline is frozen with the RTL. It was sized by the flow at 52% of the
+# core for the synthesized cell and macro area (scan flops included), with
+# height 1.5 x width (run R06), and the same rows result from these boxes.
+export DIE_AREA            = 0 0 175.293 260.780
+export CORE_AREA           = 2.16 2.16 173.124 258.390
 export CORE_ASPECT_RATIO   = 1.5
-export CORE_MARGIN         = 2.16
 
 # Bands from north to south, heights in um before scaling to the core.
 export FLOORPLAN_BANDS     = front_end 31 lane0 53 lane1 53 pass_through 30
