@@ -119,4 +119,4 @@ load-power:
 	$(PYTHON) scripts/load_power.py --odb $(POWER_ODB) --out build/power
 
 load-power-bad:
-	POWER_DIR=build/power POWER_ODB=$(POWER_ODB) tests/cases/power/run.sh
+	POWER_DIR=build/power tests/cases/power/run.sh
