@@ -445,9 +445,21 @@ most 28% of cells. Macro power is not part of these ratios.
 ===========
 
 The outline is a 1.5:1 rectangle with its long edges east and west, sized for
-52% starting utilization (cells and macros over the core area). It is
-preliminary until the first synthesis and placement measure it, and it is
-fixed at RTL freeze. Section 10.5 derives it.
+52% starting utilization (cells and macros over the core area). The RTL was
+frozen at commit 3d4028c, and the outline with it, at the size that the flow
+gave the frozen netlist at 52% (run R06). Section 10.5 derives the first
+estimate, which the cell count overran.
+
+=============  ===============================  ==========
+Box            Corners (um)                     Area (um2)
+=============  ===============================  ==========
+die            0, 0 to 175.293, 260.780         45,713
+core           2.16, 2.16 to 173.124, 258.390   43,806
+=============  ===============================  ==========
+
+A change to the frozen RTL is made as an ECO on the frozen database, with the
+RTL change as a patch beside it, so that the committed RTL and scripts still
+rebuild the frozen design.
 
 The core is divided into the four horizontal bands listed below from north to
 south. The heights are first estimates, and the first placement of the
