@@ -168,3 +168,7 @@ export SETUP_SLACK_MARGIN     = 0
 # after the tree (clock.tcl) and again in the ECO on routed parasitics.
 export PORT_CLOCK_LIMIT       = 35
 export PORT_CLOCK_REACH       = 40
+
+# Registers whose clock slew at SS exceeds 75 ps (about 60 ps at TT, the
+# sign-off limit) move to the nearest leaf of their branch family.
+export CLOCK_PIN_SLEW_LIMIT   = 75

@@ -160,6 +160,7 @@ estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/port_clocks.tcl
 balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
+move_slow_clock_pins $::env(CLOCK_PIN_SLEW_LIMIT)
 estimate_parasitics -placement
 
 repair_timing_helper

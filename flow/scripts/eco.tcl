@@ -59,6 +59,7 @@ remove_fillers
 global_route -start_incremental
 
 balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
+move_slow_clock_pins $::env(CLOCK_PIN_SLEW_LIMIT)
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -setup

@@ -178,9 +178,9 @@ proc balance_port_registers {limit_ps reach_um} {
     set net_latency [dict create]
     set pin_latency [dict create]
     dict for {pin corners} $pins {
-      set inst_name [get_full_name [$pin instance]]
+      set inst_name [[sta::sta_to_db_inst [$pin instance]] getName]
       dict set pin_latency $inst_name $corners
-      set net_name [get_full_name [get_nets -of_objects $pin]]
+      set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
       if {![dict exists $net_latency $net_name]} {
         dict set net_latency $net_name $corners
       }
@@ -228,5 +228,56 @@ proc balance_port_registers {limit_ps reach_um} {
     }
   }
   puts "port_clocks: $moved port registers moved, $kept left off the mean"
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Stray clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs an odd register on an upper net of the tree, whose
+# long wires gave it 300 ps of clock slew at TT. Each register whose clock
+# slew at the slow corner exceeds limit_ps is moved to the nearest leaf of its
+# own branch family.
+proc move_slow_clock_pins {limit_ps} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit_ps} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![register_inst $inst]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set current [$clock_iterm getNet]
+    lassign [lrange [$clock_iterm getAvgXY] 1 2] x y
+    set best ""
+    set best_distance 0
+    foreach root [sibling_roots [branch_root $current]] {
+      foreach leaf [branch_leaves $root] {
+        if {$leaf eq $current} {
+          continue
+        }
+        lassign [lrange [[driver_iterm $leaf] getAvgXY] 1 2] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "port_clocks: [$inst getName] has no other leaf in its branch family"
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    puts [format "port_clocks: %s moved to %s, %.1f um away" \
+      [$inst getName] [$best getName] [microns $best_distance]]
+    incr moved
+  }
+  puts "port_clocks: $moved registers with slow clock edges moved"
   return $moved
 }
