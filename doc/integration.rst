@@ -23,9 +23,11 @@ the L1 with credits and returns that no longer match the FIFOs.
 ``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
 least 4 ``ring_clk`` cycles, with both clocks running. Neither reset stops the
 pass-through or the ring forwarding stage, so a reset of the block does not drop
-a load return or a packet for another node. After a core reset the host must
-commit the configuration again. After power-up it must write every register
-before the first commit, because the shadow registers have no reset.
+a load return or a packet for another node. After power-up and after a core reset
+``pix_req_ready`` stays 0 until a commit made after the reset has become
+active, so the host must commit the configuration again before the shader's
+pixels are accepted. After power-up the host must write every register before
+the first commit, because the shadow registers have no reset.
 
 3 Texel Return Credits
 ======================
@@ -96,7 +98,10 @@ on M7 and below, and M8 and M9 carry only power.
 8 Hand-off Views
 ================
 
-The Makefile builds the views below from the routed database.
+``make views`` builds the views below from the final database into
+``build/views/``. Each Liberty model is written in a session with its corner
+alone, with ideal drive on the inputs, so that the integrator's own drivers
+are counted once.
 
 ===============  =============================================================
 View             Content
