@@ -2,9 +2,10 @@ Run Table
 =========
 
 Every run that decided something is listed below, with its record in this folder. Slack is
-setup at SS in ``func`` with placement parasitics, in ps, after timing repair. R02's slack is
-from before repair, with false paths set aside. Hold, DRC and routing figures are given once a
-run reaches those stages. Area is the standard cells and SRAMs after synthesis.
+setup at SS in ``func``, in ps, after the last timing repair of the stage reached, with the
+flow's estimated parasitics (placement, or global routes from R05 on). Hold is the worst hold
+slack at FF. R02's slack is from before repair, with false paths set aside. Area is the
+standard cells and SRAMs after synthesis.
 
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========
 Run    Commit   Stage reached       WNS     TNS      Hold  Overflow  DRC  Area (um2)
@@ -13,4 +14,6 @@ R01    291553f  synthesis (hier.)                                         23,482
 R02    291553f  detailed placement  -157                                  18,515
 R03    e1d3196  placement, repair   -4.2    -38.5          0              23,401
 R04    251d97c  placement, repair   -3.8    -10.4          0              21,477
+R05    7195c07  global route        -66.6   -899    10.0  0              21,487
+R06    2cc73b6  global route        -20.9   -86     10.0  0              21,470
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========

@@ -1,0 +1,76 @@
+R06 Frozen RTL through global routing
+=====================================
+
+1. Run
+------
+
+The frozen RTL of commit 3d4028c went through ``make eco`` in an empty build
+folder: synthesis, floorplan and placement on 6 threads with the flow of
+commit 3d4028c, and the tree and global routing with the clock scripts of
+commit 2cc73b6 (each SRAM on a BUFx12 of its own), which landed before the
+run reached them. Detailed routing was restarted on 12 threads once R05's
+router had stopped, so that the two routers never ran side by side.
+
+2. Cause and fix
+----------------
+
+R05's one unrepairable path, the block-wide busy OR into the active set's
+gate enable, starts from a register now, and the drain check waits one cycle
+more for it (settle counts to 4). The bench, coverage (100% of lines and
+branches) and mutants (30 of 30 and 20 of 20) pass on this RTL.
+
+After the tree, one port register (``u_pass_through/pt_out_valid``) was
+67.8 ps off the mean arrival and moved to a leaf of its own gate family, 0.6
+ps off. The clock report on the globally routed database found two registers
+that the tree builder had hung on a level-2 net of the tree, with 303 ps and
+121 ps of clock slew at TT against the 60 ps limit. The flow now moves such
+registers to the nearest leaf after the tree and again in the ECO (commit
+68782b1). Tried on this run's globally routed database, the fix moved both
+registers to leaves 28 um away.
+
+3. Results
+----------
+
+The figures below are the flow's own, at SS for setup and FF for hold, with
+estimated parasitics.
+
+=================================  =============  =============  =============
+Figure                             placement      tree           global route
+=================================  =============  =============  =============
+setup WNS (ps)                     +0.2           -31.2          -20.9
+failing setup endpoints            0              5              7
+setup TNS (ps)                     0              -64            -86
+hold WNS (ps)                      +0.1           +7.4           +10.0
+hold buffers added                 1,671          8,457          710
+=================================  =============  =============  =============
+
+Synthesis gave 144,387 cells (21,470 um2 with the SRAMs), and 52%
+utilization gave the die of 175.293 x 260.780 um that was frozen with the
+RTL. The 170 clock gates of the RTL became 1,197 clones of at most 20 flops.
+Global routing had no overflow (21% of the resources used), 1.04 m of wire
+and no antenna violation. The remaining setup misses are footprint
+``out_pixel`` endpoints between -20.9 and -2 ps.
+
+The clock report (``make clock-report``) on the globally routed database
+gives the figures below, in ps.
+
+==========================  ======  ======  ======
+Figure                      SS      TT      FF
+==========================  ======  ======  ======
+mean register arrival       549.4   384.8   291.4
+footprint skew              64.9    57.4    54.6
+port registers off mean     31.7    32.0    31.2
+clock gate pins, mean       457.3   320.5   243.1
+SRAM clock pins, mean       597.8   422.3   322.3
+==========================  ======  ======  ======
+
+The limit for port registers is 44.5 ps at every corner.
+
+4. Not done
+-----------
+
+Detailed routing was still in its second pass when the session's work was
+committed. Its first pass took 30 minutes and left 38,737 violations, and
+the router held up to 45 GB. The GDS, the ECO stage and the sign-off run did
+not run on this netlist, and neither did the own scripts on a routed
+database.
