@@ -10,39 +10,47 @@ through the block in exactly two register stages.
 
 ![Placed layout](runs/layout_placed.png)
 
-The block is not signed off. The RTL, reference model, testbench and constraints are complete,
-and the flow reaches placement with timing repair, where setup at SS is within 4 ps of the
-clock. The clock tree, routing, GDS and the whole sign-off run are the next work. The block is
-also 2.8 times the specification's estimate of 51,000 cells (run R01 explains why), which stands
-as an open item in `signoff/pending`.
+The block is not signed off. The RTL is frozen (commit 3d4028c), and so is the outline: a die
+of 175.293 x 260.780 um (45,713 um2), which 52% utilization gave the frozen netlist. The flow
+builds the clock tree on clock gates cloned beside their flops and reaches global routing with
+no overflow, setup 20.9 ps short on seven endpoints at SS and hold met at FF (run R06). Detailed
+routing, the GDS and the whole sign-off run have not finished yet. The block is also 2.8 times
+the specification's estimate of 51,000 cells (run R01 explains why), which stands as an open
+item in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it. Run records are in `runs/` and the run table in
-`runs/run_table.rst`. Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 251d97c (RTL of 452c56b).
+`runs/run_table.rst`. Bench, coverage and mutant figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on commit 3d4028c, the frozen RTL.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Probe rate, full load (`probe_rate_pct`) | at least 95 | 100 | bench `workload_full` |
 | Isotropic quad (`iso_quad_cycles`) | at most 3.0 | 2.66 | bench `iso_quads` |
-| Bench runs on RTL | all pass | 12 of 12 | bench |
+| Bench runs on RTL | all pass | 12 of 12 (15 parts) | bench |
 | Line and branch coverage | 90% | 100% and 100% | coverage |
-| Mutants caught | 85% and 70% | 96.7% (29 of 30) and 100% | mutants |
-| Standard cells | about 51,000 | 144,579 (open) | R04 |
-| Placed setup WNS at SS, `func` | -44 ps or better | -3.8 ps (TNS -10.4 ps) | R04 |
-| Global route overflow after placement | none | none | R04 |
-| Early sign-off (`--early`) | PARTIAL, no failure | PARTIAL, no failure | R04 |
-| Floorplan and scan targets (`check_floorplan.py`) | pass | pass, 16 chains, 52.0% | R04 |
-| SLVT share | at most 28% | 0.9% placed | R04 |
-| Gated flops | at least 90% | 97.7% | R04, `scripts/netlist_shares.py` |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants |
+| Standard cells | about 51,000 | 144,387 (open) | R06 |
+| Setup at SS, `func`, flow's estimate | no violation | -20.9 ps, 7 endpoints (open) | R06, global route |
+| Hold at FF, flow's estimate | no violation | +10.0 ps | R06, global route |
+| Global route overflow | none | none, 21% of resources | R06 |
+| Port registers from the mean clock arrival | 44.5 ps | 32.0 ps or less at SS, TT and FF | R06, `make clock-report` |
+| Clock pin slew at TT | 60 ps | 303 ps and 121 ps on two registers (open) | R06, `make clock-report` |
+| Crossings, structure, equivalence to synthesis | pass | pass | sign-off `--only` on R05's tree |
+| Final netlist against the RTL | pass | 377 register next states differ (open) | sign-off `--only rtl` on R05's tree |
+| Utilization at the floorplan | 52% at the start | 52.0% | R06, floorplan log |
+| SLVT share (`netlist_shares.py`) | at most 28% | 0.9% placed | R04 |
+| Gated flops (`netlist_shares.py`) | at least 90% | 97.7% | R04 |
 | Four-state reset simulation | no unknown output | pass | commit 452c56b |
-| Setup and hold at SS and FF, 5% OCV | no violation | not run | |
-| Power, idle and partial over full | 15% and 40% | not run | |
-| DRC, LVS, IR drop, scan shift simulation | clean, 3% | not run | |
+| Scan shift simulation, 16 chains | all pass | all pass (15 x 1,426 and 1 x 399 flops) | R05 placement, `make scan-shift` |
+| Idle over full standard-cell power | at most 15% | 13.2% | R05 tree, estimated parasitics |
+| Partial over full standard-cell power | at most 40% | 37.7% | R05 tree, estimated parasitics |
+| Setup and hold with extracted parasitics, DRC, LVS, IR drop | clean, 3% | not run | |
 
-R04 used the flow of commit 251d97c on the RTL of commit 452c56b. Its SRAM timing rests on a
-typical-only model with a 10% derate, so its slack is an estimate.
+The power ratios, the scan simulation and the clock report ran on databases before detailed
+routing, so they will be repeated on the routed block. The SRAM timing rests on a typical-only
+model with a 10% derate, so every slack is an estimate in that respect.
 
 ## Open items
 
@@ -52,8 +60,14 @@ typical-only model with a 10% derate, so its slack is an estimate.
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- The clock tree script (`flow/scripts/clock.tcl`) has not run yet, and no ECO script exists.
-- Hold, the FF corner, power, IR drop, DRC, LVS and the scan shift simulation have not run.
+- The sign-off `rtl` check finds 377 registers (top bits of the carry-save accumulators in
+  `convert_accumulate`) whose next-state functions differ from the RTL when register values
+  are free, while every output is proved equal and the bench passes on the netlist. It is listed
+  in `signoff/pending` until it is settled.
+- R06's detailed routing, the GDS, the ECO stage (`flow/scripts/eco.tcl`, not run yet), the
+  hand-off views and the whole sign-off run are outstanding, and so is a `make signoff` from a
+  clean checkout. Detailed routing of this block held up to 45 GB on 12 threads, which is
+  about all of a 48 GB machine, and R05's router was stopped by the kernel for lack of memory.
 
 ## Using the repository
 
@@ -64,8 +78,17 @@ The test command, which CI runs, is
 It runs the model's tests, the bench, coverage and mutants through `signoff`, the flow through
 global placement and timing repair, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.py` on that database and on its planted bad case.
-`make synth`, `make floorplan` and `make place` run the flow stages, and `make signoff` runs the
-whole sign-off.
+
+The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and `eco`,
+each building on the last, and `make views` writes the hand-off views to `build/views/`.
+`make signoff` builds everything through the ECO stage, runs `signoff run` and then the
+project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
+`four-state`, `scan-shift`, `load-power` and `clock-report`. Each own check has a planted bad
+case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-power-bad`,
+`tests/cases/clock/run.sh`, `make check-floorplan-bad`, `tests/cases/checks/`).
+
+Detailed routing needs about 45 GB on 12 threads. On a 48 GB machine, add swap or give
+`NUM_CORES` a lower value for the route stage.
 
 The project needs the installed `signoff` command, which is its sign-off and the only source
 of a SIGNOFF PASS, together with Yosys,
