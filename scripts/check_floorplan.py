@@ -98,16 +98,30 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+proc data_flop {net depth} {
+  if {$depth > 16} { return "" }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "D"} { return [$load getInst] }
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [is_repeater $inst]} {
+      set found [data_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
 proc next_flop {net depth} {
   if {$depth > 16} { return "" }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} { return $inst }
-    if {[string match scan_mux_* [$inst getName]] && $pin eq "A2"} {
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D"} { return [$load getInst] }
-      }
+    if {[string match scan_mux_* [$inst getName]] && [$iterm isInputSignal]} {
+      set found [data_flop [[$inst findITerm Y] getNet] 0]
+      if {$found ne ""} { return $found }
     }
   }
   foreach iterm [$net getITerms] {
