@@ -19,19 +19,20 @@ holds its lane for the larger of its luma and chroma probe counts, times its
 number of mip levels (1 or 2).
 
 The main figures are listed below. The Measured column is filled from the
-named run once that run exists.
+named run once that run exists. Slack from R06 is the flow's estimate after
+global routing, not yet sign-off's on the extracted layout.
 
 =======================  ============================  ================  =====
 Figure                   Target                        Measured          Run
 =======================  ============================  ================  =====
-core clock               1.125 GHz (0.889 ns)          -3.8 ps placed    R04
-setup corner             SS, 0.63 V, 100 C, 5% OCV     not yet measured
-hold corners             SS and FF, 5% OCV             not yet measured
+core clock               1.125 GHz (0.889 ns)          -20.9 ps routed   R06
+setup corner             SS, 0.63 V, 100 C, 5% OCV     -20.9 ps routed   R06
+hold corners             SS and FF, 5% OCV             +10.0 ps at FF    R06
 lanes (``LANES``)        2 (1 to 3 legal)
-standard cells           about 51,000                  144,579           R04
+standard cells           about 51,000                  144,387           R06
 SRAM macros              8 ``fakeregfile_128x64``
-outline                  about 112 x 168 um (1.5:1)    175.3 x 260.8 um  R04
-starting utilization     52%                           52.0%             R04
+outline                  about 112 x 168 um (1.5:1)    175.3 x 260.8 um  R06
+starting utilization     52%                           52.0%             R06
 =======================  ============================  ================  =====
 
 2 Units and Pipeline
@@ -699,15 +700,17 @@ checks cover the remaining targets, listed below.
 ================================  ==========  ================  =====
 Check                             Limit       Measured          Run
 ================================  ==========  ================  =====
-placed utilization                52%         52.0%             R04
-partial power over full power     <= 40%      not yet measured
-idle power over full power        <= 15%      not yet measured
+placed utilization                52%         52.9%             R06
+partial power over full power     <= 40%      37.7%             R05 tree
+idle power over full power        <= 15%      13.2%             R05 tree
 SLVT share of cells               <= 28%      0.9% placed       R04
 gated share of flops              >= 90%      97.7%             R04
-scan shift through all 16 chains  pass        not yet run
+scan shift through all 16 chains  pass        pass              R05 placed
 four-state reset simulation       pass        pass              452c56b
 ================================  ==========  ================  =====
 
+The power ratios of R05 use parasitics estimated from placement on the
+database after the clock tree, so they are repeated on the routed block.
 The four-state simulation (Icarus) checks that no control output is unknown
 after reset. ``pt_out_valid`` and ``ring_out_valid`` have no reset and become
 known two cycles after their inputs, so the simulation drives ``pt_in_valid``
