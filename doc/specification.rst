@@ -25,8 +25,8 @@ global routing, not yet sign-off's on the extracted layout.
 =======================  ============================  ================  =====
 Figure                   Target                        Measured          Run
 =======================  ============================  ================  =====
-core clock               1.125 GHz (0.889 ns)          -20.9 ps (GRT)   R06
-setup corner             SS, 0.63 V, 100 C, 5% OCV     -20.9 ps (GRT)   R06
+core clock               1.125 GHz (0.889 ns)          -20.9 ps (GRT)    R06
+setup corner             SS, 0.63 V, 100 C, 5% OCV     -20.9 ps (GRT)    R06
 hold corners             SS and FF, 5% OCV             +10.0 ps at FF    R06
 lanes (``LANES``)        2 (1 to 3 legal)
 standard cells           about 51,000                  144,387           R06
