@@ -62,8 +62,10 @@ model with a 10% derate, so every slack is an estimate in that respect.
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
 - The sign-off `rtl` check finds 377 registers (top bits of the carry-save accumulators in
   `convert_accumulate`) whose next-state functions differ from the RTL when register values
-  are free, while every output is proved equal and the bench passes on the netlist. It is listed
-  in `signoff/pending` until it is settled.
+  are free. They read sign-extension flops that synthesis merged because they load the same
+  value, which the check's pairing by name does not follow. Every output is proved equal and
+  the bench passes on the netlist; `signoff/pending` lists it as a tool limitation, to be
+  confirmed by the sign-off `gatesim` check on the final netlist.
 - R06's detailed routing, the GDS, the ECO stage (`flow/scripts/eco.tcl`, not run yet), the
   hand-off views and the whole sign-off run are outstanding, and so is a `make signoff` from a
   clean checkout. Detailed routing of this block held up to 45 GB on 12 threads, which is
