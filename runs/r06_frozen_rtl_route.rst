@@ -69,8 +69,11 @@ The limit for port registers is 44.5 ps at every corner.
 4. Not done
 -----------
 
-Detailed routing was still in its second pass when the session's work was
-committed. Its first pass took 30 minutes and left 38,737 violations, and
-the router held up to 45 GB. The GDS, the ECO stage and the sign-off run did
-not run on this netlist, and neither did the own scripts on a routed
-database.
+Detailed routing's first pass took 30 minutes and left 38,737 violations,
+with the router holding up to 45 GB on 12 threads (swap was added to the
+machine for it). The second pass had brought them to 20,796 at 70% after 33
+minutes when the run was stopped, because routing, the final report and the
+GDS could not finish in the time left, and the memory was needed for a
+clean-clone CI run and the own checks. The GDS, the ECO stage and the whole
+sign-off run therefore did not run on this netlist. The router restarts from
+the saved global route (``5_1_grt.odb``).

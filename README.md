@@ -66,10 +66,11 @@ model with a 10% derate, so every slack is an estimate in that respect.
   value, which the check's pairing by name does not follow. Every output is proved equal and
   the bench passes on the netlist; `signoff/pending` lists it as a tool limitation, to be
   confirmed by the sign-off `gatesim` check on the final netlist.
-- R06's detailed routing, the GDS, the ECO stage (`flow/scripts/eco.tcl`, not run yet), the
-  hand-off views and the whole sign-off run are outstanding, and so is a `make signoff` from a
-  clean checkout. Detailed routing of this block held up to 45 GB on 12 threads, which is
-  about all of a 48 GB machine, and R05's router was stopped by the kernel for lack of memory.
+- R06's detailed routing (stopped in its second pass, 20,796 violations left), the GDS, the
+  ECO stage (`flow/scripts/eco.tcl`, not run yet), the hand-off views and the whole sign-off run
+  are outstanding, and so is a `make signoff` from a clean checkout. Detailed routing of this
+  block held up to 45 GB on 12 threads, which is about all of a 48 GB machine, and R05's router
+  was stopped by the kernel for lack of memory.
 
 ## Using the repository
 
