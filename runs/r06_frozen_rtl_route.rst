@@ -51,6 +51,10 @@ Global routing had no overflow (21% of the resources used), 1.04 m of wire
 and no antenna violation. The remaining setup misses are footprint
 ``out_pixel`` endpoints between -20.9 and -2 ps.
 
+The placement (``runs/layout_placed.png``, from ``make flow-reports``) put
+the bands' local utilization at 48.0% (front end), 59.5% (lane 0), 57.3%
+(lane 1) and 38.2% (pass-through).
+
 The clock report (``make clock-report``) on the globally routed database
 gives the figures below, in ps.
 

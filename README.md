@@ -8,7 +8,7 @@ with a programmable matrix and returns the weighted average as RGBA FP16. A conf
 its own 250 MHz clock loads descriptors and coefficients, and a 521-bit load-return bus passes
 through the block in exactly two register stages.
 
-![Placed layout](runs/layout_placed.png)
+![Placed layout, run R06, cells coloured by unit](runs/layout_placed.png)
 
 The block is not signed off. The RTL is frozen (commit 3d4028c), and so is the outline: a die
 of 175.293 x 260.780 um (45,713 um2), which 52% utilization gave the frozen netlist. The flow
