@@ -701,16 +701,17 @@ checks cover the remaining targets, listed below.
 Check                             Limit       Measured          Run
 ================================  ==========  ================  =====
 placed utilization                52%         52.9%             R06
-partial power over full power     <= 40%      37.7%             R05 tree
-idle power over full power        <= 15%      13.2%             R05 tree
+partial power over full power     <= 40%      37.9%             R06 GRT
+idle power over full power        <= 15%      13.4%             R06 GRT
 SLVT share of cells               <= 28%      0.9% placed       R04
 gated share of flops              >= 90%      97.7%             R04
-scan shift through all 16 chains  pass        pass              R05 placed
+scan shift through all 16 chains  pass        pass              R06 GRT
 four-state reset simulation       pass        pass              452c56b
 ================================  ==========  ================  =====
 
-The power ratios of R05 use parasitics estimated from placement on the
-database after the clock tree, so they are repeated on the routed block.
+The power ratios of R06 use parasitics estimated from placement on the
+globally routed database, with the clock tree, so they are repeated on the
+routed block with extracted parasitics.
 The four-state simulation (Icarus) checks that no control output is unknown
 after reset. ``pt_out_valid`` and ``ring_out_valid`` have no reset and become
 known two cycles after their inputs, so the simulation drives ``pt_in_valid``

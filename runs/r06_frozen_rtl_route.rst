@@ -70,6 +70,23 @@ SRAM clock pins, mean       597.8   422.3   322.3
 
 The limit for port registers is 44.5 ps at every corner.
 
+The own checks ran on the globally routed database. The scan shift
+simulation (``scripts/scan_shift.py``) passed on all 16 chains: 13 of 1,426
+flops, 2 of 1,427 and the ring chain of 399, with no mismatch. The load power
+script (``scripts/load_power.py``), with parasitics estimated from placement
+at TT, gave the standard-cell power below.
+
+==============  =========  ==============
+Load            Cells mW   Share of full
+==============  =========  ==============
+idle            7.04       13.4% (<= 15%)
+partial load    19.89      37.9% (<= 40%)
+full load       52.43
+==============  =========  ==============
+
+Clock power is 6.16 mW of the idle figure, so routed clock wires will move
+the idle ratio most.
+
 4. Not done
 -----------
 

@@ -43,9 +43,9 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | SLVT share (`netlist_shares.py`) | at most 28% | 0.9% placed | R04 |
 | Gated flops (`netlist_shares.py`) | at least 90% | 97.7% | R04 |
 | Four-state reset simulation | no unknown output | pass | commit 452c56b |
-| Scan shift simulation, 16 chains | all pass | all pass (15 x 1,426 and 1 x 399 flops) | R05 placement, `make scan-shift` |
-| Idle over full standard-cell power | at most 15% | 13.2% | R05 tree, estimated parasitics |
-| Partial over full standard-cell power | at most 40% | 37.7% | R05 tree, estimated parasitics |
+| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R06 global route, `scripts/scan_shift.py` |
+| Idle over full standard-cell power | at most 15% | 13.4% (7.04 of 52.43 mW) | R06 global route, estimated parasitics |
+| Partial over full standard-cell power | at most 40% | 37.9% (19.89 of 52.43 mW) | R06 global route, estimated parasitics |
 | Setup and hold with extracted parasitics, DRC, LVS, IR drop | clean, 3% | not run | |
 
 The power ratios, the scan simulation and the clock report ran on databases before detailed
