@@ -703,8 +703,8 @@ Check                             Limit       Measured          Run
 placed utilization                52%         52.9%             R06
 partial power over full power     <= 40%      37.9%             R06 GRT
 idle power over full power        <= 15%      13.4%             R06 GRT
-SLVT share of cells               <= 28%      0.9% placed       R04
-gated share of flops              >= 90%      97.7%             R04
+SLVT share of cells               <= 28%      2.2%              R06 GRT
+gated share of flops              >= 90%      97.6%             R06 GRT
 scan shift through all 16 chains  pass        pass              R06 GRT
 four-state reset simulation       pass        pass              452c56b
 ================================  ==========  ================  =====

@@ -85,7 +85,9 @@ full load       52.43
 ==============  =========  ==============
 
 Clock power is 6.16 mW of the idle figure, so routed clock wires will move
-the idle ratio most.
+the idle ratio most. The netlist of the same database has 2.2% SLVT cells
+(limit 28%) and 97.6% of its flops behind a clock gate (limit 90%), by
+``scripts/netlist_shares.py``.
 
 4. Not done
 -----------
