@@ -706,7 +706,7 @@ idle power over full power        <= 15%      13.4%             R06 GRT
 SLVT share of cells               <= 28%      2.2%              R06 GRT
 gated share of flops              >= 90%      97.6%             R06 GRT
 scan shift through all 16 chains  pass        pass              R06 GRT
-four-state reset simulation       pass        pass              452c56b
+four-state reset simulation       pass        pass              3d4028c
 ================================  ==========  ================  =====
 
 The power ratios of R06 use parasitics estimated from placement on the

@@ -42,7 +42,7 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Utilization at the floorplan | 52% at the start | 52.0% | R06, floorplan log |
 | SLVT share (`netlist_shares.py`) | at most 28% | 2.2% | R06 global route |
 | Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R06 global route |
-| Four-state reset simulation | no unknown output | pass | commit 452c56b |
+| Four-state reset simulation | no unknown output | pass | commit 3d4028c (frozen RTL) |
 | Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R06 global route, `scripts/scan_shift.py` |
 | Idle over full standard-cell power | at most 15% | 13.4% (7.04 of 52.43 mW) | R06 global route, estimated parasitics |
 | Partial over full standard-cell power | at most 40% | 37.9% (19.89 of 52.43 mW) | R06 global route, estimated parasitics |
