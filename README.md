@@ -37,8 +37,8 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Global route overflow | none | none, 21% of resources | R06 |
 | Port registers from the mean clock arrival | 44.5 ps | 32.0 ps or less at SS, TT and FF | R06, `make clock-report` |
 | Clock pin slew at TT | 60 ps | 303 ps and 121 ps on two registers (open) | R06, `make clock-report` |
-| Crossings, structure, equivalence to synthesis | pass | pass | sign-off `--only` on R05's tree |
-| Final netlist against the RTL | pass | 377 register next states differ (open) | sign-off `--only rtl` on R05's tree |
+| Crossings, structure, equivalence to synthesis | pass | pass | sign-off `--only` on R06's global route |
+| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | sign-off `--only rtl` on R06's global route |
 | Utilization at the floorplan | 52% at the start | 52.0% | R06, floorplan log |
 | SLVT share (`netlist_shares.py`) | at most 28% | 2.2% | R06 global route |
 | Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R06 global route |
@@ -60,7 +60,7 @@ model with a 10% derate, so every slack is an estimate in that respect.
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- The sign-off `rtl` check finds 377 registers (top bits of the carry-save accumulators in
+- The sign-off `rtl` check finds 78 registers (top bits of the carry-save accumulators in
   `convert_accumulate`) whose next-state functions differ from the RTL when register values
   are free. They read sign-extension flops that synthesis merged because they load the same
   value, which the check's pairing by name does not follow. Every output is proved equal and
