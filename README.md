@@ -37,7 +37,7 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Global route overflow | none | none, 21% of resources | R06 |
 | Port registers from the mean clock arrival | 44.5 ps | 32.0 ps or less at SS, TT and FF | R06, `make clock-report` |
 | Clock pin slew at TT | 60 ps | 303 ps and 121 ps on two registers (open) | R06, `make clock-report` |
-| Crossings, structure, equivalence to synthesis | pass | pass | sign-off `--only` on R06's global route |
+| Crossings, structure, equivalence to synthesis, gate-level bench | pass | pass | sign-off `--only` on R06's global route |
 | Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | sign-off `--only rtl` on R06's global route |
 | Utilization at the floorplan | 52% at the start | 52.0% | R06, floorplan log |
 | SLVT share (`netlist_shares.py`) | at most 28% | 2.2% | R06 global route |
@@ -63,9 +63,9 @@ model with a 10% derate, so every slack is an estimate in that respect.
 - The sign-off `rtl` check finds 78 registers (top bits of the carry-save accumulators in
   `convert_accumulate`) whose next-state functions differ from the RTL when register values
   are free. They read sign-extension flops that synthesis merged because they load the same
-  value, which the check's pairing by name does not follow. Every output is proved equal and
-  the bench passes on the netlist; `signoff/pending` lists it as a tool limitation, to be
-  confirmed by the sign-off `gatesim` check on the final netlist.
+  value, which the check's pairing by name does not follow. Every output is proved equal, and
+  the sign-off `gatesim` check passes on the synthesized and the globally routed netlist of R06
+  (24 of 24 items); `signoff/pending` lists it as a tool limitation.
 - R06's detailed routing (stopped in its second pass, 20,796 violations left), the GDS, the
   ECO stage (`flow/scripts/eco.tcl`, not run yet), the hand-off views and the whole sign-off run
   are outstanding, and so is a `make signoff` from a clean checkout. Detailed routing of this
