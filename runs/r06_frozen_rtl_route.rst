@@ -89,6 +89,23 @@ the idle ratio most. The netlist of the same database has 2.2% SLVT cells
 (limit 28%) and 97.6% of its flops behind a clock gate (limit 90%), by
 ``scripts/netlist_shares.py``.
 
+Sign-off's logic checks ran with ``--only`` on the globally routed netlist,
+which detailed routing does not change. Its own lines follow.
+
+::
+
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 76 s
+    PASS  crossings    7 of 7 items passed, 122 s
+    OPEN  rtl          5 of 6 items passed, 434 s
+            fail registers: 78 of 22323 registers' next states differ from the RTL
+    PASS  gatesim      24 of 24 items passed, 336 s
+
+The ``rtl`` item is open in ``signoff/pending``: the 78 registers sit beside
+sign-extension flops that synthesis merged, which the check's pairing by
+name does not follow, and every output is proved equal.
+
 4. Not done
 -----------
 
