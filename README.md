@@ -36,7 +36,7 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Hold at FF, flow's estimate | no violation | +10.0 ps | R06, global route |
 | Global route overflow | none | none, 21% of resources | R06 |
 | Port registers from the mean clock arrival | 44.5 ps | 32.0 ps or less at SS, TT and FF | R06, `make clock-report` |
-| Clock pin slew at TT | 60 ps | 303 ps and 121 ps on two registers (open) | R06, `make clock-report` |
+| Clock pin slew at TT | 60 ps | 303 ps and 121 ps on two registers (open; the flow moves them since 68782b1, not rerun) | R06, `make clock-report` |
 | Crossings, structure, equivalence to synthesis, gate-level bench | pass | pass | sign-off `--only` on R06's global route |
 | Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | sign-off `--only rtl` on R06's global route |
 | Utilization at the floorplan | 52% at the start | 52.0% | R06, floorplan log |
@@ -80,7 +80,8 @@ The test command, which CI runs, is
 
 It runs the model's tests, the bench, coverage and mutants through `signoff`, the flow through
 global placement and timing repair, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.py` on that database and on its planted bad case.
+`scripts/check_floorplan.py` on that database and on its planted bad case. A run of `.ci/run`
+on a clean clone took 39 minutes on 8 threads (commit 60490a4).
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and `eco`,
 each building on the last, and `make views` writes the hand-off views to `build/views/`.
