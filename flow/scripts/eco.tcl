@@ -106,11 +106,20 @@ foreach net_name [dict keys $touched] {
 puts "eco: [dict size $touched] nets touched, $cleared rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+# With nothing touched the routed wires stand as they are: a detailed route
+# of the whole block takes about half an hour and 40 GB here even when it
+# has nothing to do.
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  }
+} else {
+  puts "eco: no instance changed, detailed routing skipped"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
