@@ -33,6 +33,14 @@ report_tns
 # Snapshot
 # ----------------------------------------------------------------------------
 
+# The kit draws each cell alike in its three threshold flavours, apart from
+# the implant layers, so a swap between them changes no wire (the GDS is
+# written again after the ECO).
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
+  return $family
+}
+
 proc instance_signatures {} {
   set signatures [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -44,12 +52,53 @@ proc instance_signatures {} {
       }
     }
     dict set signatures [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+      [list [vt_family [[$inst getMaster] getName]] [$inst getLocation] $nets]
   }
   return $signatures
 }
 
 set before [instance_signatures]
+
+# ----------------------------------------------------------------------------
+# Endpoint registers
+# ----------------------------------------------------------------------------
+
+# repair_timing swaps the threshold of logic cells, never of registers. The
+# setup misses left after global routing in R06 ran through SLVT logic only
+# into RVT scan flops, whose setup time at SS is about 35 ps against 20 ps
+# for the SLVT flop of the same size. Each register or clock gate that ends
+# a failing path takes the SLVT flavour before the repair; hold repair
+# follows. On R07's global route (SS, estimated parasitics) 15 such swaps
+# took the worst slack from -22.0 to -17.1 ps and the total from -176 to
+# -66 ps, before any clock gate was swapped.
+proc swap_endpoint_registers {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DFFH|ICG)} $master]} {
+      continue
+    }
+    set family [vt_family $master]
+    if {$family eq $master || [string match *_SL $master]} {
+      continue
+    }
+    set target [$db findMaster ${family}_ASAP7_75t_SL]
+    if {$target eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $target
+    incr swapped
+    puts "eco: [$inst getName] $master -> [$target getName]"
+  }
+  puts "eco: $swapped endpoint registers swapped to SLVT"
+}
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -62,6 +111,7 @@ balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
 move_slow_clock_pins $::env(CLOCK_PIN_SLEW_LIMIT)
 
 set_dont_use $::env(DONT_USE_CELLS)
+swap_endpoint_registers
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
