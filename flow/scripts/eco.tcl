@@ -111,6 +111,10 @@ balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
 move_slow_clock_pins $::env(CLOCK_PIN_SLEW_LIMIT)
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# R06's final report found 53 nets over the slew limit after extraction,
+# most of them on the scan enable's buffer tree.
+repair_design_helper
 swap_endpoint_registers
 repair_timing_helper -setup
 repair_timing_helper -hold
