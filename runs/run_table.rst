@@ -4,7 +4,7 @@ Run Table
 Every run that decided something is listed below, with its record in this folder. Slack is
 setup at SS in ``func``, in ps, after the last timing repair of the stage reached, with the
 flow's estimated parasitics (placement, or global routes from R05 on). Hold is the worst hold
-slack at FF. R02's slack is from before repair, with false paths set aside. Area is the
+slack at FF. R06's detailed-route row is sign-off's whole run (extracted; its hold miss is at SS). R02's slack is from before repair, with false paths set aside. Area is the
 standard cells and SRAMs after synthesis.
 
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========
@@ -16,4 +16,6 @@ R03    e1d3196  placement, repair   -4.2    -38.5          0              23,401
 R04    251d97c  placement, repair   -3.8    -10.4          0              21,477
 R05    7195c07  global route        -66.6   -899    10.0  0              21,487
 R06    2cc73b6  global route        -20.9   -86     10.0  0              21,470
+R06    8d35496  detailed route      -7.9    -33     -3.4  0         0    21,470
+R07    8d35496  global route        -20.9   -89     10.0  0              21,470
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========

@@ -11,12 +11,16 @@ through the block in exactly two register stages.
 ![Placed layout, run R06, cells coloured by unit](runs/layout_placed.png)
 
 The block is not signed off. The RTL is frozen (commit 3d4028c), and so is the outline: a die
-of 175.293 x 260.780 um (45,713 um2), which 52% utilization gave the frozen netlist. The flow
-builds the clock tree on clock gates cloned beside their flops and reaches global routing with
-no overflow, setup 20.9 ps short on seven endpoints at SS and hold met at FF (run R06). Detailed
-routing, the GDS and the whole sign-off run have not finished yet. The block is also 2.8 times
-the specification's estimate of 51,000 cells (run R01 explains why), which stands as an open
-item in `signoff/pending`.
+of 175.293 x 260.780 um (45,713 um2), which 52% utilization gave the frozen netlist. Run R06
+took it through detailed routing (no violation left) and the GDS, and the whole `signoff run`
+on that block ends in SIGNOFF FAIL: 23 checks pass, including DRC, LVS, routing, equivalence,
+crossings and the gate-level bench, while static IR drop (15.9% against 3%), setup (-7.9 ps at
+SS), hold (-3.4 ps on one endpoint), clock slew and one port register's skew, and slew on the
+scan enable tree fail (`runs/r06_routed_signoff.rst`). Each miss stands in `signoff/pending`.
+The block is also 2.8 times the specification's estimate of 51,000 cells (run R01 explains
+why), which stands as an open item there too.
+
+![Routed layout, run R06](runs/layout_routed.png)
 
 ## Targets and results
 
@@ -32,25 +36,29 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Line and branch coverage | 90% | 100% and 100% | coverage |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants |
 | Standard cells | about 51,000 | 144,387 (open) | R06 |
-| Setup at SS, `func`, flow's estimate | no violation | -20.9 ps, 7 endpoints (open) | R06, global route |
-| Hold at FF, flow's estimate | no violation | +10.0 ps | R06, global route |
-| Global route overflow | none | none, 21% of resources | R06 |
-| Port registers from the mean clock arrival | 44.5 ps | 32.0 ps or less at SS, TT and FF | R06, `make clock-report` |
-| Clock pin slew at TT | 60 ps | 303 ps and 121 ps on two registers (open; the flow moves them since 68782b1, not rerun) | R06, `make clock-report` |
-| Crossings, structure, equivalence to synthesis, gate-level bench | pass | pass | sign-off `--only` on R06's global route |
-| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | sign-off `--only rtl` on R06's global route |
-| Utilization at the floorplan | 52% at the start | 52.0% | R06, floorplan log |
-| SLVT share (`netlist_shares.py`) | at most 28% | 2.2% | R06 global route |
-| Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R06 global route |
+| Setup at SS, sign-off | no violation | -7.9 ps, 11 endpoints (open) | R06 routed, whole sign-off |
+| Hold, sign-off | no violation | -3.4 ps at SS, -2.0 ps at TT, one endpoint (open) | R06 routed, whole sign-off |
+| Static IR drop, sign-off | 3% | 15.9% VDD, 14.8% VSS (open) | R06 routed, whole sign-off |
+| Clock pin slew at TT, sign-off | 60 ps | 308 ps on 4 pins (open) | R06 routed, whole sign-off |
+| Port registers from the mean arrival, sign-off | 44.45 ps | 44.9 ps on one register at SS (open) | R06 routed, whole sign-off |
+| Data slew, sign-off | 320 ps | 378 ps, 53 pins at SS on the scan enable tree (open) | R06 routed, whole sign-off |
+| DRC, LVS, routing, grid, macros, placement | pass | pass | R06 routed, whole sign-off |
+| Crossings, structure, equivalence, gate-level bench | pass | pass | R06 routed, whole sign-off |
+| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | R06 routed, whole sign-off |
+| Detailed routing | no violation | 0 after 5 passes, 2 h 5 min | R06 |
+| Utilization (`check_floorplan.py`) | 52% at the start | 58.4% routed, 16 of 16 chains | R06 routed |
+| SLVT share (`netlist_shares.py`) | at most 28% | 2.2% | R06 routed |
+| Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R06 routed |
 | Four-state reset simulation | no unknown output | pass | commit 3d4028c (frozen RTL) |
-| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R06 global route, `scripts/scan_shift.py` |
-| Idle over full standard-cell power | at most 15% | 13.4% (7.04 of 52.43 mW) | R06 global route, estimated parasitics |
-| Partial over full standard-cell power | at most 40% | 37.9% (19.89 of 52.43 mW) | R06 global route, estimated parasitics |
-| Setup and hold with extracted parasitics, DRC, LVS, IR drop | clean, 3% | not run | |
+| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R06 routed, `scripts/scan_shift.py` |
+| Idle over full standard-cell power | at most 15% | 14.6% (7.97 of 54.44 mW) | R06 routed, extracted, TT |
+| Partial over full standard-cell power | at most 40% | 38.8% (21.11 of 54.44 mW) | R06 routed, extracted, TT |
 
-The power ratios, the scan simulation and the clock report ran on databases before detailed
-routing, so they will be repeated on the routed block. The SRAM timing rests on a typical-only
-model with a 10% derate, so every slack is an estimate in that respect.
+The own checks ran on R06's routed database (`base` variant) with extracted parasitics. The
+ECO stage (`make eco`) was not finished on it: its detailed route redid the whole block and was
+stopped by the kernel for lack of memory, so the block judged is the one before the ECO. The
+SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate in
+that respect.
 
 ## Open items
 
@@ -66,11 +74,13 @@ model with a 10% derate, so every slack is an estimate in that respect.
   value, which the check's pairing by name does not follow. Every output is proved equal, and
   the sign-off `gatesim` check passes on the synthesized and the globally routed netlist of R06
   (24 of 24 items); `signoff/pending` lists it as a tool limitation.
-- R06's detailed routing (stopped in its second pass, 20,796 violations left), the GDS, the
-  ECO stage (`flow/scripts/eco.tcl`, not run yet), the hand-off views and the whole sign-off run
-  are outstanding, and so is a `make signoff` from a clean checkout. Detailed routing of this
-  block held up to 45 GB on 12 threads, which is about all of a 48 GB machine, and R05's router
-  was stopped by the kernel for lack of memory.
+- R06's whole sign-off fails on IR drop, setup, hold, clock slew, one port register's skew and
+  the scan enable tree's slew (figures above, rows in `signoff/pending`). The power grid needs
+  denser straps below M6, a floorplan change; the ECO stage needs to reroute less than the whole
+  block, since its router needs as much memory as the first route.
+- `make signoff` from a clean checkout has not run whole yet. The stages measured in R06: about
+  35 minutes to placement, 25 for the tree, 40 to 50 for global routing, 125 for detailed
+  routing, 15 for the final report and GDS, and 82 minutes for `signoff run` on 3 cores.
 
 ## Using the repository
 
