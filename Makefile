@@ -53,18 +53,36 @@ check-floorplan: place
 
 # The whole sign-off from an empty build/: the flow through GDS, the sign-off
 # command, then the project's own checks. Every check runs even when an
-# earlier one fails, and the target fails if any did.
+# earlier one fails, and the target fails if any did. The sign-off command
+# and the own checks run side by side, each with its log under
+# build/signoff/, and build/signoff/duration.txt records the wall time of
+# the whole target with the time of each flow stage.
 # The final block is the ECO variant's.
 FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
+SIGNOFF_JOBS  ?= 10
+SIGNOFF_START := build/signoff_start.txt
 
-signoff: eco
+.PHONY: signoff-start
+
+signoff-start:
+	mkdir -p build
+	date +%s > $(SIGNOFF_START)
+
+signoff: signoff-start eco
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) POWER_ODB=$(FINAL_ODB) \
-	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
+	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    > build/signoff/own_checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/own_checks.log build/signoff/full.log; \
+	$(PYTHON) scripts/stage_times.py --start $(SIGNOFF_START) \
+	    --logs $(FLOW_WORK)/logs/asap7/yuv_sampler > build/signoff/duration.txt || status=1; \
+	cat build/signoff/duration.txt; \
 	exit $$status
 
 check-utilization:
@@ -105,6 +123,26 @@ clock-report:
 	        CLOCK_REPORT_SPEF=$(abspath $(CLOCK_REPORT_SPEF)) CLOCK_REPORT_CORNER=$$corner \
 	        RUN_SCRIPT=$(FLOW_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner run || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Power grid study
+# ----------------------------------------------------------------------------
+
+# Static drop of flow/scripts/pdn.tcl (or GRID_STUDY_PDN) on a placed
+# database, with the instance power of a sign-off run. A study for choosing
+# the grid; sign-off's ir check is the judge.
+GRID_STUDY_ODB   ?= $(PLACED_ODB)
+GRID_STUDY_POWER ?= build/signoff/full/power/instances.tsv
+GRID_STUDY_PDN   ?=
+
+.PHONY: grid-study
+
+grid-study:
+	mkdir -p build/grid_study
+	$(ORFS) GRID_STUDY_ODB=$(abspath $(GRID_STUDY_ODB)) GRID_STUDY_POWER=$(abspath $(GRID_STUDY_POWER)) \
+	    GRID_STUDY_PDN=$(GRID_STUDY_PDN) GRID_STUDY_OUT=$(abspath build/grid_study/drop) MACRO_EXTRA_MW=3.0 \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/grid_study.tcl RUN_LOG_NAME_STEM=grid_study run
+	grep -E "grid_study:|Percentage drop|Worstcase IR" $(FLOW_WORK)/logs/asap7/yuv_sampler/$(FLOW_VARIANT)/grid_study.log
 
 # ----------------------------------------------------------------------------
 # Load power

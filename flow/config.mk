@@ -107,6 +107,15 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export SUPPLY_PIN_LAYER    = M9
 
+# Global-route capacity of M2 and M3 (grt_pre.tcl), set only at global route
+# so that the placer's routability model keeps the stock figures. R06 filled
+# M2 and M3 to 38% and left M5 to M7 under 10%, and 80% of its first detailed
+# pass's 38,737 violations lay on M2 and M3. R07 (R06's tree, these values):
+# M2 demand 393.8k to 316.8k, M3 582k to 489k, no overflow, same slack.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export GRT_ADJUST_M2        = 0.5
+export GRT_ADJUST_M3        = 0.45
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -154,10 +163,20 @@ export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Hold is repaired with 10 ps to spare at FF, for the difference between the
-# flow's parasitics and sign-off's extraction.
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired with 15 ps to spare before routing. With 10, R06 left one
+# input path (ring_in_valid) at +0.9 ps in the routed flow view, which
+# sign-off read as -3.4 ps at SS; the ECO then needed 316 hold buffers at
+# 10 ps, whose nets made its detailed route redo the whole block. The ECO
+# repairs hold with ECO_HOLD_SLACK_MARGIN only, for the misses that remain.
+export HOLD_SLACK_MARGIN      = 15
+export ECO_HOLD_SLACK_MARGIN  = 6
+export ECO_SETUP_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN     = 0
+
+# Slew is repaired with 20% to spare: R06's extracted final report found 53
+# pins over the limit (378 ps on the scan enable's tree at SS, limit 320)
+# that met it on the flow's estimates.
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Port clocks and ECO

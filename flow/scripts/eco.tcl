@@ -116,7 +116,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # most of them on the scan enable's buffer tree.
 repair_design_helper
 swap_endpoint_registers
+# Setup is repaired with ECO_SETUP_SLACK_MARGIN to spare, for the wires that
+# the ECO's own detailed route changes.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup
+# Hold had its margin before routing; here only what extraction shows.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 
