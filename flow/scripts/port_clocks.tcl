@@ -32,7 +32,10 @@ proc branch_root {net} {
   }
 }
 
-# Nets under a root, through tree buffers only, that drive a register.
+# Nets under a root, through tree buffers only, that drive a register and no
+# tree buffer. An upper net of the tree that also carries an odd register is
+# no leaf: in R06 such a net (20 loads across 70 um) gave the registers on it
+# 308 ps of clock slew at TT.
 proc branch_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -40,12 +43,14 @@ proc branch_leaves {root} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set registers 0
+    set buffers 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
       set inst [$iterm getInst]
       if {[tree_buffer $inst]} {
+        incr buffers
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
@@ -54,7 +59,7 @@ proc branch_leaves {root} {
         incr registers
       }
     }
-    if {$registers > 0} {
+    if {$registers > 0 && $buffers == 0} {
       lappend leaves $net
     }
   }
