@@ -112,8 +112,12 @@ export SUPPLY_PIN_LAYER    = M9
 # M2 and M3 to 38% and left M5 to M7 under 10%, and 80% of its first detailed
 # pass's 38,737 violations lay on M2 and M3. R07 (R06's tree, these values):
 # M2 demand 393.8k to 316.8k, M3 582k to 489k, no overflow, same slack.
+# R08 with M2 at 0.5 routed without overflow at first, but its incremental
+# route after the timing repair overflowed by one track on a few gcells by
+# the pixel port's west pins (horizontal, x 4 to 8 um, y 227 to 247 um), so
+# M2 keeps 0.4.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
-export GRT_ADJUST_M2        = 0.5
+export GRT_ADJUST_M2        = 0.4
 export GRT_ADJUST_M3        = 0.45
 
 # ----------------------------------------------------------------------------
@@ -163,12 +167,13 @@ export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Hold is repaired with 15 ps to spare before routing. With 10, R06 left one
+# Hold is repaired with 10 ps to spare before routing, for the difference
+# between the flow's parasitics and sign-off's extraction. (15 ps in R08's
+# first tree took 15,659 hold buffers against R06's 8,457.) R06 left one
 # input path (ring_in_valid) at +0.9 ps in the routed flow view, which
-# sign-off read as -3.4 ps at SS; the ECO then needed 316 hold buffers at
-# 10 ps, whose nets made its detailed route redo the whole block. The ECO
-# repairs hold with ECO_HOLD_SLACK_MARGIN only, for the misses that remain.
-export HOLD_SLACK_MARGIN      = 15
+# sign-off read as -3.4 ps at SS: the ECO repairs hold again with
+# ECO_HOLD_SLACK_MARGIN, which reaches only the few misses left after routing.
+export HOLD_SLACK_MARGIN      = 10
 export ECO_HOLD_SLACK_MARGIN  = 6
 export ECO_SETUP_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN     = 0
