@@ -20,6 +20,12 @@ scan enable tree fail (`runs/r06_routed_signoff.rst`). Each miss stands in `sign
 The block is also 2.8 times the specification's estimate of 51,000 cells (run R01 explains
 why), which stands as an open item there too.
 
+Run R08 (`runs/r08_power_grid.rst`) rebuilt the block from synthesis with a denser power grid
+(core M6 to M9 at 10.8 um and M6/M7 straps over each SRAM, which the project's grid study puts
+at 1.7% of static drop on R06's placement, against 15.8% for R06's grid), a 20% slew margin,
+M2/M3 derated at global route and leaf-only clock-pin moves. Its global route has no overflow
+and setup -5.7 ps at SS (R06: -20.9 ps). Sign-off has not judged R08.
+
 ![Routed layout, run R06](runs/layout_routed.png)
 
 ## Targets and results
@@ -75,12 +81,13 @@ that respect.
   the sign-off `gatesim` check passes on the synthesized and the globally routed netlist of R06
   (24 of 24 items); `signoff/pending` lists it as a tool limitation.
 - R06's whole sign-off fails on IR drop, setup, hold, clock slew, one port register's skew and
-  the scan enable tree's slew (figures above, rows in `signoff/pending`). The power grid needs
-  denser straps below M6, a floorplan change; the ECO stage needs to reroute less than the whole
-  block, since its router needs as much memory as the first route.
-- `make signoff` from a clean checkout has not run whole yet. The stages measured in R06: about
-  35 minutes to placement, 25 for the tree, 40 to 50 for global routing, 125 for detailed
-  routing, 15 for the final report and GDS, and 82 minutes for `signoff run` on 3 cores.
+  the scan enable tree's slew (figures above, rows in `signoff/pending`). Each row says what
+  changed since (R08's grid, margins and clock-pin moves); none of it is signed off yet.
+- The sign-off `rtl` check stays a tool row: signoff 1.6d gives the same 78 registers.
+- `make signoff` from a clean checkout has not run whole yet. The stages measured in R08 on 12
+  threads: 5 minutes for synthesis and scan, 4 for the floorplan, 27 for placement, 17 for the
+  tree, 26 for global routing; detailed routing took about two hours in R06. With the final
+  report, the ECO and `signoff run`, the whole target needs about five and a half hours.
 
 ## Using the repository
 
@@ -95,9 +102,16 @@ on a clean clone took 39 minutes on 8 threads (commit 60490a4).
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and `eco`,
 each building on the last, and `make views` writes the hand-off views to `build/views/`.
-`make signoff` builds everything through the ECO stage, runs `signoff run` and then the
+`make signoff NUM_CORES=12` builds everything through the ECO stage from an empty `build/`,
+then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
-`four-state`, `scan-shift`, `load-power` and `clock-report`. Each own check has a planted bad
+`four-state`, `scan-shift`, `load-power` and `clock-report`. Their logs go to
+`build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
+records the target's wall time with each flow stage's time (`scripts/stage_times.py`). The
+target fails if the sign-off verdict or any own check does. `make grid-study` estimates the
+static drop of `flow/scripts/pdn.tcl` on a placed database with the instance power of a
+sign-off run (`flow/scripts/grid_study.tcl`); it is a study for choosing the grid, and the
+sign-off `ir` check is the judge. Each own check has a planted bad
 case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-power-bad`,
 `tests/cases/clock/run.sh`, `make check-floorplan-bad`, `tests/cases/checks/`).
 
