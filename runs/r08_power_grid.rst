@@ -87,3 +87,26 @@ global route         26          no overflow, setup -5.7 ps (R06: -20.9), hold +
 
 Global-route demand (R06 in brackets): M2 343,029 (393,823), M3 487,860
 (582,262), M4 267,004, M5 195,678, M6 65,062, M7 20,295.
+
+5. Detailed routing
+-------------------
+
+Started from R08's global route on 12 threads (ORFS ``route``), peak 48.9 GB
+with 1 GB of swap. Passes (R06 in brackets):
+
+========  ================  ==========
+Pass      Violations        Minutes
+========  ================  ==========
+0         18,974 (38,737)   33 (35)
+1         2,252 (4,765)     65 (48)
+2         1,278 (3,145)     25
+3         39 (102)          10
+4, 5      7, 7              3
+6         0                 4
+========  ================  ==========
+
+Pin access took 6 minutes before pass 0. Detailed routing ended with no
+violation after its sixth pass (stubborn tiles), 2 h 30 min in all against
+R06's 2 h 7 min: fewer violations in every pass, but a slower second pass.
+``5_route.odb`` was written; the final report, fill, GDS, ECO and sign-off
+did not run in this session.

@@ -19,4 +19,5 @@ R06    2cc73b6  global route        -20.9   -86     10.0  0              21,470
 R06    8d35496  detailed route      -7.9    -33     -3.4  0         0    21,470
 R07    8d35496  global route        -20.9   -89     10.0  0              21,470
 R08    789017f  global route        -5.7    -7.2    10.0  0              21,470
+R08    789017f  detailed route                          0         0    21,470
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========

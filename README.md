@@ -24,7 +24,8 @@ Run R08 (`runs/r08_power_grid.rst`) rebuilt the block from synthesis with a dens
 (core M6 to M9 at 10.8 um and M6/M7 straps over each SRAM, which the project's grid study puts
 at 1.7% of static drop on R06's placement, against 15.8% for R06's grid), a 20% slew margin,
 M2/M3 derated at global route and leaf-only clock-pin moves. Its global route has no overflow
-and setup -5.7 ps at SS (R06: -20.9 ps). Sign-off has not judged R08.
+and setup -5.7 ps at SS (R06: -20.9 ps), and detailed routing ended with no violation after
+2 h 30 min. Its final report, ECO and sign-off have not run, so sign-off has not judged R08.
 
 ![Routed layout, run R06](runs/layout_routed.png)
 
@@ -86,8 +87,8 @@ that respect.
 - The sign-off `rtl` check stays a tool row: signoff 1.6d gives the same 78 registers.
 - `make signoff` from a clean checkout has not run whole yet. The stages measured in R08 on 12
   threads: 5 minutes for synthesis and scan, 4 for the floorplan, 27 for placement, 17 for the
-  tree, 26 for global routing; detailed routing took about two hours in R06. With the final
-  report, the ECO and `signoff run`, the whole target needs about five and a half hours.
+  tree, 26 for global routing and 150 for detailed routing. With the final
+  report, the ECO and `signoff run`, the whole target needs about six hours.
 
 ## Using the repository
 
