@@ -14,10 +14,10 @@ R01    291553f  synthesis (hier.)                                         23,482
 R02    291553f  detailed placement  -157                                  18,515
 R03    e1d3196  placement, repair   -4.2    -38.5          0              23,401
 R04    251d97c  placement, repair   -3.8    -10.4          0              21,477
-R05    7195c07  global route        -66.6   -899    10.0  0              21,487
-R06    2cc73b6  global route        -20.9   -86     10.0  0              21,470
-R06    8d35496  detailed route      -7.9    -33     -3.4  0         0    21,470
-R07    8d35496  global route        -20.9   -89     10.0  0              21,470
-R08    789017f  global route        -5.7    -7.2    10.0  0              21,470
-R08    789017f  detailed route                          0         0    21,470
+R05    7195c07  global route        -66.6   -899     10.0  0              21,487
+R06    2cc73b6  global route        -20.9   -86      10.0  0              21,470
+R06    8d35496  detailed route      -7.9    -33      -3.4  0         0    21,470
+R07    8d35496  global route        -20.9   -89      10.0  0              21,470
+R08    789017f  global route        -5.7    -7.2     10.0  0              21,470
+R08    789017f  detailed route                             0         0    21,470
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========
