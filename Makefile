@@ -57,8 +57,13 @@ check-floorplan: place
 # and the own checks run side by side, each with its log under
 # build/signoff/, and build/signoff/duration.txt records the wall time of
 # the whole target with the time of each flow stage.
-# The final block is the ECO variant's.
-FINAL_RESULTS := $(ECO_RESULTS)
+# The block judged is the flow's final block (variant base). In R09 it passed
+# setup, hold, slew and IR drop at sign-off as it came from detailed routing,
+# while the ECO stage, which chased the flow's own margins, touched 3,197 nets
+# and put the whole block through the detailed router again (over an hour).
+# The ECO stage (make eco) stays for the case where sign-off finds misses;
+# [files] in signoff/yuv_sampler.toml then names the eco variant.
+FINAL_RESULTS := $(FLOW_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
 SIGNOFF_JOBS  ?= 10
@@ -70,7 +75,7 @@ signoff-start:
 	mkdir -p build
 	date +%s > $(SIGNOFF_START)
 
-signoff: signoff-start eco
+signoff: signoff-start final
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \

@@ -100,18 +100,19 @@ eco: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, SPEF and the constraints of the ECO'd block, with a Liberty
-# model at SS and at FF, each written in a session with that corner alone so
-# that neither view takes the other's delays.
+# GDS, netlist, SPEF and the constraints of the final block (variant base,
+# the block that sign-off judges), with a Liberty model at SS and at FF,
+# each written in a session with that corner alone so that neither view
+# takes the other's delays.
 VIEWS_DIR := $(FLOW_ROOT)/build/views
 
-views: eco
+views: final
 	mkdir -p $(VIEWS_DIR)
-	$(ORFS_ECO) CORNERS= CORNER=WC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss \
+	$(ORFS) CORNERS= CORNER=WC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ss run
-	$(ORFS_ECO) CORNERS= CORNER=BC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff \
+	$(ORFS) CORNERS= CORNER=BC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ff run
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
 	cp $(FLOW_ROOT)/constraints/yuv_sampler_func.sdc $(FLOW_ROOT)/constraints/yuv_sampler_shift.sdc $(VIEWS_DIR)/
 
 # ----------------------------------------------------------------------------

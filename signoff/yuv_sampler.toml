@@ -13,8 +13,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/yuv_sampler/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/yuv_sampler/eco/6_final.odb"
-gds   = "build/flow/results/asap7/yuv_sampler/eco/6_final.gds"
+odb   = "build/flow/results/asap7/yuv_sampler/base/6_final.odb"
+gds   = "build/flow/results/asap7/yuv_sampler/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
