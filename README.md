@@ -10,24 +10,24 @@ through the block in exactly two register stages.
 
 ![Placed layout, run R06, cells coloured by unit](runs/layout_placed.png)
 
-The block is not signed off. The RTL is frozen (commit 3d4028c), and so is the outline: a die
-of 175.293 x 260.780 um (45,713 um2), which 52% utilization gave the frozen netlist. Run R06
-took it through detailed routing (no violation left) and the GDS, and the whole `signoff run`
-on that block ends in SIGNOFF FAIL: 23 checks pass, including DRC, LVS, routing, equivalence,
-crossings and the gate-level bench, while static IR drop (15.9% against 3%), setup (-7.9 ps at
-SS), hold (-3.4 ps on one endpoint), clock slew and one port register's skew, and slew on the
-scan enable tree fail (`runs/r06_routed_signoff.rst`). Each miss stands in `signoff/pending`.
-The block is also 2.8 times the specification's estimate of 51,000 cells (run R01 explains
-why), which stands as an open item there too.
+The block is not signed off, and nothing fails at sign-off but the open items below. The RTL is
+frozen (commit 3d4028c), and so is the outline: a die of 175.293 x 260.780 um (45,713 um2),
+which 52% utilization gave the frozen netlist. Run R09 (`runs/r09_clean_signoff.rst`) built the
+block from a clean checkout (commit 62f28ab, `make signoff NUM_CORES=12`, empty `build/` and
+`HOME`) through detailed routing, the final report and the GDS in 4 h 1 min. The whole
+`signoff run` on that block (configuration of commit 4a04e18) ends in SIGNOFF OPEN: 27 checks
+pass, setup, hold, slew, IR drop (VDD 2.23%, VSS 2.90% against 3%), clocks, DRC, LVS and
+routing among them, and the `rtl` check stays open on its tool row in `signoff/pending`. The
+block is also 2.8 times the specification's estimate of 51,000 cells (run R01 explains why),
+which stands as an open item there too.
 
-Run R08 (`runs/r08_power_grid.rst`) rebuilt the block from synthesis with a denser power grid
-(core M6 to M9 at 10.8 um and M6/M7 straps over each SRAM, which the project's grid study puts
-at 1.7% of static drop on R06's placement, against 15.8% for R06's grid), a 20% slew margin,
-M2/M3 derated at global route and leaf-only clock-pin moves. Its global route has no overflow
-and setup -5.7 ps at SS (R06: -20.9 ps), and detailed routing ended with no violation after
-2 h 30 min. Its final report, ECO and sign-off have not run, so sign-off has not judged R08.
+The grid, margins and clock-pin moves that cleared R06's misses came in at commits c34d304 to
+789017f: core M6 to M9 at 10.8 um and M6/M7 straps over each SRAM (R06's grid read 15.9% of
+static drop), a 20% slew margin in every repair, M2/M3 derated at global route and clock-pin
+moves onto leaves only (`runs/r08_power_grid.rst`). R09 repeats R08 exactly through detailed
+routing.
 
-![Routed layout, run R06](runs/layout_routed.png)
+![Routed layout, run R09, from the flow's final report](runs/layout_routed_r09.png)
 
 ## Targets and results
 
@@ -43,29 +43,28 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Line and branch coverage | 90% | 100% and 100% | coverage |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants |
 | Standard cells | about 51,000 | 144,387 (open) | R06 |
-| Setup at SS, sign-off | no violation | -7.9 ps, 11 endpoints (open) | R06 routed, whole sign-off |
-| Hold, sign-off | no violation | -3.4 ps at SS, -2.0 ps at TT, one endpoint (open) | R06 routed, whole sign-off |
-| Static IR drop, sign-off | 3% | 15.9% VDD, 14.8% VSS (open) | R06 routed, whole sign-off |
-| Clock pin slew at TT, sign-off | 60 ps | 308 ps on 4 pins (open) | R06 routed, whole sign-off |
-| Port registers from the mean arrival, sign-off | 44.45 ps | 44.9 ps on one register at SS (open) | R06 routed, whole sign-off |
-| Data slew, sign-off | 320 ps | 378 ps, 53 pins at SS on the scan enable tree (open) | R06 routed, whole sign-off |
-| DRC, LVS, routing, grid, macros, placement | pass | pass | R06 routed, whole sign-off |
-| Crossings, structure, equivalence, gate-level bench | pass | pass | R06 routed, whole sign-off |
-| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | R06 routed, whole sign-off |
-| Detailed routing | no violation | 0 after 5 passes, 2 h 5 min | R06 |
-| Utilization (`check_floorplan.py`) | 52% at the start | 58.4% routed, 16 of 16 chains | R06 routed |
-| SLVT share (`netlist_shares.py`) | at most 28% | 2.2% | R06 routed |
-| Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R06 routed |
-| Four-state reset simulation | no unknown output | pass | commit 3d4028c (frozen RTL) |
-| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R06 routed, `scripts/scan_shift.py` |
-| Idle over full standard-cell power | at most 15% | 14.6% (7.97 of 54.44 mW) | R06 routed, extracted, TT |
-| Partial over full standard-cell power | at most 40% | 38.8% (21.11 of 54.44 mW) | R06 routed, extracted, TT |
+| Setup, sign-off (SS, TT, FF) | no violation | +4.6 ps at SS, +138 ps at TT, +195 ps at FF (`func`) | R09, whole sign-off |
+| Hold, sign-off (SS, TT, FF) | no violation | +1.7 ps at FF, +5.6 ps at SS and TT | R09, whole sign-off |
+| Static IR drop, sign-off | 3% | 2.23% VDD, 2.90% VSS (15.6 and 20.3 mV) | R09, whole sign-off |
+| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass | R09, whole sign-off |
+| Data slew, sign-off | 320 ps | pass | R09, whole sign-off |
+| DRC, LVS, routing, grid, macros, placement | pass | pass | R09, whole sign-off |
+| Crossings, structure, equivalence, gate-level bench, power | pass | pass | R09, whole sign-off |
+| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | R09, whole sign-off |
+| Detailed routing | no violation | 0 after 6 passes, 2 h 27 min | R09 |
+| Utilization (`check_floorplan.py`) | 52% at the start | 58.5% routed, 16 of 16 chains | R09 final block |
+| SLVT share (`netlist_shares.py`) | at most 28% | 2.1% | R09 final block |
+| Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R09 final block |
+| Four-state reset simulation | no unknown output | pass | commit 4a04e18 (frozen RTL) |
+| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R09 final block, `scripts/scan_shift.py` |
+| Idle over full standard-cell power | at most 15% | 14.8% (8.04 of 54.25 mW) | R09 final block, extracted, TT |
+| Partial over full standard-cell power | at most 40% | 38.9% (21.11 of 54.25 mW) | R09 final block, extracted, TT |
+| Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 32.0 ps at SS, 32.8 ps at TT (clk) | R09 final block, extracted |
 
-The own checks ran on R06's routed database (`base` variant) with extracted parasitics. The
-ECO stage (`make eco`) was not finished on it: its detailed route redid the whole block and was
-stopped by the kernel for lack of memory, so the block judged is the one before the ECO. The
-SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate in
-that respect.
+The own checks ran on R09's final block (`base` variant, the block that sign-off judged) with
+its extracted parasitics, from a checkout of commit 4a04e18, while the sign-off run was going.
+The SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate
+in that respect.
 
 ## Open items
 
@@ -79,16 +78,20 @@ that respect.
   `convert_accumulate`) whose next-state functions differ from the RTL when register values
   are free. They read sign-extension flops that synthesis merged because they load the same
   value, which the check's pairing by name does not follow. Every output is proved equal, and
-  the sign-off `gatesim` check passes on the synthesized and the globally routed netlist of R06
-  (24 of 24 items); `signoff/pending` lists it as a tool limitation.
-- R06's whole sign-off fails on IR drop, setup, hold, clock slew, one port register's skew and
-  the scan enable tree's slew (figures above, rows in `signoff/pending`). Each row says what
-  changed since (R08's grid, margins and clock-pin moves); none of it is signed off yet.
-- The sign-off `rtl` check stays a tool row: signoff 1.6d gives the same 78 registers.
-- `make signoff` from a clean checkout has not run whole yet. The stages measured in R08 on 12
-  threads: 5 minutes for synthesis and scan, 4 for the floorplan, 27 for placement, 17 for the
-  tree, 26 for global routing and 150 for detailed routing. With the final
-  report, the ECO and `signoff run`, the whole target needs about six hours.
+  the sign-off `gatesim` check passes on the synthesized and the final netlist of R09
+  (24 of 24 items); `signoff/pending` lists it as a tool limitation (signoff 1.6d, R06 and R09
+  alike).
+- `make signoff` in its present form (commit 4a04e18: the flow through the final block's GDS,
+  then `signoff run` and the own checks) has not run whole from a clean checkout. R09 ran the
+  target of commit 62f28ab, which put an ECO stage between the two: its flow part took 4 h
+  1 min on 12 threads (5.5 minutes of synthesis, 4.5 of floorplan, 27 of placement, 19 of
+  tree, 27 of global routing, 147 of detailed routing and 9 of final report and GDS), and its
+  ECO stage was stopped (`runs/r09_clean_signoff.rst`). The whole sign-off run on that block
+  took 57 minutes on 12 cores, so the target of 4a04e18 needs about 5 hours.
+- The ECO stage (`make eco`) is not used for the block now signed off. In R09 its legalisation
+  moved the neighbours of 75 new buffers, 3,197 nets lost their wires, and its incremental
+  global route alone ran over 20 minutes; holding unchanged cells in place during that
+  legalisation is the next change to it.
 
 ## Using the repository
 
@@ -99,12 +102,15 @@ The test command, which CI runs, is
 It runs the model's tests, the bench, coverage and mutants through `signoff`, the flow through
 global placement and timing repair, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.py` on that database and on its planted bad case. A run of `.ci/run`
-on a clean clone took 39 minutes on 8 threads (commit 60490a4).
+on a clean clone took 37 minutes on 8 threads (CI's run at commit 62f28ab).
 
-The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and `eco`,
-each building on the last, and `make views` writes the hand-off views to `build/views/`.
-`make signoff NUM_CORES=12` builds everything through the ECO stage from an empty `build/`,
-then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
+The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
+building on the last; the final block (variant `base`) is the one that sign-off judges, and
+`make views` writes its hand-off views to `build/views/`. `make eco` runs the scripted ECO
+(`flow/scripts/eco.tcl`) on the routed block as variant `eco`, for misses that sign-off finds;
+`[files]` in `signoff/yuv_sampler.toml` then names that variant.
+`make signoff NUM_CORES=12` builds everything through the final block's GDS from an empty
+`build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
 `four-state`, `scan-shift`, `load-power` and `clock-report`. Their logs go to
 `build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
