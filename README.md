@@ -12,22 +12,23 @@ through the block in exactly two register stages.
 
 The block is not signed off, and nothing fails at sign-off but the open items below. The RTL is
 frozen (commit 3d4028c), and so is the outline: a die of 175.293 x 260.780 um (45,713 um2),
-which 52% utilization gave the frozen netlist. Run R09 (`runs/r09_clean_signoff.rst`) built the
-block from a clean checkout (commit 62f28ab, `make signoff NUM_CORES=12`, empty `build/` and
-`HOME`) through detailed routing, the final report and the GDS in 4 h 1 min. The whole
-`signoff run` on that block (configuration of commit 4a04e18) ends in SIGNOFF OPEN: 27 checks
-pass, setup, hold, slew, IR drop (VDD 2.23%, VSS 2.90% against 3%), clocks, DRC, LVS and
-routing among them, and the `rtl` check stays open on its tool row in `signoff/pending`. The
+which 52% utilization gave the frozen netlist. Run R10 (`runs/r10_make_signoff.rst`) is one
+whole `make signoff NUM_CORES=12` from a clean checkout of commit bbe41d5 (empty `build/` and
+`HOME`): the flow through the final block's GDS in 4 h 2 min, then `signoff run` beside the
+own checks, 4 h 53 min in all. Sign-off ends in SIGNOFF OPEN: 28 checks pass, setup, hold,
+slew, IR drop (VDD 2.23%, VSS 2.90% against 3%), clocks, DRC, LVS and routing among them, and
+the `rtl` check stays open on its tool row in `signoff/pending`; every own check passes. The
 block is also 2.8 times the specification's estimate of 51,000 cells (run R01 explains why),
-which stands as an open item there too.
+which stands as an open item there too. R10 repeats R09 (`runs/r09_clean_signoff.rst`, a
+clean build of commit 62f28ab) figure for figure.
 
 The grid, margins and clock-pin moves that cleared R06's misses came in at commits c34d304 to
 789017f: core M6 to M9 at 10.8 um and M6/M7 straps over each SRAM (R06's grid read 15.9% of
 static drop), a 20% slew margin in every repair, M2/M3 derated at global route and clock-pin
 moves onto leaves only (`runs/r08_power_grid.rst`). R09 repeats R08 exactly through detailed
-routing.
+routing, and R10 repeats R09.
 
-![Routed layout, run R09, from the flow's final report](runs/layout_routed_r09.png)
+![Routed layout, run R09, from the flow's final report; R10's image is the same file](runs/layout_routed_r09.png)
 
 ## Targets and results
 
@@ -43,26 +44,27 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Line and branch coverage | 90% | 100% and 100% | coverage |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants |
 | Standard cells | about 51,000 | 144,387 (open) | R06 |
-| Setup, sign-off (SS, TT, FF) | no violation | +4.6 ps at SS, +138 ps at TT, +195 ps at FF (`func`) | R09, whole sign-off |
-| Hold, sign-off (SS, TT, FF) | no violation | +1.7 ps at FF, +5.6 ps at SS and TT | R09, whole sign-off |
-| Static IR drop, sign-off | 3% | 2.23% VDD, 2.90% VSS (15.6 and 20.3 mV) | R09, whole sign-off |
-| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass | R09, whole sign-off |
-| Data slew, sign-off | 320 ps | pass | R09, whole sign-off |
-| DRC, LVS, routing, grid, macros, placement | pass | pass | R09, whole sign-off |
-| Crossings, structure, equivalence, gate-level bench, power | pass | pass | R09, whole sign-off |
-| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | R09, whole sign-off |
-| Detailed routing | no violation | 0 after 6 passes, 2 h 27 min | R09 |
-| Utilization (`check_floorplan.py`) | 52% at the start | 58.5% routed, 16 of 16 chains | R09 final block |
-| SLVT share (`netlist_shares.py`) | at most 28% | 2.1% | R09 final block |
-| Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R09 final block |
-| Four-state reset simulation | no unknown output | pass | commit 4a04e18 (frozen RTL) |
-| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R09 final block, `scripts/scan_shift.py` |
-| Idle over full standard-cell power | at most 15% | 14.8% (8.04 of 54.25 mW) | R09 final block, extracted, TT |
-| Partial over full standard-cell power | at most 40% | 38.9% (21.11 of 54.25 mW) | R09 final block, extracted, TT |
-| Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 32.0 ps at SS, 32.8 ps at TT (clk) | R09 final block, extracted |
+| Setup, sign-off (SS, TT, FF) | no violation | +4.6 ps at SS, +138 ps at TT, +195 ps at FF (`func`) | R10, `make signoff` (R09 alike) |
+| Hold, sign-off (SS, TT, FF) | no violation | +1.7 ps at FF, +5.6 ps at SS, +5.7 ps at TT | R10, `make signoff` (R09 alike) |
+| Static IR drop, sign-off | 3% | 2.23% VDD, 2.90% VSS (15.6 and 20.3 mV) | R10, `make signoff` (R09 alike) |
+| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass | R10, `make signoff` (R09 alike) |
+| Data slew, sign-off | 320 ps | pass | R10, `make signoff` (R09 alike) |
+| DRC, LVS, routing, grid, macros, placement | pass | pass | R10, `make signoff` (R09 alike) |
+| Crossings, structure, equivalence, gate-level bench, power | pass | pass | R10, `make signoff` (R09 alike) |
+| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | R10, `make signoff` (R09 alike) |
+| Detailed routing | no violation | 0 after 6 passes, 2 h 25 min | R10 (R09: 2 h 27 min) |
+| Utilization (`check_floorplan.py`) | 52% at the start | 58.5% routed, 16 of 16 chains | R10 final block |
+| SLVT share (`netlist_shares.py`) | at most 28% | 2.1% | R10 final block |
+| Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R10 final block |
+| Four-state reset simulation | no unknown output | pass | R10 (frozen RTL) |
+| Scan shift simulation, 16 chains | all pass | all pass (15 chains of 1,426 or 1,427 flops, ring chain of 399) | R10 final block, `scripts/scan_shift.py` |
+| Idle over full standard-cell power | at most 15% | 14.8% (8.04 of 54.25 mW) | R10 final block, extracted, TT |
+| Partial over full standard-cell power | at most 40% | 38.9% (21.11 of 54.25 mW) | R10 final block, extracted, TT |
+| Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 32.0 ps at SS, 32.8 ps at TT (clk) | R10 final block, extracted |
 
-The own checks ran on R09's final block (`base` variant, the block that sign-off judged) with
-its extracted parasitics, from a checkout of commit 4a04e18, while the sign-off run was going.
+The own checks ran inside R10's `make signoff` on its final block (`base` variant, the block
+that sign-off judged) with its extracted parasitics, beside the sign-off run; on R09's final
+block (scripts of commit 4a04e18) every one of them gave the same figures.
 The SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate
 in that respect.
 
@@ -78,17 +80,10 @@ in that respect.
   `convert_accumulate`) whose next-state functions differ from the RTL when register values
   are free. They read sign-extension flops that synthesis merged because they load the same
   value, which the check's pairing by name does not follow. Every output is proved equal, and
-  the sign-off `gatesim` check passes on the synthesized and the final netlist of R09
-  (24 of 24 items); `signoff/pending` lists it as a tool limitation (signoff 1.6d, R06 and R09
-  alike).
-- `make signoff` in its present form (commit 4a04e18: the flow through the final block's GDS,
-  then `signoff run` and the own checks) has not run whole from a clean checkout. R09 ran the
-  target of commit 62f28ab, which put an ECO stage between the two: its flow part took 4 h
-  1 min on 12 threads (5.5 minutes of synthesis, 4.5 of floorplan, 27 of placement, 19 of
-  tree, 27 of global routing, 147 of detailed routing and 9 of final report and GDS), and its
-  ECO stage was stopped (`runs/r09_clean_signoff.rst`). The whole sign-off run on that block
-  took 57 minutes on 12 cores, so the target of 4a04e18 needs about 5 hours.
-- The ECO stage (`make eco`) is not used for the block now signed off. In R09 its legalisation
+  the sign-off `gatesim` check passes on the synthesized and the final netlist of R10
+  (24 of 24 items); `signoff/pending` lists it as a tool limitation (signoff 1.6d, R06, R09
+  and R10 alike).
+- The ECO stage (`make eco`) is not used for the block that sign-off judges. In R09 its legalisation
   moved the neighbours of 75 new buffers, 3,197 nets lost their wires, and its incremental
   global route alone ran over 20 minutes; holding unchanged cells in place during that
   legalisation is the next change to it.
@@ -102,7 +97,7 @@ The test command, which CI runs, is
 It runs the model's tests, the bench, coverage and mutants through `signoff`, the flow through
 global placement and timing repair, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.py` on that database and on its planted bad case. A run of `.ci/run`
-on a clean clone took 37 minutes on 8 threads (CI's run at commit 62f28ab).
+on a clean clone took 43 minutes on 8 threads (CI's run at commit bbe41d5).
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
@@ -114,8 +109,10 @@ building on the last; the final block (variant `base`) is the one that sign-off 
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
 `four-state`, `scan-shift`, `load-power` and `clock-report`. Their logs go to
 `build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
-records the target's wall time with each flow stage's time (`scripts/stage_times.py`). The
-target fails if the sign-off verdict or any own check does. `make grid-study` estimates the
+records the target's wall time with each flow stage's time (`scripts/stage_times.py`): 4 h 53 min
+in R10, 4 h 2 min of it the flow. The
+target fails if the sign-off command or any own check does; SIGNOFF OPEN, with every miss on a
+pending row, exits 0 (R10 ended with status 0). `make grid-study` estimates the
 static drop of `flow/scripts/pdn.tcl` on a placed database with the instance power of a
 sign-off run (`flow/scripts/grid_study.tcl`); it is a study for choosing the grid, and the
 sign-off `ir` check is the judge. Each own check has a planted bad
