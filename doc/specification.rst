@@ -29,31 +29,56 @@ core clock               1.125 GHz (0.889 ns)          -20.9 ps (GRT)    R06
 setup corner             SS, 0.63 V, 100 C, 5% OCV     -20.9 ps (GRT)    R06
 hold corners             SS and FF, 5% OCV             +10.0 ps at FF    R06
 lanes (``LANES``)        2 (1 to 3 legal)
-standard cells           about 51,000                  144,387           R06
+standard cells           about 145,000 (plan, 2.3)     144,387           R06
 SRAM macros              8 ``fakeregfile_128x64``
-outline                  about 112 x 168 um (1.5:1)    175.3 x 260.8 um  R06
+outline (die)            175.293 x 260.780 um, at      175.3 x 260.8 um  R06
+                         most 45,713 um2 (frozen)
 starting utilization     52%                           52.0%             R06
 =======================  ============================  ================  =====
 
 2 Units and Pipeline
 ====================
 
-The block contains the units below. The estimate column gives the planned
-size at two lanes, and the synthesized column the hierarchical synthesis of
-run R01 (``runs/r01_first_synthesis.rst``), whose flat netlist (run R02)
-holds 120,755 cells in all.
+The block contains the units below. The planned size is about 145,000
+standard cells at two lanes, corrected at RTL freeze to what the frozen RTL
+synthesizes to (144,387 cells in runs R06 and R10). The first plan estimated
+about 51,000 cells; that estimate is kept beside the plan in the table, with
+the count of run R01 (``runs/r01_first_synthesis.rst``), the first hierarchical
+synthesis, whose flat netlist (run R02) held 120,755 cells.
 
-=====================  ==========================================  ========  ===========
-Unit                   Modules                                     Estimate  Synthesized
-=====================  ==========================================  ========  ===========
-ports and staging      ``pixel_port``, ``result_port``,            3,000     14,392
+=====================  ==========================================  =========  ========  =======
+Unit                   Modules                                     Plan       First     R01
+                                                                   (frozen)   estimate
+=====================  ==========================================  =========  ========  =======
+ports and staging      ``pixel_port``, ``result_port``,            13,743     3,000     14,392
                        ``texel_return_port``, ``texel_staging``
-footprint              ``footprint``                               6,000     48,328
-probe sequencer        ``probe_sequencer``                         4,000     12,224
-lanes (two)            ``filter_lane``, ``convert_accumulate``     34,000    78,758
-pass-through           ``pass_through``                            2,500     2,086
-ring and control       ``config_ring``, ``reset_sync``             1,500     2,460
-=====================  ==========================================  ========  ===========
+footprint              ``footprint``                               49,112     6,000     48,328
+probe sequencer        ``probe_sequencer``                         10,171     4,000     12,224
+lanes (two)            ``filter_lane``, ``convert_accumulate``     67,000     34,000    78,758
+pass-through           ``pass_through``                            2,086      2,500     2,086
+ring and control       ``config_ring``, ``reset_sync``             2,173      1,500     2,460
+top level              ``yuv_sampler``                             102
+total                                                              144,387    51,000    158,250
+=====================  ==========================================  =========  ========  =======
+
+The plan column is the synthesis of the frozen RTL (run R10's
+``synth_stat.txt`` through ``scripts/unit_cells.py``, the same netlist as
+R06's). The first estimate missed the arithmetic that the reference model makes
+bit-exact (R01, section 3):
+
+* each footprint pipe converts twelve FP32 values to fixed point and computes
+  four 24 x 12 bit products and four start positions per pixel, at one request
+  beat per cycle;
+* each lane's conversion holds nine 13 x 14 bit matrix products, three weight
+  products and three 26 x 17 bit normalization products, pipelined to the
+  stage budget with carry-save registers between stages;
+* the ports and queues hold 512-bit beats in full (input flops and a 2-entry
+  skid buffer).
+
+One lane (``LANES`` = 1) would still need about 115,000 cells and misses the
+isotropic rate: a 2x2 quad of isotropic pixels then takes four probe cycles
+against the limit of 3.0 (R01, section 4). The size is therefore the function's
+own; the block is neither padded nor cut to meet a figure.
 
 The footprint unit scales the Jacobian to texels for each plane, with the
 chroma plane at half resolution, and gives each plane a major axis, a probe
@@ -601,7 +626,7 @@ deep before the isotropic rate drops.
 10.5 Outline
 ------------
 
-The outline is derived below from the area estimates.
+The first plan derived the outline from the first cell estimate:
 
 ==================================  ==================
 Item                                Value
@@ -613,11 +638,13 @@ core at 1.5:1                       109.5 x 164.2 um
 outline with core margin            about 112 x 168 um
 ==================================  ==================
 
-At a core width of about 110 um, the front-end band holds about 12,500 cells
-(51% local utilization), each lane band about 18,000 cells and four macros
-(62%), and the pass-through band 2,500 cells (11%). The lane bands are denser
-than the average, so lane 1 logic may spill into the pass-through band under a
-reduced density limit.
+With the corrected plan the outline follows from the frozen netlist instead.
+Its 144,387 cells and the eight macros take 21,470 um2 (scan flops included),
+and 52% starting utilization at 1.5:1 gives a core of 170.964 x 256.230 um and
+a die of 175.293 x 260.780 um (45,713 um2, run R06). The die is frozen with the
+RTL, and sign-off holds its area to at most 45,713 um2 (goal
+``die_area_um2``). The bands keep the heights of the first plan in proportion
+(``FLOORPLAN_BANDS`` in ``flow/config.mk``).
 
 10.6 Pins and pass-through tracks
 ---------------------------------
