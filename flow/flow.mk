@@ -73,14 +73,26 @@ cts: place
 	fi
 	$(ORFS) cts
 
+# Detailed routing holds every worker of a batch until the batch ends, so
+# its peak follows the die, not the thread count: at 6 and 12 threads R10's
+# block reached 28 and 30 GB a fifth into the first pass. With glibc's
+# allocator the freed batches stayed resident and R10 peaked at 47.7 GB;
+# jemalloc hands them back, so the peak is one batch. The global route keeps
+# the flow's allocator and thread count.
+ROUTE_THREADS ?= 12
+ROUTE_MALLOC  ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route: cts
-	$(ORFS) route
+	$(ORFS) grt
+	test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 final: route
 	$(ORFS) finish
 
-# ECO on the routed block, as the flow variant eco: port clocks and the last
-# timing repair, then the final report and the GDS of that variant.
+# ECO on the routed block, as the flow variant eco: the repairs that the
+# routed block still needs, then the final report and the GDS of that
+# variant. Its detailed route runs like the route stage's.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/eco
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 ECO_STAMP   := $(ECO_RESULTS)/5_4_eco.done
@@ -91,7 +103,8 @@ eco: final
 	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_input.odb && \
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_input.sdc && \
 	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_4_eco_input.spef && \
-	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	    LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ROUTE_THREADS) \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \
 	fi
