@@ -162,3 +162,35 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_reset.meta", "u_ring_reset.rst_n_out"]
 modes  = ["func"]
 reason = "ring reset, asserted asynchronously and released through reset_sync"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/pass_through_one_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/acknowledge_before_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/early_texel_credit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/registered_result_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_before_commit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_forward_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_waits_for_drain.patch"
+fails = "bench"
