@@ -711,7 +711,9 @@ Run                                       Content
                                           state and in each phase of the commit handshake
 ``commit_in_flight,commit_overwrite``     commit with pixels in flight and ``res_ready`` low, then
                                           three commits 12 ring cycles apart while the first
-                                          waits, nothing dropped and later pixels on the last set
+                                          waits and the first set written again without a
+                                          commit, nothing dropped and later pixels on the last
+                                          committed set
 ``commit_race,ring_reset_commit``         single beats offered at steps across the commit
                                           crossing, then a minimum ring reset stepped across a
                                           second commit's handshake, which must leave the first or

@@ -1015,9 +1015,11 @@ module yuv_sampler_tb;
   endtask
 
   // Three commits 12 ring cycles apart while old pixels hold the first one
-  // pending. Only the last set may reach the pixels offered meanwhile.
+  // pending, then set 1 written again without a commit. Only the last
+  // committed set may reach the pixels offered meanwhile.
   task automatic run_commit_overwrite();
     int  commits;
+    int  queued;
     real hold_end;
 
     u_l1.latency_min = 20;
@@ -1038,6 +1040,15 @@ module yuv_sampler_tb;
       u_ring.commit();
     end
     u_ring.status(1'b0);
+
+    // Writes after the last handshake reach the shadow and never the
+    // waiting set
+    queued = u_ring.send_queue.size();
+    write_config(1);
+    if (u_ring.send_queue.size() == queued) begin
+      fail("commit overwrite: sets 1 and 3 are equal, so the late writes test nothing");
+    end
+    u_ring.status(1'b0);
     do begin
       @(negedge ring_clk);
     end while (u_ring.commits == commits);
@@ -1049,7 +1060,8 @@ module yuv_sampler_tb;
     start_group(1);
     watch_ready(int'((hold_end - $realtime) / clk_period), "while a commit waited for its drain");
     if (!u_ring.drained() || u_ring.commits != commits + 3) begin
-      fail($sformatf("%0d of 3 commits sent before res_ready returned", u_ring.commits - commits));
+      fail($sformatf("%0d of 3 commits and the late writes sent before res_ready returned",
+                     u_ring.commits - commits));
     end
     if (u_shader.results_seen != 0) begin
       fail("results left the block while res_ready was 0");
