@@ -57,13 +57,13 @@ check-floorplan: place
 # and the own checks run side by side, each with its log under
 # build/signoff/, and build/signoff/duration.txt records the wall time of
 # the whole target with the time of each flow stage.
-# The block judged is the flow's final block (variant base). In R09 it passed
-# setup, hold, slew and IR drop at sign-off as it came from detailed routing,
-# while the ECO stage, which chased the flow's own margins, touched 3,197 nets
-# and put the whole block through the detailed router again (over an hour).
-# The ECO stage (make eco) stays for the case where sign-off finds misses;
-# [files] in signoff/yuv_sampler.toml then names the eco variant.
-FINAL_RESULTS := $(FLOW_RESULTS)
+# The block judged is the ECO's (variant eco), under its own configuration
+# with a [frozen] table against the flow's final block. The ECO only adds to
+# the routed block: it repairs what the flow's view of that block still
+# misses, places new cells among locked neighbours and reroutes only their
+# nets (flow/scripts/eco.tcl).
+SIGNOFF_CONFIG := signoff/yuv_sampler_eco.toml
+FINAL_RESULTS := $(ECO_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
 SIGNOFF_JOBS  ?= 10
@@ -75,10 +75,10 @@ signoff-start:
 	mkdir -p build
 	date +%s > $(SIGNOFF_START)
 
-signoff: signoff-start final
+signoff: signoff-start eco
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
 	run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) POWER_ODB=$(FINAL_ODB) \
 	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \

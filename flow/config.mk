@@ -169,13 +169,8 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Hold is repaired with 10 ps to spare before routing, for the difference
 # between the flow's parasitics and sign-off's extraction. (15 ps in R08's
-# first tree took 15,659 hold buffers against R06's 8,457.) R06 left one
-# input path (ring_in_valid) at +0.9 ps in the routed flow view, which
-# sign-off read as -3.4 ps at SS: the ECO repairs hold again with
-# ECO_HOLD_SLACK_MARGIN, which reaches only the few misses left after routing.
+# first tree took 15,659 hold buffers against R06's 8,457.)
 export HOLD_SLACK_MARGIN      = 10
-export ECO_HOLD_SLACK_MARGIN  = 6
-export ECO_SETUP_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # Slew is repaired with 20% to spare: R06's extracted final report found 53
@@ -196,3 +191,18 @@ export PORT_CLOCK_REACH       = 40
 # Registers whose clock slew at SS exceeds 75 ps (about 60 ps at TT, the
 # sign-off limit) move to the nearest leaf of their branch family.
 export CLOCK_PIN_SLEW_LIMIT   = 75
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+
+# Hold is brought to 7 ps in the flow's view, so that sign-off reads at
+# least 5 ps: flat timing at a top reads hold inside an ASAP7 block 4 to 6 ps
+# worse than the block alone, and the flow read R10's worst hold (+2.5 ps)
+# 0.8 ps above sign-off (+1.7 ps). Setup is repaired only where it misses.
+export ECO_HOLD_SLACK_MARGIN  = 7
+export ECO_SETUP_SLACK_MARGIN = 0
+
+# New and resized cells may move at most this far (um) from where the
+# repair put them. Every other cell is locked.
+export ECO_MAX_DISPLACEMENT   = 10

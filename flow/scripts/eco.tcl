@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Last timing and port-clock fixes on the routed block
+# Additive timing fixes on the routed block
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,14 +9,6 @@ source $::env(FLOW_SCRIPTS)/port_clocks.tcl
 
 load_design 5_4_eco_input.odb 5_4_eco_input.sdc
 
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/flow.sdc
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
 # The final report's extraction stands for both corners, since the kit has
 # one set of rules. Nets that the ECO touches are estimated from their new
 # global routes.
@@ -24,18 +16,51 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
 }
 
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC measures when it is sourced, so the extraction is read first.
+# Sourced before it, the SDC put R10's pass-through inputs at -4.3 ps of
+# hold, where sign-off read +1.7 ps.
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/flow.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+
+proc record {key value} {
+  puts "eco: $key $value"
+  puts $::report "$key $value"
+}
+
+# ----------------------------------------------------------------------------
+# Slack before
+# ----------------------------------------------------------------------------
+
+proc worst_hold {corner pattern} {
+  set paths [find_timing_paths -to [get_pins $pattern] -path_delay min -corner $corner \
+               -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "eco: no hold path ends at $pattern"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc record_slack {stage} {
+  record ${stage}_setup_ps [format %.2f [sta::worst_slack -max]]
+  record ${stage}_hold_ps [format %.2f [sta::worst_slack -min]]
+  record ${stage}_setup_tns_ps [format %.2f [total_negative_slack -max]]
+  record ${stage}_pass_through_hold_ps \
+    [format %.2f [worst_hold fast u_pass_through/stage1_*/D]]
+}
+
+record_slack before
 
 # ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
 
 # The kit draws each cell alike in its three threshold flavours, apart from
-# the implant layers, so a swap between them changes no wire (the GDS is
-# written again after the ECO).
+# the implant layers, so a swap between them changes no wire.
 proc vt_family {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} family
   return $family
@@ -44,86 +69,89 @@ proc vt_family {master} {
 proc instance_signatures {} {
   set signatures [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
       }
     }
     dict set signatures [$inst getName] \
-      [list [vt_family [[$inst getMaster] getName]] [$inst getLocation] $nets]
+      [list [vt_family [[$inst getMaster] getName]] [$inst getLocation] \
+            [$inst getOrient] $nets [[$inst getMaster] getName]]
   }
   return $signatures
 }
 
+remove_fillers
 set before [instance_signatures]
 
 # ----------------------------------------------------------------------------
-# Endpoint registers
+# Edits by class
 # ----------------------------------------------------------------------------
 
-# repair_timing swaps the threshold of logic cells, never of registers. The
-# setup misses left after global routing in R06 ran through SLVT logic only
-# into RVT scan flops, whose setup time at SS is about 35 ps against 20 ps
-# for the SLVT flop of the same size. Each register or clock gate that ends
-# a failing path takes the SLVT flavour before the repair; hold repair
-# follows. On R07's global route (SS, estimated parasitics) 15 such swaps
-# took the worst slack from -22.0 to -17.1 ps and the total from -176 to
-# -66 ps, before any clock gate was swapped.
-proc swap_endpoint_registers {} {
-  set db [ord::get_db]
-  set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(SDFH|DFFH|ICG)} $master]} {
-      continue
-    }
-    set family [vt_family $master]
-    if {$family eq $master || [string match *_SL $master]} {
-      continue
-    }
-    set target [$db findMaster ${family}_ASAP7_75t_SL]
-    if {$target eq "NULL"} {
-      continue
-    }
-    $inst swapMaster $target
-    incr swapped
-    puts "eco: [$inst getName] $master -> [$target getName]"
-  }
-  puts "eco: $swapped endpoint registers swapped to SLVT"
-}
-
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-
-remove_fillers
+# Each class acts only where the flow's view of the routed block shows a
+# miss, so a clean block comes through unchanged.
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
 
+# Port registers and clock pins
 balance_port_registers $::env(PORT_CLOCK_LIMIT) $::env(PORT_CLOCK_REACH)
 move_slow_clock_pins $::env(CLOCK_PIN_SLEW_LIMIT)
 
-set_dont_use $::env(DONT_USE_CELLS)
+# Slew and capacitance. The fanout count is left out, because it crashes
+# OpenROAD 26Q2 on this block (signal 11 in CheckFanouts).
+set electrical [expr {[sta::max_slew_violation_count] + \
+                      [sta::max_capacitance_violation_count]}]
+record electrical_misses_before $electrical
+if {$electrical > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
 
-# R06's final report found 53 nets over the slew limit after extraction,
-# most of them on the scan enable's buffer tree.
-repair_design_helper
-swap_endpoint_registers
-# Setup is repaired with ECO_SETUP_SLACK_MARGIN to spare, for the wires that
-# the ECO's own detailed route changes.
-set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
-repair_timing_helper -setup
-# Hold had its margin before routing; here only what extraction shows.
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
-repair_timing_helper -hold
-detailed_placement
+# Setup
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_SLACK_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -sequence "sizeup,swap"
+}
+
+# Hold: the target leaves the block the margin that flat timing at a top
+# takes away (4 to 6 ps inside an ASAP7 block).
+if {[sta::worst_slack -min] < $::env(ECO_HOLD_SLACK_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
+    -setup_margin 0
+}
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked while the legaliser runs, so that it places the
+# new and resized cells into free sites and moves nothing else. In R09 an
+# unlocked legalisation moved the neighbours of 75 new cells and cost 3,197
+# nets their wires.
+set after_edits [instance_signatures]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 4] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Rerouting
@@ -132,62 +160,80 @@ detailed_placement
 # Every net of an instance that was added, moved, resized or reconnected
 # loses its wires, so that the router takes it up again.
 set after [instance_signatures]
+set added 0
+set moved 0
+set resized 0
 set touched [dict create]
 dict for {name signature} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
-    foreach net [lindex $signature 2] {
+  if {![dict exists $before $name]} {
+    incr added
+    foreach {pin net} [lindex $signature 3] {
       dict set touched $net 1
     }
-    if {[dict exists $before $name]} {
-      foreach net [lindex [dict get $before $name] 2] {
-        dict set touched $net 1
-      }
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old eq $signature} {
+    continue
+  }
+  if {[lindex $old 1] ne [lindex $signature 1] || [lindex $old 2] ne [lindex $signature 2]} {
+    incr moved
+  }
+  if {[lindex $old 4] ne [lindex $signature 4]} {
+    incr resized
+  }
+  if {[lindex $old 1] ne [lindex $signature 1] || [lindex $old 2] ne [lindex $signature 2] ||
+      [lindex $old 0] ne [lindex $signature 0] || [lindex $old 3] ne [lindex $signature 3]} {
+    foreach {pin net} [concat [lindex $old 3] [lindex $signature 3]] {
+      dict set touched $net 1
     }
   }
 }
+set removed 0
 dict for {name signature} $before {
   if {![dict exists $after $name]} {
-    foreach net [lindex $signature 2] {
+    incr removed
+    foreach {pin net} [lindex $signature 3] {
       dict set touched $net 1
     }
   }
 }
 
-set block [ord::get_db_block]
-set cleared 0
+set rerouted 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr cleared
+    incr rerouted
   }
 }
-puts "eco: [dict size $touched] nets touched, $cleared rerouted"
+record cells_added $added
+record cells_removed $removed
+record cells_resized $resized
+record cells_moved $moved
+record nets_rerouted $rerouted
 
 global_route -end_incremental
 
-# With nothing touched the routed wires stand as they are: a detailed route
-# of the whole block takes about half an hour and 40 GB here even when it
-# has nothing to do.
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+# With nothing touched the routed wires stand as they are.
+if {$rerouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   }
-} else {
-  puts "eco: no instance changed, detailed routing skipped"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# ----------------------------------------------------------------------------
+# Slack after
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -global_routing
-puts "eco: after, with touched nets estimated"
-report_worst_slack -max
-report_worst_slack -min
+record_slack after_estimated
+close $report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_4_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
