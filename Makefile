@@ -130,6 +130,25 @@ clock-report:
 	done
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# Cells coloured by unit, SRAMs, pins and the die outline, without wiring.
+LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LAYOUT_DIR := build/layout
+ORFS_ONE    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=1,$(ORFS))
+
+.PHONY: layout-picture
+
+layout-picture:
+	mkdir -p $(LAYOUT_DIR)
+	rm -f $(LAYOUT_DIR)/layout_units.txt $(LAYOUT_DIR)/layout_units.png
+	$(ORFS_ONE) LAYOUT_ODB=$(abspath $(LAYOUT_ODB)) LAYOUT_DUMP=$(abspath $(LAYOUT_DIR)/layout_units.txt) \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/layout_dump.tcl RUN_LOG_NAME_STEM=layout_dump run
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/layout_image.py --units --dump $(LAYOUT_DIR)/layout_units.txt \
+	    --png $(LAYOUT_DIR)/layout_units.png
+
+# ----------------------------------------------------------------------------
 # Power grid study
 # ----------------------------------------------------------------------------
 

@@ -73,4 +73,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     puts $dump "pin [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]"
   }
 }
+puts $dump "end"
 close $dump
