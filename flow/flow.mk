@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final eco views flow-reports clean-flow
+.PHONY: synth floorplan place-global place cts route final eco views flow-reports clean-flow
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -54,6 +54,13 @@ synth:
 
 floorplan: synth
 	$(ORFS) floorplan
+
+# Global placement alone, with the scan chains stitched in its
+# POST_GLOBAL_PLACE_TCL. CI stops here, before any timing repair.
+GLOBAL_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place-global: floorplan
+	$(ORFS) $(GLOBAL_PLACED_ODB)
 
 place: floorplan
 	$(ORFS) place

@@ -231,7 +231,7 @@ def braced(text):
 # Checks
 # ----------------------------------------------------------------------------
 
-def run_checks(lines, settings):
+def run_checks(lines, settings, global_placement=False):
     failures = []
     notes = []
     die = core = None
@@ -288,7 +288,12 @@ def run_checks(lines, settings):
     for name, blocked, intruders, rows in keepouts:
         if blocked != "1":
             failures.append(f"macro {name} has no placement blockage over it and its halo")
-        if int(intruders):
+        # Global placement spreads cells by density only and lets some cross
+        # into a halo. Only a note then, because the blockage and the missing
+        # rows, both judged here, keep legalization out of it.
+        if int(intruders) and global_placement:
+            notes.append(f"macro {name} has {intruders} cells inside its halo, left to legalization")
+        elif int(intruders):
             failures.append(f"macro {name} has {intruders} cells inside its halo")
         if int(rows):
             failures.append(f"macro {name} has {rows} rows inside its halo")
@@ -363,11 +368,13 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks on a placed database")
     parser.add_argument("--odb", default=os.path.join(ROOT, "build/flow/placed.odb"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is from global placement, before legalization")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
     lines = dump_database(args.odb, float(setting(settings, "MACRO_HALO")))
-    failures, notes = run_checks(lines, settings)
+    failures, notes = run_checks(lines, settings, args.global_placement)
 
     for note in notes:
         print(f"check_floorplan: {note}")
