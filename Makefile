@@ -7,14 +7,8 @@ SHELL   := /bin/bash
 CONFIG  := signoff/yuv_sampler.toml
 PYTHON  ?= python3
 
-.PHONY: ci model-test vectors bench mutants coverage early check-floorplan signoff clean-signoff \
+.PHONY: model-test vectors bench mutants coverage early check-floorplan signoff clean-signoff \
         check-utilization check-shares four-state
-
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-
-ci: model-test bench place early check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and bench
@@ -46,6 +40,61 @@ early: place
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Two chains run side by side: the flow through global placement followed by
+# the early sign-off run and the floorplan check on its database, and the
+# model's tests, the bench with coverage and mutants, and the floorplan
+# check's bad case. Each part logs to build/ci and is printed whole when it
+# ends. ci fails if any part failed or did not run.
+CI_LOGS         := build/ci
+CI_FLOW_CORES   ?= 8
+CI_SIGNOFF_JOBS ?= 7
+CI_PART         := scripts/ci_part.sh $(CI_LOGS)
+CI_PARTS        := model bench floorplan-bad flow early floorplan
+
+.PHONY: ci ci-placed ci-model ci-bench ci-floorplan-bad ci-early ci-floorplan
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k ci-model ci-bench ci-floorplan-bad & checks=$$!; \
+	$(MAKE) --no-print-directory ci-placed || status=1; \
+	wait $$checks || status=1; \
+	echo "ci: part, exit status, minutes"; \
+	cat $(CI_LOGS)/parts.txt; \
+	for part in $(CI_PARTS); do \
+	    if ! grep -q -E "^$$part +0 " $(CI_LOGS)/parts.txt; then \
+	        echo "ci: FAIL $$part failed or did not run"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+ci-placed:
+	$(CI_PART) flow $(MAKE) --no-print-directory place-global NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -k -j 2 ci-early ci-floorplan
+
+ci-model:
+	$(CI_PART) model $(PYTHON) -m pytest -q model
+
+ci-bench:
+	$(CI_PART) bench signoff run $(CONFIG) -j $(CI_SIGNOFF_JOBS) \
+	    --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+ci-floorplan-bad:
+	$(CI_PART) floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad
+
+ci-early:
+	$(CI_PART) early signoff run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $(GLOBAL_PLACED_ODB) \
+	    --out build/signoff/early
+
+ci-floorplan:
+	$(CI_PART) floorplan $(PYTHON) scripts/check_floorplan.py --global-placement --odb $(GLOBAL_PLACED_ODB)
 
 # ----------------------------------------------------------------------------
 # Sign-off
