@@ -92,10 +92,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the bench, coverage and mutants through `signoff`, the flow through
-global placement and timing repair, `signoff run --early` on the placed database, and
-`scripts/check_floorplan.py` on that database and on its planted bad case. A run of `.ci/run`
-on a clean clone took 43 minutes on 8 threads (CI's run at commit bbe41d5).
+It runs two chains side by side. The flow stops at global placement (`make place-global`, ORFS's
+`3_3_place_gp.odb`, with the scan chains stitched and no timing repair), and `signoff run --early`
+and `scripts/check_floorplan.py --global-placement` then run on that database. On it the check
+notes cells in a macro's halo instead of failing them, because legalization has not run yet.
+Beside the flow run the model's tests, the bench, coverage and mutants
+(`signoff run --only lock,design,bench,coverage,mutants`) and the floorplan check's planted bad
+case. The flow takes 8 threads and `signoff` 7 jobs (`CI_FLOW_CORES`, `CI_SIGNOFF_JOBS`). Each
+part's log is printed whole when the part ends and kept in `build/ci/`, and `make ci` fails if
+any part fails or does not run. A run of `.ci/run` on a clean clone of commit 46ca51b took
+26 minutes, of which the flow to global placement took 23.8 (global placement alone 12.0) and
+the early run 2.1, while the bench chain finished in 4.4. That run was held to 9 cores beside a
+detailed routing run on the same machine, so the figure is an upper bound. The 20 minutes that
+the requirements aim at are not reached, because the flow to global placement runs stage after
+stage (synthesis 7.7 minutes, floorplan 3.6 and global placement 12.0 in that run).
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
