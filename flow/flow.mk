@@ -110,8 +110,9 @@ eco: final
 	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_input.odb && \
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_input.sdc && \
 	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_4_eco_input.spef && \
+	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	    LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ROUTE_THREADS) \
-	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \
 	fi

@@ -214,26 +214,8 @@ record cells_moved $moved
 record nets_rerouted $rerouted
 
 global_route -end_incremental
-
-# With nothing touched the routed wires stand as they are.
-if {$rerouted > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# ----------------------------------------------------------------------------
-# Slack after
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-record_slack after_estimated
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The detailed route runs in a session of its own (eco_route.tcl), so that
+# the timing data of this one does not sit beside the router's batches.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
