@@ -113,7 +113,7 @@ def log_lines(log, prefix):
 # Netlist and models
 # ----------------------------------------------------------------------------
 
-def write_netlist(work, odb, timeout):
+def write_netlist(work, odb, spef, timeout):
     log = work / "netlist.log"
     seconds = openroad("netlist", work, odb, log, timeout, {})
     counts = log_lines(log, "POWER")
@@ -126,9 +126,11 @@ def write_netlist(work, odb, timeout):
     if routed == 0:
         parasitics = "estimated"
     elif routed >= 0.99 * nets:
-        parasitics = "extracted"
+        parasitics = "extracted" if spef is None else "spef"
     else:
         raise Failure(f"{odb} is partly routed ({routed} of {nets} nets), neither estimate nor extraction fits")
+    if spef is not None and parasitics != "spef":
+        raise Failure(f"{odb} is not routed, so the parasitics of {spef} cannot belong to it")
     say(f"netlist      {work / 'netlist.v'} ({nets} connected signal nets, {routed} routed, {seconds:.0f} s)")
     return parasitics
 
@@ -499,7 +501,7 @@ def parse_macros(report, expected):
     return sum(powers)
 
 
-def measure(work, odb, parasitics, load, activity, macros, timeout):
+def measure(work, odb, parasitics, spef, corner, load, activity, macros, timeout):
     extra = {
         "POWER_LOAD": load,
         "POWER_ACTIVITY": str(activity),
@@ -508,8 +510,9 @@ def measure(work, odb, parasitics, load, activity, macros, timeout):
         "POWER_MACRO": MACRO,
         "POWER_RCX_RULES": str(PLATFORM / "rcx_patterns.rules"),
         "POWER_SET_RC": str(ROOT / "flow" / "scripts" / "set_rc.tcl"),
+        "POWER_SPEF": "" if spef is None else str(spef),
         "PLATFORM_DIR": str(PLATFORM),
-        "POWER_LIBS": " ".join(str(path) for path in liberty_files()),
+        "POWER_LIBS": " ".join(str(path) for path in liberty_files(corner)),
     }
     log = work / f"{load}.power.log"
     seconds = openroad("power", work, odb, log, timeout, extra)
@@ -523,21 +526,28 @@ def measure(work, odb, parasitics, load, activity, macros, timeout):
     if pins_set < 0.95 * pins_all:
         raise Failure(f"{load}: activity on {pins_set} of {pins_all} pins, under 95% (log {log})")
 
+    if parasitics == "spef":
+        if "unannotated" not in counts:
+            raise Failure(f"{load}: no count of drivers without parasitics (log {log})")
+        if int(counts["unannotated"][0]) > 0:
+            raise Failure(f"{spef} leaves {counts['unannotated'][0]} loaded drivers without parasitics "
+                          f"(list {work / (load + '.annotation.rpt')})")
     rows = parse_power(work / f"{load}.power.rpt")
     sram = parse_macros(work / f"{load}.macros.rpt", macros)
     say(f"power        {load}: {nets_set} nets, {100.0 * pins_set / pins_all:.1f}% of pins annotated, {seconds:.0f} s")
     return rows, sram
 
 
-def liberty_files():
+# The kit has a typical view of the SRAM only, so it is read at every corner.
+def liberty_files(corner):
     lib = PLATFORM / "lib" / "NLDM"
     files = []
     for threshold in ["RVT", "LVT", "SLVT"]:
-        files += [lib / f"asap7sc7p5t_AO_{threshold}_TT_nldm_211120.lib.gz",
-                  lib / f"asap7sc7p5t_INVBUF_{threshold}_TT_nldm_220122.lib.gz",
-                  lib / f"asap7sc7p5t_OA_{threshold}_TT_nldm_211120.lib.gz",
-                  lib / f"asap7sc7p5t_SEQ_{threshold}_TT_nldm_220123.lib",
-                  lib / f"asap7sc7p5t_SIMPLE_{threshold}_TT_nldm_211120.lib.gz"]
+        files += [lib / f"asap7sc7p5t_AO_{threshold}_{corner}_nldm_211120.lib.gz",
+                  lib / f"asap7sc7p5t_INVBUF_{threshold}_{corner}_nldm_220122.lib.gz",
+                  lib / f"asap7sc7p5t_OA_{threshold}_{corner}_nldm_211120.lib.gz",
+                  lib / f"asap7sc7p5t_SEQ_{threshold}_{corner}_nldm_220123.lib",
+                  lib / f"asap7sc7p5t_SIMPLE_{threshold}_{corner}_nldm_211120.lib.gz"]
     files.append(lib / f"{MACRO}.lib")
     for path in files:
         if not path.is_file():
@@ -608,6 +618,8 @@ def arguments():
                         help="activity table for a load instead of its simulation")
     parser.add_argument("--reports", type=Path,
                         help="ratios from the LOAD.power.rpt and LOAD.macros.rpt files here, with nothing run")
+    parser.add_argument("--spef", type=Path, help="parasitics of the database, instead of extracting them")
+    parser.add_argument("--corner", choices=["TT", "SS", "FF"], default="TT")
     parser.add_argument("--macros", type=int, default=8, help="SRAM instances in the block")
     parser.add_argument("--keep-vcd", action="store_true")
     parser.add_argument("--build-timeout", type=int, default=3600)
@@ -645,9 +657,16 @@ def main():
             raise Failure(f"--activity {item}: no such load or file")
         supplied[load] = Path(path).resolve()
 
-    parasitics = write_netlist(work, odb, options.power_timeout)
+    spef = None
+    if options.spef is not None:
+        if not options.spef.is_file():
+            raise Failure(f"parasitics {options.spef} are missing")
+        spef = options.spef.resolve()
+    parasitics = write_netlist(work, odb, spef, options.power_timeout)
     if parasitics == "estimated":
         parasitics_text = "estimated from placement (estimate_parasitics -placement), the database is not routed"
+    elif parasitics == "spef":
+        parasitics_text = f"read from {spef}"
     else:
         parasitics_text = "extracted with the platform's RCX rules at the typical corner"
     say(f"parasitics   {parasitics_text}")
@@ -680,13 +699,14 @@ def main():
 
     # Power of each load
     for load in LOADS:
-        rows, sram = measure(work, odb, parasitics, load, activity[load], options.macros, options.power_timeout)
+        rows, sram = measure(work, odb, parasitics, spef, options.corner, load, activity[load],
+                             options.macros, options.power_timeout)
         results[load] = figures(rows, sram)
         header = activity[load].read_text().splitlines()[2].split()
         results[load]["window_ns"] = int(header[1]) / 1000.0
 
     meta = {"odb": odb, "parasitics_text": parasitics_text,
-            "corner_text": f"typical (TT Liberty of RVT, LVT and SLVT, and the {MACRO} view)"}
+            "corner_text": f"{options.corner} Liberty of RVT, LVT and SLVT, and the typical {MACRO} view"}
     return 1 if report(results, meta, summary) else 0
 
 

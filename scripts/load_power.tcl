@@ -19,6 +19,12 @@ if {$step eq "power"} {
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]
 
+# A given SPEF names the nets as the flow left them, so it is read before
+# the nets are renamed. The parasitics stay with the nets.
+if {$step eq "power" && $::env(POWER_PARASITICS) eq "spef"} {
+  read_spef $::env(POWER_SPEF)
+}
+
 # Every net without a port is renamed to n<id>. The flat names carry '/', '.'
 # and brackets, which neither Verilator's trace nor read_saif keeps intact.
 # Both steps rename from the same database, so the names agree.
@@ -78,9 +84,46 @@ if {$::env(POWER_PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(POWER_RCX_RULES)
   write_spef $work/typical.spef
   read_spef $work/typical.spef
-} else {
+} elseif {$::env(POWER_PARASITICS) eq "estimated"} {
   source $::env(POWER_SET_RC)
   estimate_parasitics -placement
+}
+
+# A SPEF of another database leaves drivers without parasitics. Drivers of
+# nets without loads have no wire and are listed too, so only loaded ones
+# count.
+if {$::env(POWER_PARASITICS) eq "spef"} {
+  set annotation $work/$::env(POWER_LOAD).annotation.rpt
+  report_parasitic_annotation -report_unannotated > $annotation
+  set handle [open $annotation]
+  set listed 0
+  set loaded 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "Found *" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    incr listed
+    set name [string trim $line]
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 1} {
+      set net [get_nets -quiet -of_objects $driver]
+      if {$net ni {"" NULL}} {
+        set net [$block findNet [get_full_name $net]]
+      } else {
+        set net NULL
+      }
+    } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
+      set net [$port getNet]
+    } else {
+      puts "POWER error unannotated driver $name is not in the design"
+      exit 1
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr loaded
+    }
+  }
+  close $handle
+  puts "POWER unannotated $loaded loaded of $listed"
 }
 
 # ----------------------------------------------------------------------------
