@@ -163,3 +163,23 @@ load-power:
 
 load-power-bad:
 	POWER_DIR=build/power tests/cases/power/run.sh
+
+# ----------------------------------------------------------------------------
+# Power table
+# ----------------------------------------------------------------------------
+
+# doc/power_loads.rst from the final block that a sign-off run judged.
+# POWER_RUN names the run that built POWER_ODB, as in runs/run_table.rst.
+POWER_SPEF  ?= $(dir $(POWER_ODB))6_final.spef
+SIGNOFF_RUN ?= build/signoff/full
+POWER_RUN   ?=
+
+.PHONY: power-table power-table-bad
+
+power-table:
+	$(PYTHON) scripts/power_table.py --odb $(POWER_ODB) --spef $(POWER_SPEF) --signoff $(SIGNOFF_RUN) \
+	    --run "$(POWER_RUN)" --out build/power_table --table doc/power_loads.rst
+
+power-table-bad:
+	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	    POWER_TABLE_DIR=build/power_table tests/cases/power/table.sh
