@@ -95,6 +95,14 @@ each macro at 3 mW. The texture unit's grid adds its own drop on top of this,
 so its budget must leave the block its 3%. Inside the outline, signals route
 on M7 and below, and M8 and M9 carry only power.
 
+7.1 Power at three loads
+------------------------
+
+The texture unit's supply budget should allow for the block's power at full
+load, partial load and idle, which is given below.
+
+.. include:: power_loads.rst
+
 8 Hand-off Views
 ================
 

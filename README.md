@@ -113,9 +113,13 @@ target fails if the sign-off command or any own check does; SIGNOFF OPEN, with e
 pending row, exits 0 (R10 ended with status 0). `make grid-study` estimates the
 static drop of `flow/scripts/pdn.tcl` on a placed database with the instance power of a
 sign-off run (`flow/scripts/grid_study.tcl`); it is a study for choosing the grid, and the
-sign-off `ir` check is the judge. Each own check has a planted bad
+sign-off `ir` check is the judge. `make power-table POWER_RUN=R10` writes
+`doc/power_loads.rst`, the power at the three loads that `doc/integration.rst` includes, from
+the final block (`POWER_ODB`, `POWER_SPEF`) and the sign-off run that judged it (`SIGNOFF_RUN`).
+It took 11 to 13 min on R10's block. Each own check has a planted bad
 case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-power-bad`,
-`tests/cases/clock/run.sh`, `make check-floorplan-bad`, `tests/cases/checks/`).
+`make power-table-bad`, `tests/cases/clock/run.sh`, `make check-floorplan-bad`,
+`tests/cases/checks/`).
 
 Detailed routing needs about 45 GB on 12 threads. On a 48 GB machine, add swap or give
 `NUM_CORES` a lower value for the route stage.
