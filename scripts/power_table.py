@@ -288,8 +288,8 @@ def write_table(path, options, signoff, allowance, corners, results, windows, ch
         f"Each SRAM figure is the power that the typical {MACRO} Liberty view of the PDK gives the "
         f"{COUNTS.get(options.macros, options.macros)} macros at the load's activity "
         f"({full_liberty:.2f} mW at full load), plus the specification's {allowance:g} mW per macro "
-        f"({sram_fixed:.1f} mW). The Liberty part lies between {min(liberty):.2f} and {max(liberty):.2f} mW "
-        f"at every load. Both parts rest on the macro model, so the SRAM figures and the totals "
+        f"({sram_fixed:.1f} mW). The Liberty part stays between {min(liberty):.2f} and {max(liberty):.2f} mW "
+        f"over the three loads. Both parts rest on the macro model, so the SRAM figures and the totals "
         f"are estimates. The {allowance:g} mW is counted at every load, because the specification gives "
         "one figure per macro and none per load.")
 
