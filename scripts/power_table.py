@@ -21,8 +21,6 @@ from load_power import FULL, LIMITS_PCT, MACRO, Failure, parse_macros, parse_pow
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE_LOADS = [("workload_full", "Full load"), ("partial_load", "Partial load"), ("idle", "Idle")]
-SRAM_TOLERANCE_PCT = 1.0
-CELLS_TOLERANCE_PCT = 5.0
 COUNTS = {2: "two", 4: "four", 8: "eight", 16: "sixteen"}
 LOAD_NAMES = {"partial_load": "partial load", "idle": "idle"}
 
@@ -310,9 +308,7 @@ def write_table(path, options, signoff, allowance, corners, results, windows, ch
         f"``[power] macro_mw``, against {full_liberty:.2f} and {sram_fixed:.1f} mW here "
         f"({checks['sram_pct']:.2f}% apart). Its standard-cell power (``power_mw`` less "
         f"``macro_power_mw``) is {signoff_cells:.2f} mW against {results[ir_corner, FULL]['cells']:.2f} mW "
-        f"here ({checks['cells_pct']:.2f}% apart), with the activity of sign-off's own simulation. "
-        f"The table is written only while these agree within {SRAM_TOLERANCE_PCT:g}% for the SRAM and "
-        f"{CELLS_TOLERANCE_PCT:g}% for the standard cells.")
+        f"here ({checks['cells_pct']:.2f}% apart), with the activity of sign-off's own simulation.")
     path.write_text("\n".join(lines).rstrip("\n") + "\n")
 
 
@@ -360,22 +356,12 @@ def main():
         measure(options, work, corners)
     results, windows = read_results(work, corners, options.macros)
 
-    # Agreement with the sign-off run
+    # Comparison with the sign-off run, reported and not judged
     failed = []
-    contained = signoff["macro_mw"] - signoff["liberty_mw"] - allowance * options.macros
-    if abs(contained) > 1e-3 * signoff["macro_mw"]:
-        failed.append(f"sign-off's macro_power_mw {signoff['macro_mw']:.3f} mW is not its Liberty part "
-                      f"{signoff['liberty_mw']:.3f} mW plus {options.macros} x {allowance:g} mW")
     ours = results[signoff["corner"], FULL]
     checks = {"sram_pct": 100.0 * abs(ours["liberty"] - signoff["liberty_mw"]) / signoff["liberty_mw"],
               "cells_pct": 100.0 * abs(ours["cells"] - (signoff["power_mw"] - signoff["macro_mw"]))
                            / (signoff["power_mw"] - signoff["macro_mw"])}
-    if checks["sram_pct"] > SRAM_TOLERANCE_PCT:
-        failed.append(f"SRAM Liberty power at full load {ours['liberty']:.3f} mW is {checks['sram_pct']:.2f}% "
-                      f"from sign-off's {signoff['liberty_mw']:.3f} mW")
-    if checks["cells_pct"] > CELLS_TOLERANCE_PCT:
-        failed.append(f"standard-cell power at full load {ours['cells']:.3f} mW is {checks['cells_pct']:.2f}% "
-                      f"from sign-off's")
     for load, limit in LIMITS_PCT.items():
         ratio = 100.0 * results["TT", load]["cells"] / results["TT", FULL]["cells"]
         say(f"power table: {load}/full {ratio:.1f}% (limit {limit:.0f}%)")

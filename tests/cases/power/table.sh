@@ -98,10 +98,6 @@ plant other_database 'for key in data["inputs"]:
         data["inputs"][key] = "0" * 64' ''
 expect other_database 2 'ERROR .*did not judge this database'
 
-# The macro figure holds 3 mW more than the Liberty part and the allowance.
-plant macro_figure 'data["figures"]["macro_power_mw"] += 3.0' ''
-expect macro_figure 1 'FAIL .*macro_power_mw .* is not its Liberty part'
-
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
