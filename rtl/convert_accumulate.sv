@@ -45,7 +45,7 @@ module convert_accumulate
   } probe_t;
 
   typedef struct packed {
-    logic [4:0] negative;
+    logic [3:0] negative;
     logic [4:0] one;
     logic [4:0] two;
   } weight_digits_t;
@@ -55,6 +55,44 @@ module convert_accumulate
     logic [6:0] one;
     logic [6:0] two;
   } digits_t;
+
+  // --------------------------------------------------------------------------
+  // Row pairs as held
+  // --------------------------------------------------------------------------
+
+  // Some bits of the carry-save pairs are the same for every input: bit 27 of
+  // a product's sum row is set and bits 5 and 3:0 of its carry row clear, and
+  // bits 25:23 of a weighted sum row are set and bits 25:24, 4 and 2:0 of its
+  // carry row clear. Synthesis keeps no flop for such a bit, so they are not
+  // held here either and are put back where the pairs are read. The register
+  // check against the RTL needs both to hold the same bits.
+  typedef struct packed {
+    logic [SUM_WIDTH-1:6] carry_high;
+    logic                 carry_low;
+    logic [SUM_WIDTH-2:0] sum;
+  } product_held_t;
+
+  typedef struct packed {
+    logic [ACC_WIDTH-3:5] carry_high;
+    logic                 carry_low;
+    logic [ACC_WIDTH-4:0] sum;
+  } weight_held_t;
+
+  function automatic product_held_t hold_product(input logic [1:0][SUM_WIDTH-1:0] rows);
+    return {rows[1][SUM_WIDTH-1:6], rows[1][4], rows[0][SUM_WIDTH-2:0]};
+  endfunction
+
+  function automatic logic [1:0][SUM_WIDTH-1:0] expand_product(input product_held_t held);
+    return {held.carry_high, 1'b0, held.carry_low, 4'b0000, 1'b1, held.sum};
+  endfunction
+
+  function automatic weight_held_t hold_weighted(input logic [1:0][ACC_WIDTH-1:0] rows);
+    return {rows[1][ACC_WIDTH-3:5], rows[1][3], rows[0][ACC_WIDTH-4:0]};
+  endfunction
+
+  function automatic logic [1:0][ACC_WIDTH-1:0] expand_weighted(input weight_held_t held);
+    return {2'b00, held.carry_high, 1'b0, held.carry_low, 3'b000, 3'b111, held.sum};
+  endfunction
 
   probe_t filt_probe;
 
@@ -221,6 +259,9 @@ module convert_accumulate
   logic [SUM_WIDTH-1:0]           tail_y;
   logic [SUM_WIDTH-1:0]           tail_cb;
   logic [SUM_WIDTH-1:0]           tail_cr;
+  product_held_t [2:0]            held_y;
+  product_held_t [2:0]            held_cb;
+  product_held_t [2:0]            held_cr;
 
   assign tail_y  = (SUM_WIDTH'(offset_y.negative[6]) << 12) | SUM_WIDTH'(512);
   assign tail_cb = SUM_WIDTH'(offset_cb.negative[6]) << 12;
@@ -290,16 +331,20 @@ module convert_accumulate
       .rows    ({tail_cr, rows_cr}),
       .reduced (partial_cr[row])
     );
+
+    assign held_y[row]  = hold_product(partial_y[row]);
+    assign held_cb[row] = hold_product(partial_cb[row]);
+    assign held_cr[row] = hold_product(partial_cr[row]);
   end
 
   // The chroma rows load only with new chroma. In between they hold the
   // products of the latest CbCr, which is what merged probes reuse.
-  logic                           product_luma_clk;
-  logic                           product_chroma_clk;
-  probe_t                         product_probe;
-  logic [2:0][1:0][SUM_WIDTH-1:0] product_y;
-  logic [2:0][1:0][SUM_WIDTH-1:0] product_cb;
-  logic [2:0][1:0][SUM_WIDTH-1:0] product_cr;
+  logic                product_luma_clk;
+  logic                product_chroma_clk;
+  probe_t              product_probe;
+  product_held_t [2:0] product_y;
+  product_held_t [2:0] product_cb;
+  product_held_t [2:0] product_cr;
 
   clock_gate u_product_luma_gate (
     .clk         (clk),
@@ -317,12 +362,12 @@ module convert_accumulate
 
   always_ff @(posedge product_luma_clk) begin
     product_probe <= offset_probe;
-    product_y     <= partial_y;
+    product_y     <= held_y;
   end
 
   always_ff @(posedge product_chroma_clk) begin
-    product_cb <= partial_cb;
-    product_cr <= partial_cr;
+    product_cb <= held_cb;
+    product_cr <= held_cr;
   end
 
   // --------------------------------------------------------------------------
@@ -343,7 +388,7 @@ module convert_accumulate
       .ROWS  (6),
       .WIDTH (SUM_WIDTH)
     ) u_reduce (
-      .rows    ({product_cr[row], product_cb[row], product_y[row]}),
+      .rows    ({expand_product(product_cr[row]), expand_product(product_cb[row]), expand_product(product_y[row])}),
       .reduced (row_sum[row])
     );
 
@@ -353,11 +398,19 @@ module convert_accumulate
     assign row_high[row][1] = row_sum[row][1][SUM_WIDTH-1:10];
   end
 
+  // The weight is at most 256, so the top digit is never negative and that
+  // bit is not held.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [4:0] weight_negative;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign weight_digits.negative = weight_negative[3:0];
+
   convert_booth_encode #(
     .DIGITS (5)
   ) u_encode_weight (
     .multiplier ({1'b0, product_probe.weight}),
-    .negative   (weight_digits.negative),
+    .negative   (weight_negative),
     .one        (weight_digits.one),
     .two        (weight_digits.two)
   );
@@ -419,6 +472,7 @@ module convert_accumulate
   // needs no tail. The colour is widened to 16 bits so that the rows are exact
   // modulo 2^26, the modulus of the accumulator.
   logic [2:0][1:0][ACC_WIDTH-1:0] weighted;
+  weight_held_t [2:0]             held_weighted;
 
   for (genvar row = 0; row < 3; row++) begin : g_weight
     logic [12:0]               clamped;
@@ -440,7 +494,7 @@ module convert_accumulate
       .WIDTH              (ACC_WIDTH)
     ) u_rows (
       .multiplicand ({3'b000, clamped}),
-      .negative     (total_weight.negative),
+      .negative     ({1'b0, total_weight.negative}),
       .one          (total_weight.one),
       .two          (total_weight.two),
       .rows         (rows)
@@ -453,11 +507,13 @@ module convert_accumulate
       .rows    (rows),
       .reduced (weighted[row])
     );
+
+    assign held_weighted[row] = hold_weighted(weighted[row]);
   end
 
-  logic                           weight_clk;
-  probe_t                         weight_probe;
-  logic [2:0][1:0][ACC_WIDTH-1:0] weight_rows;
+  logic               weight_clk;
+  probe_t             weight_probe;
+  weight_held_t [2:0] weight_rows;
 
   clock_gate u_weight_gate (
     .clk         (clk),
@@ -468,7 +524,7 @@ module convert_accumulate
 
   always_ff @(posedge weight_clk) begin
     weight_probe <= total_probe;
-    weight_rows  <= weighted;
+    weight_rows  <= held_weighted;
   end
 
   assign weight_last = weight_probe.last;
@@ -494,7 +550,7 @@ module convert_accumulate
       .ROWS  (4),
       .WIDTH (ACC_WIDTH)
     ) u_reduce (
-      .rows    ({base, weight_rows[row]}),
+      .rows    ({base, expand_weighted(weight_rows[row])}),
       .reduced (accumulator_next[row])
     );
   end

@@ -376,8 +376,10 @@ module footprint_pipe
   logic [1:0][13:0] difference;
   logic [1:0][4:0]  count_free;
   logic             luma_capped;
+  logic [4:0]       luma_count;
   logic [13:0]      luma_lod_capped;
   logic [13:0]      luma_lod_free;
+  logic [10:0]      cap_log;
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_count
     assign lmaj_wide[plane]  = {s4.lmaj[plane][12], s4.lmaj[plane]};
@@ -392,9 +394,14 @@ module footprint_pipe
   assign luma_capped     = $signed(difference[0]) > $signed(limit_log);
   assign luma_lod_capped = lmaj_wide[0] - limit_log + bias;
   assign luma_lod_free   = {2'd0, s4.lmin[0]} + bias;
+  assign luma_count      = luma_capped ? limit : count_free[0];
 
+  // The log of the luma count for the chroma cap in stage 6 is looked up here
+  // and held beside the count. Synthesis moves the table ahead of this
+  // register in any case, and the register check against the RTL needs the
+  // same flops in both.
   always_ff @(posedge stage_clk[5]) begin
-    s5.luma_count        <= luma_capped ? limit : count_free[0];
+    s5.luma_count        <= luma_count;
     s5.luma_lod          <= luma_capped ? luma_lod_capped : luma_lod_free;
     s5.chroma_count_free <= count_free[1];
     s5.chroma_difference <= difference[1];
@@ -403,6 +410,7 @@ module footprint_pipe
     s5.major_a           <= s4.major_a;
     s5.source            <= s4.source;
     s5.info              <= s4.info;
+    cap_log              <= log2n(luma_count);
   end
 
   // --------------------------------------------------------------------------
@@ -420,15 +428,13 @@ module footprint_pipe
   } stage6_t;
 
   stage6_t     s6;
-  logic [13:0] cap_log;
   logic        chroma_capped;
   logic [13:0] last_lod;
   logic [13:0] lod_ceiling;
   logic [11:0] lod_floor;
 
   // Chroma count capped at the luma count, which is never above the limit
-  assign cap_log       = {3'd0, log2n(s5.luma_count)};
-  assign chroma_capped = $signed(s5.chroma_difference) > $signed(cap_log);
+  assign chroma_capped = $signed(s5.chroma_difference) > $signed({3'd0, cap_log});
 
   // min(max(x, lo), hi) followed by min(max(x, 0), last * 256) reduces to
   // min(max(x, lo), min(hi, last * 256)) because lo is never negative. The
@@ -441,7 +447,7 @@ module footprint_pipe
     s6.count[0]    <= s5.luma_count;
     s6.count[1]    <= chroma_capped ? s5.luma_count : s5.chroma_count_free;
     s6.lod[0]      <= s5.luma_lod;
-    s6.lod[1]      <= chroma_capped ? s5.chroma_lod_major - cap_log : s5.chroma_lod_minor;
+    s6.lod[1]      <= chroma_capped ? s5.chroma_lod_major - {3'd0, cap_log} : s5.chroma_lod_minor;
     s6.lod_ceiling <= lod_ceiling[11:0];
     s6.lod_floor   <= lod_floor;
     s6.major_a     <= s5.major_a;
@@ -813,16 +819,27 @@ module footprint_pipe
     assign plane_out[plane].level2  = s11.level2[plane];
   end
 
+  // The position is the pipe's own constant and has no flop. A constant flop
+  // would be removed by synthesis, and the probe lanes that read it would no
+  // longer match the RTL register by register.
+  // verilator lint_off UNDRIVEN
+  pixel_t pixel;
+  // verilator lint_on UNDRIVEN
+
   always_ff @(posedge stage_clk[12]) begin
-    out_pixel.luma       <= plane_out[0];
-    out_pixel.chroma     <= plane_out[1];
-    out_pixel.two_levels <= s11.info.two_levels;
-    out_pixel.level_frac <= s11.level_frac;
-    out_pixel.depth10    <= s11.info.depth10;
-    out_pixel.descriptor <= s11.info.descriptor;
-    out_pixel.tag        <= s11.info.tag;
-    out_pixel.position   <= POSITION;
-    out_pixel.both       <= s11.info.both;
+    pixel.luma       <= plane_out[0];
+    pixel.chroma     <= plane_out[1];
+    pixel.two_levels <= s11.info.two_levels;
+    pixel.level_frac <= s11.level_frac;
+    pixel.depth10    <= s11.info.depth10;
+    pixel.descriptor <= s11.info.descriptor;
+    pixel.tag        <= s11.info.tag;
+    pixel.both       <= s11.info.both;
+  end
+
+  always_comb begin
+    out_pixel          = pixel;
+    out_pixel.position = POSITION;
   end
 
 endmodule
