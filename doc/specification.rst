@@ -473,8 +473,13 @@ most 28% of cells. Macro power is not part of these ratios.
 The outline is a 1.5:1 rectangle with its long edges east and west, sized for
 52% starting utilization (cells and macros over the core area). The RTL was
 frozen at commit 3d4028c, and the outline with it, at the size that the flow
-gave the frozen netlist at 52% (run R06). Section 10.5 derives the first
-estimate, which the cell count overran.
+gave the frozen netlist at 52% (run R06). The RTL was changed once after
+the freeze, at commit 7ce1079 (run R11), because the sign-off ``rtl`` check
+could not match 78 registers of R10's block to the RTL where synthesis had
+removed constant flops and moved a table lookup ahead of its register, and
+the RTL now holds the same flops as the netlist with its function, latency
+and ports unchanged. Section 10.5 derives the first estimate, which the cell
+count overran.
 
 =============  ===============================  ==========
 Box            Corners (um)                     Area (um2)

@@ -4,7 +4,7 @@ Run Table
 Every run that decided something is listed below, with its record in this folder. Slack is
 setup at SS in ``func``, in ps, after the last timing repair of the stage reached, with the
 flow's estimated parasitics (placement, or global routes from R05 on). Hold is the worst hold
-slack at FF. R06's detailed-route row is sign-off's whole run (extracted; its hold miss is at SS). R09's detailed-route row is the flow's final report (extracted, one SPEF for both corners), and its sign-off row is sign-off's whole run on that block: worst setup over SS, TT and FF and worst hold over the three. R10 is the whole ``make signoff`` from a clean checkout, read the same way. R02's slack is from before repair, with false paths set aside. Area is the
+slack at FF. R06's detailed-route row is sign-off's whole run (extracted; its hold miss is at SS). R09's detailed-route row is the flow's final report (extracted, one SPEF for both corners), and its sign-off row is sign-off's whole run on that block: worst setup over SS, TT and FF and worst hold over the three. R10 is the whole ``make signoff`` from a clean checkout, read the same way. R11 is the synthesis of the RTL changed after the freeze, judged by the ``rtl``, ``size`` and ``gatesim`` checks alone. R02's slack is from before repair, with false paths set aside. Area is the
 standard cells and SRAMs after synthesis.
 
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========
@@ -24,4 +24,5 @@ R09    62f28ab  global route        -5.7    -7.2     10.0  0              21,470
 R09    62f28ab  detailed route      +4.6    0                        0    21,470
 R09    4a04e18  sign-off, whole     +4.6    0        1.7             0    21,470
 R10    bbe41d5  make signoff        +4.6    0        1.7             0    21,470
+R11    7ce1079  synthesis, rtl                                            21,431
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========
