@@ -25,4 +25,11 @@ R09    62f28ab  detailed route      +4.6    0                        0    21,470
 R09    4a04e18  sign-off, whole     +4.6    0        1.7             0    21,470
 R10    bbe41d5  make signoff        +4.6    0        1.7             0    21,470
 R11    7ce1079  synthesis, rtl                                            21,431
+R12    f7baa03  detailed route (1)                                        21,470
+R13    271ae5d  ECO route (2)       +4.6    0        2.5             7044 21,470
 =====  =======  ==================  ======  =======  ====  ========  ===  ==========
+
+(1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
+in its second pass with routes equal to R10's (``r12_route_memory.rst``). (2) R13's slack is the
+flow's view of R10's final block before the ECO, and its DRC column the router's count after
+the ECO route's second pass, where it was stopped (``r13_eco_trial.rst``).
