@@ -7,27 +7,27 @@ flow's estimated parasitics (placement, or global routes from R05 on). Hold is t
 slack at FF. R06's detailed-route row is sign-off's whole run (extracted; its hold miss is at SS). R09's detailed-route row is the flow's final report (extracted, one SPEF for both corners), and its sign-off row is sign-off's whole run on that block: worst setup over SS, TT and FF and worst hold over the three. R10 is the whole ``make signoff`` from a clean checkout, read the same way. R11 is the synthesis of the RTL changed after the freeze, judged by the ``rtl``, ``size`` and ``gatesim`` checks alone. R02's slack is from before repair, with false paths set aside. Area is the
 standard cells and SRAMs after synthesis.
 
-=====  =======  ==================  ======  =======  ====  ========  ===  ==========
-Run    Commit   Stage reached       WNS     TNS      Hold  Overflow  DRC  Area (um2)
-=====  =======  ==================  ======  =======  ====  ========  ===  ==========
-R01    291553f  synthesis (hier.)                                         23,482
-R02    291553f  detailed placement  -157                                  18,515
-R03    e1d3196  placement, repair   -4.2    -38.5          0              23,401
-R04    251d97c  placement, repair   -3.8    -10.4          0              21,477
-R05    7195c07  global route        -66.6   -899     10.0  0              21,487
-R06    2cc73b6  global route        -20.9   -86      10.0  0              21,470
-R06    8d35496  detailed route      -7.9    -33      -3.4  0         0    21,470
-R07    8d35496  global route        -20.9   -89      10.0  0              21,470
-R08    789017f  global route        -5.7    -7.2     10.0  0              21,470
-R08    789017f  detailed route                             0         0    21,470
-R09    62f28ab  global route        -5.7    -7.2     10.0  0              21,470
-R09    62f28ab  detailed route      +4.6    0                        0    21,470
-R09    4a04e18  sign-off, whole     +4.6    0        1.7             0    21,470
-R10    bbe41d5  make signoff        +4.6    0        1.7             0    21,470
-R11    7ce1079  synthesis, rtl                                            21,431
-R12    f7baa03  detailed route (1)                                        21,470
-R13    271ae5d  ECO route (2)       +4.6    0        2.5             7044 21,470
-=====  =======  ==================  ======  =======  ====  ========  ===  ==========
+=====  =======  ==================  ======  =======  ====  ========  =====  ==========
+Run    Commit   Stage reached       WNS     TNS      Hold  Overflow  DRC    Area (um2)
+=====  =======  ==================  ======  =======  ====  ========  =====  ==========
+R01    291553f  synthesis (hier.)                                           23,482
+R02    291553f  detailed placement  -157                                    18,515
+R03    e1d3196  placement, repair   -4.2    -38.5          0                23,401
+R04    251d97c  placement, repair   -3.8    -10.4          0                21,477
+R05    7195c07  global route        -66.6   -899     10.0  0                21,487
+R06    2cc73b6  global route        -20.9   -86      10.0  0                21,470
+R06    8d35496  detailed route      -7.9    -33      -3.4  0         0      21,470
+R07    8d35496  global route        -20.9   -89      10.0  0                21,470
+R08    789017f  global route        -5.7    -7.2     10.0  0                21,470
+R08    789017f  detailed route                             0         0      21,470
+R09    62f28ab  global route        -5.7    -7.2     10.0  0                21,470
+R09    62f28ab  detailed route      +4.6    0                        0      21,470
+R09    4a04e18  sign-off, whole     +4.6    0        1.7             0      21,470
+R10    bbe41d5  make signoff        +4.6    0        1.7             0      21,470
+R11    7ce1079  synthesis, rtl                                              21,431
+R12    f7baa03  detailed route (1)                                          21,470
+R13    271ae5d  ECO route (2)       +4.6    0        2.5             7,044  21,470
+=====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
 in its second pass with routes equal to R10's (``r12_route_memory.rst``). (2) R13's slack is the
