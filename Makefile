@@ -106,13 +106,13 @@ ci-floorplan:
 # and the own checks run side by side, each with its log under
 # build/signoff/, and build/signoff/duration.txt records the wall time of
 # the whole target with the time of each flow stage.
-# The block judged is the ECO's (variant eco), under its own configuration
-# with a [frozen] table against the flow's final block. The ECO only adds to
-# the routed block: it repairs what the flow's view of that block still
-# misses, places new cells among locked neighbours and reroutes only their
-# nets (flow/scripts/eco.tcl).
-SIGNOFF_CONFIG := signoff/yuv_sampler_eco.toml
-FINAL_RESULTS := $(ECO_RESULTS)
+# The block judged is the flow's final block (variant base). The ECO stage
+# (make eco, variant eco, judged by make signoff-eco under its own
+# configuration) adds hold buffers without moving a cell, but in R13 its
+# detailed route did not converge on R10's block, so it stays out of this
+# target until it does.
+SIGNOFF_CONFIG := $(CONFIG)
+FINAL_RESULTS := $(FLOW_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
 SIGNOFF_JOBS  ?= 10
@@ -124,7 +124,7 @@ signoff-start:
 	mkdir -p build
 	date +%s > $(SIGNOFF_START)
 
-signoff: signoff-start eco
+signoff: signoff-start final
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
@@ -138,6 +138,13 @@ signoff: signoff-start eco
 	    --logs $(FLOW_WORK)/logs/asap7/yuv_sampler > build/signoff/duration.txt || status=1; \
 	cat build/signoff/duration.txt; \
 	exit $$status
+
+# Sign-off of the ECO block, with the [frozen] table against the final block
+.PHONY: signoff-eco
+
+signoff-eco: eco
+	mkdir -p build/signoff
+	signoff run signoff/yuv_sampler_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco
 
 check-utilization:
 	$(PYTHON) scripts/check_floorplan.py --odb $(FINAL_ODB)
