@@ -8,42 +8,53 @@ with a programmable matrix and returns the weighted average as RGBA FP16. A conf
 its own 250 MHz clock loads descriptors and coefficients, and a 521-bit load-return bus passes
 through the block in exactly two register stages.
 
-![Placed layout, run R06, cells coloured by unit](runs/layout_placed.png)
+![Final block of run R10, standard cells coloured by unit, with the SRAMs and pins](runs/layout_units.png)
 
-The block is not signed off, and nothing fails at sign-off but the open items below. The RTL is
-frozen (commit 3d4028c), and so is the outline: a die of 175.293 x 260.780 um (45,713 um2),
-which 52% utilization gave the frozen netlist. Run R10 (`runs/r10_make_signoff.rst`) is one
-whole `make signoff NUM_CORES=12` from a clean checkout of commit bbe41d5 (empty `build/` and
-`HOME`): the flow through the final block's GDS in 4 h 2 min, then `signoff run` beside the
-own checks, 4 h 53 min in all. Sign-off ends in SIGNOFF OPEN: 28 checks pass, setup, hold,
-slew, IR drop (VDD 2.23%, VSS 2.90% against 3%), clocks, DRC, LVS and routing among them, and
-the `rtl` check stays open on its tool row in `signoff/pending`; every own check passes. The
-planned size is about 145,000 cells, corrected at freeze from the first estimate of 51,000
-(section 2 of the specification and run R01 give why). R10 repeats R09 (`runs/r09_clean_signoff.rst`, a
-clean build of commit 62f28ab) figure for figure.
+The block is not signed off, and release 1.0 has not been made. The last whole sign-off is run
+R10 (`runs/r10_make_signoff.rst`): one `make signoff NUM_CORES=12` from a clean checkout of
+commit bbe41d5 (empty `build/` and `HOME`), 4 h 53 min in all, which ended in SIGNOFF OPEN with
+28 checks passing and only the `rtl` check open. Setup (+4.6 ps at SS), hold (+1.7 ps at FF),
+slew, IR drop (VDD 2.23%, VSS 2.90% against 3%), clocks, DRC, LVS and routing pass on that
+block, and every own check passes. The outline is frozen at a die of 175.293 x 260.780 um
+(45,713 um2), which the locked limits now hold as a goal, and the planned size is about
+145,000 cells, corrected at freeze from the first estimate of 51,000 (section 2 of the
+specification and run R01 give why).
 
-The grid, margins and clock-pin moves that cleared R06's misses came in at commits c34d304 to
-789017f: core M6 to M9 at 10.8 um and M6/M7 straps over each SRAM (R06's grid read 15.9% of
-static drop), a 20% slew margin in every repair, M2/M3 derated at global route and clock-pin
-moves onto leaves only (`runs/r08_power_grid.rst`). R09 repeats R08 exactly through detailed
-routing, and R10 repeats R09.
+Three changes since R10 have not yet been through a whole `make signoff`:
 
-![Routed layout, run R09, from the flow's final report; R10's image is the same file](runs/layout_routed_r09.png)
+- The RTL changed after the freeze (run R11, `runs/r11_rtl_check.rst`, commit 7ce1079).
+  Synthesis had replaced sign-extension flops of `convert_accumulate` and the footprint
+  position with constants and moved a table into stage 5, which the `rtl` check cannot pair
+  (78 registers on R10). The RTL now holds only the bits that vary, and the check passes on
+  its synthesis (7 of 7 items). R10's block is older than this RTL, so `signoff/pending` keeps
+  the `rtl` rows until a block is built from it.
+- Detailed routing runs under jemalloc (run R12, `runs/r12_route_memory.rst`). Its peak on
+  this block fell from 47.7 to 43.0 GB with the same routes, which is still over the 40 GB that
+  a 48 GB machine without swap needs. The peak follows the router's worker batches, not its
+  thread count.
+- The ECO stage was rewritten to add to the routed block (run R13, `runs/r13_eco_trial.rst`).
+  On R10's block it added 41 hold buffers with no cell moved and 96 nets cleared, but its
+  detailed route walked the whole die and stalled at 7,044 spacing violations on M1 and M2.
+  `make signoff` therefore judges the flow's final block, and `make signoff-eco` the ECO block.
+
+The next step is a whole `make signoff` from a clean checkout of the changed RTL.
 
 ## Targets and results
 
 Each figure names the run that made it. Run records are in `runs/` and the run table in
 `runs/run_table.rst`. Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on commit 3d4028c, the frozen RTL.
+`signoff run --only lock,design,bench,coverage,mutants` on commit 7ce1079, the RTL after the
+change of R11. Layout figures are R10's, whose block was built from the RTL of commit 3d4028c.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Probe rate, full load (`probe_rate_pct`) | at least 95 | 100 | bench `workload_full` |
 | Isotropic quad (`iso_quad_cycles`) | at most 3.0 | 2.66 | bench `iso_quads` |
-| Bench runs on RTL | all pass | 12 of 12 (15 parts) | bench |
-| Line and branch coverage | 90% | 100% and 100% | coverage |
-| Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants |
-| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000) | 144,387 | R06 and R10 synthesis |
+| Bench runs on RTL | all pass | 12 of 12 (16 items) | bench, R11 |
+| Design faults caught (`[[fault]]`) | all | 7 of 7 | `signoff run --only faults`, commit ace6006 |
+| Line and branch coverage | 90% | 100% (886 of 886) and 100% (279 of 279) | coverage, R11 |
+| Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants, R11 |
+| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000) | 144,387 (R10), 144,165 after the RTL change | R10 and R11 synthesis |
 | Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R10 |
 | Setup, sign-off (SS, TT, FF) | no violation | +4.6 ps at SS, +138 ps at TT, +195 ps at FF (`func`) | R10, `make signoff` (R09 alike) |
 | Hold, sign-off (SS, TT, FF) | no violation | +1.7 ps at FF, +5.6 ps at SS, +5.7 ps at TT | R10, `make signoff` (R09 alike) |
@@ -52,8 +63,10 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 | Data slew, sign-off | 320 ps | pass | R10, `make signoff` (R09 alike) |
 | DRC, LVS, routing, grid, macros, placement | pass | pass | R10, `make signoff` (R09 alike) |
 | Crossings, structure, equivalence, gate-level bench, power | pass | pass | R10, `make signoff` (R09 alike) |
-| Final netlist against the RTL | pass | 78 register next states differ (open, tool row) | R10, `make signoff` (R09 alike) |
+| Final netlist against the RTL | pass | 78 register next states differ on R10 (open); pass on the changed RTL's synthesis | R10; R11 |
 | Detailed routing | no violation | 0 after 6 passes, 2 h 25 min | R10 (R09: 2 h 27 min) |
+| Detailed-route memory | under 40 GB | 47.7 GB (glibc); 43.0 GB under jemalloc, stopped in pass 1 (open) | R10; R12 |
+| ECO hold on the pass-through inputs, FF | at least +5 ps | +1.7 ps; the ECO route did not converge (open) | R10; R13 |
 | Utilization (`check_floorplan.py`) | 52% at the start | 58.5% routed, 16 of 16 chains | R10 final block |
 | SLVT share (`netlist_shares.py`) | at most 28% | 2.1% | R10 final block |
 | Gated flops (`netlist_shares.py`) | at least 90% | 97.6% | R10 final block |
@@ -65,7 +78,9 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 
 The own checks ran inside R10's `make signoff` on its final block (`base` variant, the block
 that sign-off judged) with its extracted parasitics, beside the sign-off run; on R09's final
-block (scripts of commit 4a04e18) every one of them gave the same figures.
+block (scripts of commit 4a04e18) every one of them gave the same figures. The power of the
+three loads, split by clock tree, registers, logic, leakage and SRAMs, is in
+`doc/power_loads.rst` (`make power-table` on R10's block).
 The SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate
 in that respect.
 
@@ -74,17 +89,16 @@ in that respect.
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- The sign-off `rtl` check finds 78 registers (top bits of the carry-save accumulators in
-  `convert_accumulate`) whose next-state functions differ from the RTL when register values
-  are free. They read sign-extension flops that synthesis merged because they load the same
-  value, which the check's pairing by name does not follow. Every output is proved equal, and
-  the sign-off `gatesim` check passes on the synthesized and the final netlist of R10
-  (24 of 24 items); `signoff/pending` lists it as a tool limitation (signoff 1.6d, R06, R09
-  and R10 alike).
-- The ECO stage (`make eco`) is not used for the block that sign-off judges. In R09 its legalisation
-  moved the neighbours of 75 new buffers, 3,197 nets lost their wires, and its incremental
-  global route alone ran over 20 minutes; holding unchanged cells in place during that
-  legalisation is the next change to it.
+- The `rtl` rows in `signoff/pending`: R10's block is older than the RTL change of R11, which
+  makes the check pass on its synthesis. The rows go once a whole `make signoff` builds a block
+  from that RTL.
+- Detailed routing peaks at 43.0 GB under jemalloc (R12), over the 40 GB goal for a 48 GB
+  machine without swap. Until that changes, the route stage needs about 44 GB free and nothing
+  else heavy on the machine.
+- The ECO's detailed route (R13) reroutes across the die instead of only the cleared nets, and
+  did not converge. Routing only the changed nets with every other net held is the next change.
+- CI takes 26 minutes on a shared machine, against the 20 that the requirements aim at.
+- Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
 
@@ -110,8 +124,12 @@ stage (synthesis 7.7 minutes, floorplan 3.6 and global placement 12.0 in that ru
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
 `make views` writes its hand-off views to `build/views/`. `make eco` runs the scripted ECO
-(`flow/scripts/eco.tcl`) on the routed block as variant `eco`, for misses that sign-off finds;
-`[files]` in `signoff/yuv_sampler.toml` then names that variant.
+(`flow/scripts/eco.tcl`, then `flow/scripts/eco_route.tcl` for its detailed route) on the
+routed block as variant `eco`, and `make signoff-eco` judges that block under
+`signoff/yuv_sampler_eco.toml`, which holds it to the final block with a `[frozen]` table.
+Both configurations include `signoff/yuv_sampler.common.toml`, and `[files]` in each names the
+variant it judges. `make layout-picture` draws the unit picture above from a routed database
+(`LAYOUT_ODB`).
 `make signoff NUM_CORES=12` builds everything through the final block's GDS from an empty
 `build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
@@ -131,8 +149,9 @@ case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-po
 `make power-table-bad`, `tests/cases/clock/run.sh`, `make check-floorplan-bad`,
 `tests/cases/checks/`).
 
-Detailed routing needs about 45 GB on 12 threads. On a 48 GB machine, add swap or give
-`NUM_CORES` a lower value for the route stage.
+Detailed routing runs under jemalloc (`ROUTE_MALLOC`, Debian package libjemalloc2) on
+`ROUTE_THREADS` = 12 and peaks at about 43 GB on this block (R12), so a 48 GB machine must run
+nothing else heavy meanwhile. The thread count hardly changes the peak.
 
 The project needs the installed `signoff` command, which is its sign-off and the only source
 of a SIGNOFF PASS, together with Yosys,
