@@ -457,15 +457,18 @@ load. The pass-through is quiet in all three loads, which are listed below.
 =======  ===============================================  ===========  ================
 Load     Workload (run)                                   Limit        Measured
 =======  ===============================================  ===========  ================
-full     4:1 anisotropic bilinear pixels back to back,    reference    not yet measured
+full     4:1 anisotropic bilinear pixels back to back,    reference    54.25 mW (R10)
          one level, LOD 0 (``workload_full``)
-partial  the same pixels at one per 8 cycles              40% of full  not yet measured
+partial  the same pixels at one per 8 cycles              40% of full  38.9% (R10)
          (``partial_load``)
-idle     clocks running, no requests (``idle``)           15% of full  not yet measured
+idle     clocks running, no requests (``idle``)           15% of full  14.8% (R10)
 =======  ===============================================  ===========  ================
 
 At least 90% of flops must be behind a clock gate, and SLVT cells must be at
-most 28% of cells. Macro power is not part of these ratios.
+most 28% of cells. Macro power is not part of these ratios. The measured
+figures are standard-cell power at TT on R10's final block with its extracted
+parasitics (``make load-power``), and the integration notes give the split
+of each load and the SRAM estimate.
 
 9 Floorplan
 ===========
