@@ -77,7 +77,9 @@ one.
 - The router does not leave the routed block alone. With 96 nets cleared
   it rerouted across the die, took 42.9 GB and left M1 and M2 spacing
   violations that R10's own route never had. The cause of those violations
-  was not found in this run. The next step is to route only the changed
+  was not found in this run. One explanation that fits the lost access point
+  is that the router computes pin access again with every existing wire in
+  place; it was not tested. The next step is to route only the changed
   nets, with every other net held as it is, and to destroy the wires of a
   net that loses its pin access (as for ``s6[141]``) as well.
 - The hold target on the pass-through inputs (+5 ps at sign-off) is
