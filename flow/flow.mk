@@ -76,8 +76,18 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# The run and commit that built the final block are kept beside it in
+# 6_final.origin, for the header line of the hand-off views. BLOCK_RUN names
+# the run, and the commit is that of the checkout.
+BLOCK_RUN    ?= unrecorded
+BLOCK_COMMIT ?=
+BLOCK_ORIGIN := $(FLOW_RESULTS)/6_final.origin
+
 final: route
 	$(ORFS) finish
+	if [ ! -f $(BLOCK_ORIGIN) ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(BLOCK_ORIGIN) ]; then \
+	    echo "$(BLOCK_RUN) $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)" > $(BLOCK_ORIGIN); \
+	fi
 
 # ECO on the routed block, as the flow variant eco: port clocks and the last
 # timing repair, then the final report and the GDS of that variant.
@@ -103,17 +113,76 @@ eco: final
 # GDS, netlist, SPEF and the constraints of the final block (variant base,
 # the block that sign-off judges), with a Liberty model at SS and at FF,
 # each written in a session with that corner alone so that neither view
-# takes the other's delays.
-VIEWS_DIR := $(FLOW_ROOT)/build/views
+# takes the other's delays. The header line of the LEF and Liberty names the
+# block's run and commit from 6_final.origin, and not the checkout that
+# writes the views, so that views rebuilt later from the same block equal
+# the committed ones (sign-off's rebuilt check compares the LEF as text).
+VIEWS_DIR    := $(FLOW_ROOT)/build/views
+VIEWS_RUN    ?= $(word 1,$(file < $(BLOCK_ORIGIN)))
+VIEWS_COMMIT ?= $(word 2,$(file < $(BLOCK_ORIGIN)))
 
-views: final
+# Ports whose figures in the flat block are set beside the Liberty models
+# by scripts/check_views.py
+PORT_TIMING_PORTS ?= pix_req_valid pix_req_data[0] pix_req_data[300] pix_req_ready \
+                     res_valid res_data[0] res_data[140] res_ready \
+                     tex_req_valid tex_req_data[0] tex_req_data[130] tex_req_ready \
+                     tex_rtn_valid tex_rtn_data[0] tex_rtn_data[200] tex_rtn_credit[0] \
+                     pt_in_valid pt_in_data[0] pt_in_data[417] pt_out_valid pt_out_data[0] \
+                     ring_in_valid ring_in_data[0] ring_out_valid ring_out_data[0]
+
+# FINAL_BLOCK names the results folder of a final block built elsewhere.
+# Its final files are copied in and no flow stage runs. They are copies and
+# not links, because a later flow stage would write through a link into the
+# other build. Without a 6_final.origin there, BLOCK_RUN and BLOCK_COMMIT
+# must name the run and commit that built it.
+FINAL_BLOCK ?=
+FINAL_FILES := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
+
+.PHONY: final-block
+
+final-block:
+	test -d "$(FINAL_BLOCK)"
+	mkdir -p $(FLOW_RESULTS)
+	for file in $(FINAL_FILES); do \
+	    cp -u $(FINAL_BLOCK)/$$file $(FLOW_RESULTS)/$$file || exit 1; \
+	done
+	if [ -f $(FINAL_BLOCK)/6_final.origin ]; then \
+	    cp $(FINAL_BLOCK)/6_final.origin $(BLOCK_ORIGIN); \
+	elif [ -n "$(BLOCK_COMMIT)" ]; then \
+	    echo "$(BLOCK_RUN) $(BLOCK_COMMIT)" > $(BLOCK_ORIGIN); \
+	else \
+	    echo "$(FINAL_BLOCK) has no 6_final.origin: give BLOCK_RUN and BLOCK_COMMIT"; exit 1; \
+	fi
+
+views: $(if $(FINAL_BLOCK),final-block,final)
+	test -n "$(VIEWS_RUN)" -a -n "$(VIEWS_COMMIT)" || { echo "no run and commit in $(BLOCK_ORIGIN)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
 	$(ORFS) CORNERS= CORNER=WC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss \
+	    VIEWS_RUN=$(VIEWS_RUN) VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ss run
 	$(ORFS) CORNERS= CORNER=BC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff \
+	    VIEWS_RUN=$(VIEWS_RUN) VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ff run
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
 	cp $(FLOW_ROOT)/constraints/yuv_sampler_func.sdc $(FLOW_ROOT)/constraints/yuv_sampler_shift.sdc $(VIEWS_DIR)/
+
+# The flat block's port figures at each view's corner, and the check of
+# the LEF and Liberty against them and the floorplan settings. Both read
+# the final block and views already built.
+.PHONY: port-timing check-views
+
+port-timing:
+	mkdir -p $(VIEWS_DIR)/check
+	$(ORFS) CORNERS= CORNER=WC VIEW_CORNER=ss PORT_TIMING_DIR=$(VIEWS_DIR)/check \
+	    PORT_TIMING_PORTS="$(PORT_TIMING_PORTS)" \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=7_port_timing_ss run
+	$(ORFS) CORNERS= CORNER=BC VIEW_CORNER=ff PORT_TIMING_DIR=$(VIEWS_DIR)/check \
+	    PORT_TIMING_PORTS="$(PORT_TIMING_PORTS)" \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=7_port_timing_ff run
+
+check-views: port-timing
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS_DIR) --timing $(VIEWS_DIR)/check \
+	    --config $(FLOW_DIR)/config.mk --sdc $(FLOW_ROOT)/constraints/yuv_sampler_func.sdc
 
 # ----------------------------------------------------------------------------
 # Reports

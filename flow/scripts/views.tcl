@@ -3,23 +3,31 @@
 # Timing model and abstract of the final block
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(FLOW_SCRIPTS)/view_session.tcl
 
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/flow.sdc
-set_case_analysis 0 [get_ports scan_en]
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# ----------------------------------------------------------------------------
+# Liberty and LEF
+# ----------------------------------------------------------------------------
 
-# The SDC's driving cell would be counted into every arc of the model, and
-# the integrator's own driver then a second time, so the inputs are ideal.
-set_drive 0 [all_inputs]
+proc prepend_line {path line} {
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts -nonewline $file "$line\n$text"
+  close $file
+}
 
-set views $::env(VIEWS_DIR)
+set views  $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name yuv_sampler_$corner $views/yuv_sampler_$corner.lib
+set origin "written by make views (flow/scripts/views.tcl) from run $::env(VIEWS_RUN), commit $::env(VIEWS_COMMIT)"
+
+set library $views/yuv_sampler_$corner.lib
+write_timing_model -library_name yuv_sampler_$corner $library
+prepend_line $library "/* yuv_sampler_$corner.lib: timing model at [string toupper $corner], $origin */"
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/yuv_sampler.lef
+  set abstract $views/yuv_sampler.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  prepend_line $abstract "# yuv_sampler.lef: abstract, $origin"
 }
