@@ -65,7 +65,7 @@ check-floorplan: place
 # [files] in signoff/yuv_sampler.toml then names the eco variant.
 FINAL_RESULTS := $(FLOW_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
-OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
+OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report check-views
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_START := build/signoff_start.txt
 
@@ -75,7 +75,8 @@ signoff-start:
 	mkdir -p build
 	date +%s > $(SIGNOFF_START)
 
-signoff: signoff-start final
+# The views come first, because sign-off's rebuilt check compares them.
+signoff: signoff-start final views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
@@ -98,6 +99,11 @@ check-shares:
 
 four-state:
 	scripts/four_state_reset.sh
+
+.PHONY: check-views-bad
+
+check-views-bad:
+	tests/cases/views/run.sh
 
 # ----------------------------------------------------------------------------
 # Scan shift
