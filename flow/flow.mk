@@ -134,7 +134,7 @@ PORT_TIMING_PORTS ?= pix_req_valid pix_req_data[0] pix_req_data[300] pix_req_rea
 # Its final files are copied in and no flow stage runs. They are copies and
 # not links, because a later flow stage would write through a link into the
 # other build. Without a 6_final.origin there, BLOCK_RUN and BLOCK_COMMIT
-# must name the run and commit that built it.
+# name the run and commit that built it, once.
 FINAL_BLOCK ?=
 FINAL_FILES := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
 
@@ -150,7 +150,7 @@ final-block:
 	    cp $(FINAL_BLOCK)/6_final.origin $(BLOCK_ORIGIN); \
 	elif [ -n "$(BLOCK_COMMIT)" ]; then \
 	    echo "$(BLOCK_RUN) $(BLOCK_COMMIT)" > $(BLOCK_ORIGIN); \
-	else \
+	elif [ ! -f $(BLOCK_ORIGIN) ] || [ $(FINAL_BLOCK)/6_final.odb -nt $(BLOCK_ORIGIN) ]; then \
 	    echo "$(FINAL_BLOCK) has no 6_final.origin: give BLOCK_RUN and BLOCK_COMMIT"; exit 1; \
 	fi
 
