@@ -162,3 +162,20 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_reset.meta", "u_ring_reset.rst_n_out"]
 modes  = ["func"]
 reason = "ring reset, asserted asynchronously and released through reset_sync"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes these from the final block into build/views/.
+[[rebuilt]]
+committed = "views/yuv_sampler.lef"
+built     = "build/views/yuv_sampler.lef"
+
+[[rebuilt]]
+committed = "views/yuv_sampler_ss.lib"
+built     = "build/views/yuv_sampler_ss.lib"
+
+[[rebuilt]]
+committed = "views/yuv_sampler_ff.lib"
+built     = "build/views/yuv_sampler_ff.lib"
