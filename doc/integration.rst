@@ -11,8 +11,171 @@ configuration ring enters on the north edge and leaves on the south edge. The
 L1's load-return bus to the shader crosses the block through the
 pass-through. Port formats and rules are given in the interface document.
 
-2 Resets
-========
+The block is a hard macro of 175.293 x 260.780 um with eight
+``fakeregfile_128x64`` SRAMs. It runs ``clk`` at 0.889 ns and ``ring_clk``
+at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
+supply grid. Unless stated otherwise, every figure below is from run R10
+(commit bbe41d5, ``runs/r10_make_signoff.rst`` and ``runs/r10_views.rst``).
+
+2 Pins
+======
+
+Every signal pin is a 0.24 um stub on the die edge, one track wide, and
+neighbouring pins on one layer stand two tracks apart. The east and west
+edges use M4 and M6, the north and south edges M5 and M7. The pin groups
+of R10's LEF (``views/yuv_sampler.lef``, read by ``scripts/check_views.py``)
+are listed below, with their position along the edge measured from its
+south or west end.
+
+======  ===========================  =====  ==============  ===============
+Edge    Ports                        Pins   Layers          Position (um)
+======  ===========================  =====  ==============  ===============
+west    ``pix_req_*``                514    M4 294, M6 220  220.5 to 248.7
+west    ``res_*``                    162    M4 93, M6 69    125.1 to 133.9
+west    ``pt_out_*``                 521    M4 297, M6 224  10.9 to 39.4
+east    ``tex_req_*``                194    M4 111, M6 83   215.2 to 254.0
+east    ``tex_rtn_*``                261    M4 148, M6 113  117.9 to 141.1
+east    ``pt_in_*``                  521    M4 298, M6 223  2.2 to 59.3
+north   ``clk``, ``rst_n``,          70     M5 42, M7 28    7.5 to 167.8
+        ``ring_clk``,
+        ``ring_rst_n``,
+        ``scan_en``, ``ring_in_*``,
+        ``scan_in``
+south   ``ring_out_*``,              65     M5 34, M7 31    7.4 to 167.8
+        ``scan_out``
+======  ===========================  =====  ==============  ===============
+
+The clocks, resets, ``scan_en`` and ``ring_in_*`` lie together at
+86.2 to 89.1 um on the north edge, and ``ring_out_*`` at 84.9 to 90.4 um on
+the south edge. Chain k's ``scan_in[k]`` and ``scan_out[k]`` stand above and
+below its own column, and the 16 columns divide the core width evenly.
+The LEF blocks M1 to M9 over the whole outline, so the parent routes no
+signal across the block.
+
+3 Clocks and port timing
+========================
+
+3.1 Clock insertion delay
+-------------------------
+
+Neighbours that exchange data with the block should be balanced to the
+block's mean register arrival. The insertion delays of all registers, and
+of the port registers (those whose data reach or leave a pin) by edge, are
+listed below in ps, from
+the project's clock report (``make clock-report``, run by R10's ``make
+signoff`` on the final block with its extracted parasitics). Each figure is
+midway between the early and late arrival, so the constraints' on-chip
+variation derates cancel, and it is measured with the constraints' BUFx2
+driving the clock pin.
+
+====================  =========  ======================  ======================  ======================
+Clock, edge           Registers  SS mean (range)         TT mean (range)         FF mean (range)
+====================  =========  ======================  ======================  ======================
+``clk``, all          21,392     494.2 (458.3 - 539.9)   349.6 (313.9 - 390.8)   268.0 (231.3 - 304.9)
+``clk``, west         1,106      492.9 (470.2 - 514.8)   349.1 (324.4 - 367.3)   268.0 (243.0 - 283.7)
+``clk``, east         903        496.8 (462.1 - 516.1)   352.2 (316.8 - 368.2)   270.6 (236.2 - 284.2)
+``clk``, north        15         497.2 (477.5 - 514.5)   353.5 (337.4 - 367.4)   272.4 (258.3 - 283.9)
+``clk``, south        15         493.3 (478.0 - 512.3)   350.4 (339.6 - 360.3)   269.9 (261.4 - 275.5)
+``ring_clk``, all     399        356.9 (341.3 - 384.8)   247.2 (240.6 - 270.4)   185.9 (179.4 - 208.8)
+``ring_clk``, north   49         343.0 (341.3 - 384.6)   243.6 (242.4 - 265.4)   187.1 (186.2 - 197.1)
+``ring_clk``, south   49         364.6 (359.4 - 379.9)   258.0 (251.2 - 270.4)   198.0 (184.0 - 208.8)
+====================  =========  ======================  ======================  ======================
+
+No ``clk`` port register lies more than 32.0 ps (SS), 32.8 ps (TT) or
+31.8 ps (FF) from the mean, against a limit of 5% of the period (44.45 ps).
+The Liberty models give the insertion delay from an ideal edge at the pin
+instead: 362.5 to 484.9 ps (rise) for ``clk`` at SS and 201.0 to 296.3 ps
+at FF, and 262.5 to 311.1 ps and 152.6 to 187.6 ps for ``ring_clk``.
+
+3.2 Port budgets
+----------------
+
+Each interface leaves the time listed below to the neighbour, counted from
+the clock edge at the block's mean register arrival. An input may change
+from that edge on (minimum delay 0), and the block's outputs are timed into
+a 5 fF load with a BUFx2 driving every input. The budgets are those of
+``signoff/yuv_sampler.limits.toml``, except the scan ports in ``func``,
+which are the configuration's own entry.
+
+==================  ======  ============  ==========  ===========  ===========
+Ports               Edge    Clock         Mode        Input (ns)   Output (ns)
+==================  ======  ============  ==========  ===========  ===========
+``pix_req_*``       west    ``clk``       ``func``    0.360        0.360
+``res_*``           west    ``clk``       ``func``    0.360        0.360
+``tex_req_*``       east    ``clk``       ``func``    0.400        0.400
+``tex_rtn_*``       east    ``clk``       ``func``    0.440        0.440
+``pt_*``            both    ``clk``       ``func``    0.400        0.400
+``ring_in_*``       north   ``ring_clk``  ``func``    1.6
+``ring_out_*``      south   ``ring_clk``  ``func``                 1.6
+``scan_*``          both    own chain     ``func``    0.3          0.3
+every port                                ``shift``   3.0          3.0
+==================  ======  ============  ==========  ===========  ===========
+
+At sign-off the block meets these budgets with +4.6 ps of setup slack at SS
+and +1.7 ps of hold slack at FF. The hold figure belongs to
+``pt_in_data[417]`` into the pass-through's first stage, so the L1 side
+must hold ``pt_in_*`` until the clock edge at the block's mean arrival, as
+the 0 ns minimum requires.
+
+3.3 Pass-through
+----------------
+
+The pass-through delays ``pt_in_valid``, ``pt_in_tag[7:0]`` and
+``pt_in_data[511:0]`` by exactly two ``clk`` cycles, through two register
+stages of 521 flops, and both neighbours count on this latency. Stage 1
+stands at the east end of the pass-through band and stage 2 at the west
+end. There is no flow control, and a beat can pass every cycle. The stages
+have no reset, so ``pt_out_valid`` is unknown after power-up until two
+cycles after ``pt_in_valid`` is driven. The tag and data outputs hold the
+last valid beat while ``pt_out_valid`` is 0.
+
+4 Power grid and static drop
+============================
+
+The block's grid has M1 and M2 rails along the rows, M5 straps at a
+10.8 um pitch, and M6 to M9 straps at 10.8 um over the whole core. Each
+SRAM has its own M6 and M7 straps, joined to the core grid's M7 and M8.
+M8 runs horizontally and M9 vertically, both 1.6 um wide. The supply pins
+are the M9 straps themselves, which are listed below.
+
+=====  ======  ==================  ==========  =================
+Pin    Straps  Centres x (um)      Pitch (um)  Extent y (um)
+=====  ======  ==================  ==========  =================
+VDD    15      16.56 to 167.76     10.8        2.151 to 258.399
+VSS    15      12.96 to 164.16     10.8        2.151 to 258.399
+=====  ======  ==================  ==========  =================
+
+The straps stop 2.15 um short of the south die edge and 2.38 um short of
+the north edge, so the parent cannot join them by abutment. It must feed
+them from above, along their length.
+
+In a hierarchy the static drops of the levels add, so the parent's grid may
+use only what the chip's limit leaves after the block's share. R10's
+sign-off ``ir`` check found the drops listed below, with an ideal supply on
+each of the 15 pin straps of a net. The power is that of the sign-off
+``power`` check, 127.5 mW at TT in ``func`` on the full-load workload, with
+each SRAM at its Liberty power plus 3 mW. The supply is 0.70 V.
+
+=====  ==========  ==========  ===============================  ======
+Rail   Worst       Average     Worst at (x, y in um)            Limit
+=====  ==========  ==========  ===============================  ======
+VDD    15.6 mV,    2.75 mV     ``sram_clkbuf_5``                3%
+       2.23%                   (120.906, 51.57)
+VSS    20.3 mV,    2.87 mV     clock buffer of lane 1's filter  3%
+       2.90%                   (121.824, 51.84)
+=====  ==========  ==========  ===============================  ======
+
+Both worst points lie just west of lane 1's row of SRAMs, which starts at
+x = 123.5 um. The SRAM power is only what its Liberty view and the 3 mW
+allowance state, so these drops are estimates.
+
+5 Power at three loads
+======================
+
+.. include:: power_loads.rst
+
+6 Resets and commit
+===================
 
 ``rst_n`` is the texture unit's core reset, and it must also reset the
 shader's and the L1's sides of the block's ports. After it the L1 holds no
@@ -20,16 +183,32 @@ credits and no outstanding texel returns for the block, and the shader holds
 no outstanding pixels. A core reset that reaches the block alone would leave
 the L1 with credits and returns that no longer match the FIFOs.
 
-``rst_n`` must be low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
-least 4 ``ring_clk`` cycles, with both clocks running. Neither reset stops the
-pass-through or the ring forwarding stage, so a reset of the block does not drop
-a load return or a packet for another node. After power-up and after a core reset
-``pix_req_ready`` stays 0 until a commit made after the reset has become
-active, so the host must commit the configuration again before the shader's
-pixels are accepted. After power-up the host must write every register before
-the first commit, because the shadow registers have no reset.
+The block is brought up in the order below.
 
-3 Texel Return Credits
+1. Both clocks run. ``rst_n`` is held low for at least 4 ``clk`` cycles and
+   ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, in either order or
+   together, with both clocks running throughout.
+2. The two resets are released in either order. No packet with hop count 0
+   may reach the block while ``ring_rst_n`` is low or in the 3 ring cycles
+   after it rises.
+3. The host writes every register of the node, because the shadow registers
+   have no reset, and then sends a commit.
+4. The host leaves 12 ring cycles after the commit before the next write or
+   commit to the node, and a status read can confirm that nothing was
+   dropped. ``pix_req_ready`` rises once the committed configuration has
+   become active.
+
+Every later core reset must be followed by a commit. The active and pending
+configurations are cleared while the shadow is kept, so a single commit
+packet is enough, and ``pix_req_ready`` stays 0 until the copy it makes has
+become active. A commit that arrives while ``rst_n`` is low waits and is
+copied once the reset ends. A ring reset alone keeps the active
+configuration, but a ring reset during the commit handshake can lose the
+copy, so the host then repeats the commit. Neither reset stops the
+pass-through or the ring forwarding stage, so a reset of the block does not
+drop a load return or a packet for another node.
+
+7 Texel return credits
 ======================
 
 The L1 keeps one credit counter per (lane, plane) stream, four at two lanes.
@@ -41,18 +220,7 @@ request order, and put at most one slot of each stream in a beat. A slot sent
 without a credit is discarded and leaves the results undefined until the
 next core reset.
 
-4 Pass-through
-==============
-
-The pass-through delays ``pt_in_valid``, ``pt_in_tag[7:0]`` and
-``pt_in_data[511:0]`` by two ``clk`` cycles, through two register stages.
-Both neighbours count on this latency. There is no flow control, and a beat
-can pass every cycle. The stages have no reset, so ``pt_out_valid`` is
-unknown after power-up until two cycles after ``pt_in_valid`` is driven.
-The tag and data outputs hold the last valid beat while ``pt_out_valid`` is
-0.
-
-5 Configuration Ring
+8 Configuration ring
 ====================
 
 The ring is a daisy chain without flow control, clocked by ``ring_clk``
@@ -64,63 +232,113 @@ latency to a forwarded packet.
 
 A status read answers with a packet whose hop count is 0xFF, so it passes up
 to 255 further nodes before one would take it. The chain after the block must
-be shorter than that. The host must leave 12 ring cycles after a commit
-before its next write or commit to the same node, and it can check with a
-status read that no write was dropped.
+be shorter than that.
 
-6 Scan
+9 Scan
 ======
 
-The block has full scan and clock gating. Its modes are listed below.
+The block has full scan and clock gating. In ``shift`` mode ``scan_en`` is
+1, each clock gate is forced open, and both clocks run at 10 ns (100 MHz).
+In ``func`` mode ``scan_en`` must be 0. The 16 chains of R10's final block
+are listed below (``make scan-shift`` in R10's own checks, every chain
+shifted without a mismatch). Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``.
 
-=========  ===========  ===========================  ========================
-Mode       ``scan_en``  Clocks                       Chains
-=========  ===========  ===========================  ========================
-``func``   0            ``clk`` 0.889 ns,
-                        ``ring_clk`` 4.0 ns
-``shift``  1            both at 10 ns (100 MHz)      16, ``scan_in[15:0]`` to
-                                                     ``scan_out[15:0]``
-=========  ===========  ===========================  ========================
+=========================  ==============  ======
+Chains                     Clock           Flops
+=========================  ==============  ======
+0 to 6, 8 to 13            ``clk``         1,426
+7 and 14                   ``clk``         1,427
+15                         ``ring_clk``    399
+=========================  ==============  ======
 
-The ring domain's flops form one separate chain, and the core's flops the
-other fifteen, so no chain mixes clocks. ``scan_en`` also forces each clock
-gate open. ``scan_in`` and ``scan_out`` enter on the north and south edges.
+A full load therefore takes 1,427 shift cycles, 14.27 us at 100 MHz. No
+chain mixes clocks, so no lockup latch is needed. The last flop of each
+chain is a functional flop, so ``scan_out`` toggles in ``func`` mode as
+well. At sign-off the shift mode has +670 ps of setup slack at SS.
 
-7 Power
-=======
+10 Hand-off views
+=================
 
-The supply pins are on M9, over an M8 and M9 mesh. Static IR drop inside the
-block is held to 3% of the supply on each rail, measured from those pins with
-each macro at 3 mW. The texture unit's grid adds its own drop on top of this,
-so its budget must leave the block its 3%. Inside the outline, signals route
-on M7 and below, and M8 and M9 carry only power.
+The views below are written by ``make views`` from the final block into
+``build/views/``. The LEF and the two Liberty models are also committed
+under ``views/``, and sign-off's ``rebuilt`` check holds them equal to the
+build. Their first line names the run and commit of the block (R10,
+bbe41d5).
 
-8 Hand-off Views
-================
+===========================  ==================================================
+File                         Content
+===========================  ==================================================
+``6_final.gds``              routed layout, without the SRAM layout
+``yuv_sampler.lef``          abstract: outline, pins, M9 supply straps,
+                             M1 to M9 blocked
+``yuv_sampler_ss.lib``       timing model at SS, 0.63 V, 100 C
+``yuv_sampler_ff.lib``       timing model at FF, 0.77 V, 0 C, for hold
+``6_final.v``                netlist of the routed block
+``6_final.spef``             extracted parasitics, one corner
+``yuv_sampler_func.sdc``,    constraints of the two modes
+``yuv_sampler_shift.sdc``
+===========================  ==================================================
 
-``make views`` builds the views below from the final database into
-``build/views/``. Each Liberty model is written in a session with its corner
-alone, with ideal drive on the inputs, so that the integrator's own drivers
-are counted once.
+The kit's SRAM has no layout, so the parent must place the SRAM's own
+layout under the eight empty ``fakeregfile_128x64`` cells of the GDS.
 
-===============  =============================================================
-View             Content
-===============  =============================================================
-GDS              routed layout
-LEF              abstract with pins, obstructions and supply pins on M9
-Liberty, SS      timing model at SS, 0.63 V, 100 C
-Liberty, FF      timing model at FF, for hold
-netlist          Verilog netlist of the routed block
-SPEF             extracted parasitics
-SDC              constraints for ``func`` and ``shift``
-===============  =============================================================
+Each Liberty model is written in a session with its corner alone and with
+ideal inputs, so that the parent's own drivers are counted once. The models
+carry no derates. The parent's on-chip variation derates scale the
+clock-to-output arcs like any cell delay, but they do not reach the setup
+and hold constraints. On the inputs compared in R10 these are 10 to 32 ps
+(SS) and 6 to 18 ps (FF) smaller than the block's own figures with its
+derates. The SRAMs have a typical timing view only, which the block's
+constraints derate by 10%. No port path passes through an SRAM, because the
+ports are registered (interface document, section 1), so the models do not
+depend on that view.
 
-The macros have a typical timing view only, derated by 10%, so the Liberty
-models and the power and IR figures that rest on them are estimates.
+Every output has a single clock-to-output arc, built from its latest path
+into a lumped load, which leaves out part of the wire delay from the
+output buffer to the pin. Paths from the block's outputs therefore need
+the margins below in a parent that times the models.
 
-9 Status
-========
+==========  ====================  =================
+Corner      Setup margin (ps)     Hold margin (ps)
+==========  ====================  =================
+SS          8                     40
+FF          8                     20
+==========  ====================  =================
 
-The block is not signed off yet. The open misses are listed with their
-figures in ``signoff/pending``, and the specification's results tables show
-what has been measured and by which run.
+In R10 the models were at most 4.0 ps (SS) and 6.7 ps (FF) early on the
+latest arrival (``ring_out_valid``) and 38.2 ps (SS) and 18.0 ps (FF) late
+on the earliest (``scan_out[1]``). ``make check-views`` holds every output
+to these margins and every listed input to the block within 0.5 ps. A
+parent that reads the netlist with the SPEF needs no margin.
+
+The SPEF is the flow's extraction. For R10 it equals sign-off's own
+extraction net for net, which is written only inside a sign-off run. The
+SDC files source ``/opt/signoff/sdc.tcl`` to find the mean register
+arrival, so a parent without that file sets the clock references of the
+budgets from the means in section 3.1.
+
+11 Rebuilding the views
+=======================
+
+From a clean checkout, ``make signoff NUM_CORES=12`` builds the flow to the
+final block's GDS, writes the views and runs sign-off with the project's
+own checks. R10 ran this target in 4 h 53 min, 4 h 2 min of it for the flow
+and 50 min for sign-off, with a peak of 47.7 GB during detailed routing on
+12 threads. A machine with 48 GB needs swap or fewer threads for that
+stage. On R10's block the views took 5 min 15 s and 3.0 GB on 2 threads,
+and ``make check-views`` 6 min 14 s and 2.6 GB. That whole target has not
+yet run with the views included.
+
+From a final block built elsewhere, ``make views FINAL_BLOCK=<results
+folder>`` copies its final files into ``build/`` and writes the views
+without running a flow stage. ``BLOCK_RUN`` and ``BLOCK_COMMIT`` must name
+the block's run and commit when the folder has no ``6_final.origin``.
+
+12 Status
+=========
+
+The block is not signed off. R10's sign-off ended in SIGNOFF OPEN, with the
+``rtl`` check's register item open on its tool row in ``signoff/pending``.
+Every other check passed or had nothing to judge. The README's results
+table lists what has been measured and by which run.
