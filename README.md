@@ -99,13 +99,17 @@ on a clean clone took 43 minutes on 8 threads (CI's run at commit bbe41d5).
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
-`make views` writes its hand-off views to `build/views/`. `make eco` runs the scripted ECO
+`make views` writes its hand-off views to `build/views/` (with `FINAL_BLOCK` naming another
+build's results folder, from that block alone). The LEF and the SS and FF Liberty models are
+committed under `views/`, and sign-off's `rebuilt` check holds them equal to the build
+(`runs/r10_views.rst`, `doc/integration.rst`). `make eco` runs the scripted ECO
 (`flow/scripts/eco.tcl`) on the routed block as variant `eco`, for misses that sign-off finds;
 `[files]` in `signoff/yuv_sampler.toml` then names that variant.
-`make signoff NUM_CORES=12` builds everything through the final block's GDS from an empty
-`build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
+`make signoff NUM_CORES=12` builds everything through the final block's GDS and its views
+from an empty `build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
-`four-state`, `scan-shift`, `load-power` and `clock-report`. Their logs go to
+`four-state`, `scan-shift`, `load-power`, `clock-report` and `check-views` (the views against
+the block and the floorplan settings). Their logs go to
 `build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
 records the target's wall time with each flow stage's time (`scripts/stage_times.py`): 4 h 53 min
 in R10, 4 h 2 min of it the flow. The
@@ -115,7 +119,8 @@ static drop of `flow/scripts/pdn.tcl` on a placed database with the instance pow
 sign-off run (`flow/scripts/grid_study.tcl`); it is a study for choosing the grid, and the
 sign-off `ir` check is the judge. Each own check has a planted bad
 case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-power-bad`,
-`tests/cases/clock/run.sh`, `make check-floorplan-bad`, `tests/cases/checks/`).
+`tests/cases/clock/run.sh`, `make check-floorplan-bad`, `make check-views-bad`,
+`tests/cases/checks/`).
 
 Detailed routing needs about 45 GB on 12 threads. On a 48 GB machine, add swap or give
 `NUM_CORES` a lower value for the route stage.
@@ -139,3 +144,4 @@ ASAP7 kit in `$PDK_ROOT`. `.ci/run` installs pytest.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and run records |
+| `views/` | hand-off LEF and Liberty models of the judged block, written by `make views` |
