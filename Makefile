@@ -114,7 +114,7 @@ ci-floorplan:
 SIGNOFF_CONFIG := $(CONFIG)
 FINAL_RESULTS := $(FLOW_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
-OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report
+OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report check-views
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_START := build/signoff_start.txt
 
@@ -124,7 +124,8 @@ signoff-start:
 	mkdir -p build
 	date +%s > $(SIGNOFF_START)
 
-signoff: signoff-start final
+# The views come first, because sign-off's rebuilt check compares them.
+signoff: signoff-start final views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
@@ -154,6 +155,11 @@ check-shares:
 
 four-state:
 	scripts/four_state_reset.sh
+
+.PHONY: check-views-bad
+
+check-views-bad:
+	tests/cases/views/run.sh
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -123,17 +123,21 @@ stage (synthesis 7.7 minutes, floorplan 3.6 and global placement 12.0 in that ru
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
-`make views` writes its hand-off views to `build/views/`. `make eco` runs the scripted ECO
+`make views` writes its hand-off views to `build/views/` (with `FINAL_BLOCK` naming another
+build's results folder, from that block alone). The LEF and the SS and FF Liberty models are
+committed under `views/`, and sign-off's `rebuilt` check holds them equal to the build
+(`runs/r10_views.rst`, `doc/integration.rst`). `make eco` runs the scripted ECO
 (`flow/scripts/eco.tcl`, then `flow/scripts/eco_route.tcl` for its detailed route) on the
 routed block as variant `eco`, and `make signoff-eco` judges that block under
 `signoff/yuv_sampler_eco.toml`, which holds it to the final block with a `[frozen]` table.
 Both configurations include `signoff/yuv_sampler.common.toml`, and `[files]` in each names the
 variant it judges. `make layout-picture` draws the unit picture above from a routed database
 (`LAYOUT_ODB`).
-`make signoff NUM_CORES=12` builds everything through the final block's GDS from an empty
-`build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
+`make signoff NUM_CORES=12` builds everything through the final block's GDS and its views
+from an empty `build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
-`four-state`, `scan-shift`, `load-power` and `clock-report`. Their logs go to
+`four-state`, `scan-shift`, `load-power`, `clock-report` and `check-views` (the views against
+the block and the floorplan settings). Their logs go to
 `build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
 records the target's wall time with each flow stage's time (`scripts/stage_times.py`): 4 h 53 min
 in R10, 4 h 2 min of it the flow. The
@@ -146,7 +150,7 @@ sign-off `ir` check is the judge. `make power-table POWER_RUN=R10` writes
 the final block (`POWER_ODB`, `POWER_SPEF`) and the sign-off run that judged it (`SIGNOFF_RUN`).
 It took 11 to 13 min on R10's block. Each own check has a planted bad
 case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-power-bad`,
-`make power-table-bad`, `tests/cases/clock/run.sh`, `make check-floorplan-bad`,
+`make power-table-bad`, `tests/cases/clock/run.sh`, `make check-floorplan-bad`, `make check-views-bad`,
 `tests/cases/checks/`).
 
 Detailed routing runs under jemalloc (`ROUTE_MALLOC`, Debian package libjemalloc2) on
@@ -172,3 +176,4 @@ ASAP7 kit in `$PDK_ROOT`. `.ci/run` installs pytest.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and run records |
+| `views/` | hand-off LEF and Liberty models of the judged block, written by `make views` |
