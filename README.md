@@ -51,7 +51,7 @@ change of R11. Layout figures are R10's, whose block was built from the RTL of c
 | Probe rate, full load (`probe_rate_pct`) | at least 95 | 100 | bench `workload_full` |
 | Isotropic quad (`iso_quad_cycles`) | at most 3.0 | 2.66 | bench `iso_quads` |
 | Bench runs on RTL | all pass | 12 of 12 (16 items) | bench, R11 |
-| Design faults caught (`[[fault]]`) | all | 7 of 7 | `signoff run --only faults`, commit ace6006 |
+| Design faults caught (`[[fault]]`) | all | 7 of 7 | `signoff run --only faults`, commits ace6006 and 5a5c909 |
 | Line and branch coverage | 90% | 100% (886 of 886) and 100% (279 of 279) | coverage, R11 |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | mutants, R11 |
 | Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000) | 144,387 (R10), 144,165 after the RTL change | R10 and R11 synthesis |
@@ -97,7 +97,8 @@ in that respect.
   else heavy on the machine.
 - The ECO's detailed route (R13) reroutes across the die instead of only the cleared nets, and
   did not converge. Routing only the changed nets with every other net held is the next change.
-- CI takes 26 minutes on a shared machine, against the 20 that the requirements aim at.
+- CI took 21.6 minutes on a clean clone (commit ae92e4a), against the 20 that the requirements
+  aim at.
 - Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
@@ -114,12 +115,12 @@ Beside the flow run the model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`) and the floorplan check's planted bad
 case. The flow takes 8 threads and `signoff` 7 jobs (`CI_FLOW_CORES`, `CI_SIGNOFF_JOBS`). Each
 part's log is printed whole when the part ends and kept in `build/ci/`, and `make ci` fails if
-any part fails or does not run. A run of `.ci/run` on a clean clone of commit 46ca51b took
-26 minutes, of which the flow to global placement took 23.8 (global placement alone 12.0) and
-the early run 2.1, while the bench chain finished in 4.4. That run was held to 9 cores beside a
-detailed routing run on the same machine, so the figure is an upper bound. The 20 minutes that
-the requirements aim at are not reached, because the flow to global placement runs stage after
-stage (synthesis 7.7 minutes, floorplan 3.6 and global placement 12.0 in that run).
+any part fails or does not run. A run of `.ci/run` on a clean clone of commit ae92e4a, with an
+empty `HOME`, took 21.6 minutes: the flow to global placement took 19.4 and the early run 2.2,
+while the bench chain finished in 2.6. Other jobs shared the machine for part of that run. The
+20 minutes that the requirements aim at are not quite reached, because the flow to global
+placement runs stage after stage (in an earlier run of commit 46ca51b on 9 cores, synthesis
+took 7.7 minutes, floorplan 3.6 and global placement 12.0).
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
