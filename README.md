@@ -99,6 +99,9 @@ in that respect.
   did not converge. Routing only the changed nets with every other net held is the next change.
 - CI took 21.6 minutes on a clean clone (commit ae92e4a), against the 20 that the requirements
   aim at.
+- The committed views under `views/` are R10's. A block built from the changed RTL has other
+  views, so its run must be named (`make signoff BLOCK_RUN=R14`, say) and its views committed
+  before sign-off's `rebuilt` check can pass on it.
 - Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
