@@ -1,0 +1,48 @@
+R14 Changed RTL through the clock tree
+======================================
+
+1. Run
+------
+
+R14 built the RTL of R11 (commit 7ce1079, merged at 5a5c909) from an empty
+``build/`` with ``make cts NUM_CORES=12``, then started the global route,
+to see how the new netlist times before a whole ``make signoff``. It began
+at 15:32 UTC, beside a CI run in its first 15 minutes. Its stage times
+were close to R10's (synthesis 5.6 min, global placement 7.8, placement
+repair 9.0).
+
+2. Results
+----------
+
+The new netlist has 144,165 cells (R10: 144,387). It misses setup by far
+more than R10's did at the same stages, and the misses sit in one place:
+
+=================================  =============  =============
+Flow's view (SS)                   R10            R14
+=================================  =============  =============
+after placement repair, WNS        -3.7 ps        -49.2 ps
+after placement repair, TNS        -21.7 ps       -222.9 ps
+hold buffers, placement repair     1,311          3,241
+after the tree's repair, WNS       -29.8 ps       -88.5 ps
+failing endpoints after the tree   2              17
+hold buffers after the tree        11,272         4,773
+=================================  =============  =============
+
+From the tree stage's log::
+
+    final |     101 |     741 |      202 |      2 |   269 |    +0.0% |  -88.515 |   -89775.4 |     -731.4 |     17 | u_footprint/g_pipe\[1\].u_pipe/out_pixel\[113\]$_DFF_P_/D
+
+The worst path after placement runs from ``s11[67]`` through 33 cells of
+carry logic to ``out_pixel[113]`` of footprint pipe 1, whose output
+register the RTL change of R11 rewrote (the position field is now a
+constant outside the register). That path did not limit R10.
+
+3. Not done
+-----------
+
+The global route had not finished when the session's work was committed,
+so no slack after routing exists for the new RTL. Why the changed output
+register of ``footprint_pipe`` gives a longer path was not analysed. That
+is the first thing to settle before a whole ``make signoff`` of this RTL,
+since a 88 ps miss after the tree is more than the flow's repairs closed
+in R10 (29.8 ps).

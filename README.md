@@ -37,7 +37,10 @@ Three changes since R10 have not yet been through a whole `make signoff`:
   detailed route walked the whole die and stalled at 7,044 spacing violations on M1 and M2.
   `make signoff` therefore judges the flow's final block, and `make signoff-eco` the ECO block.
 
-The next step is a whole `make signoff` from a clean checkout of the changed RTL.
+The changed RTL was built through the clock tree in run R14 (`runs/r14_changed_rtl_tree.rst`),
+and there it misses setup by 88.5 ps on 17 endpoints (R10: 29.8 ps on 2), at the output register
+of the footprint pipes that R11 rewrote. That miss must be settled before a whole
+`make signoff` from a clean checkout of the changed RTL.
 
 ## Targets and results
 
