@@ -27,7 +27,7 @@ R10    bbe41d5  make signoff        +4.6    0        1.7             0      21,4
 R11    7ce1079  synthesis, rtl                                              21,431
 R12    f7baa03  detailed route (1)                                          21,470
 R13    271ae5d  ECO route (2)       +4.6    0        2.5             7,044  21,470
-R14    5a5c909  clock tree          -88.5   -89,775                         21,431
+R14    5a5c909  clock tree          -88.5   -731                            21,431
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
