@@ -37,12 +37,22 @@ carry logic to ``out_pixel[113]`` of footprint pipe 1, whose output
 register the RTL change of R11 rewrote (the position field is now a
 constant outside the register). That path did not limit R10.
 
-3. Not done
+3. Global route
+---------------
+
+The global route's timing repair left setup at -102.2 ps on 23 endpoints
+(worst again ``out_pixel[113]``, after 173 buffers and 694 resizes), and
+its incremental route after that repair then stopped on congestion, which
+R10's never did::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Elapsed time: 34:54.82[h:]min:sec. CPU time: user 6516.63 sys 132.13 (317%). Peak memory: 4635460KB.
+
+4. Not done
 -----------
 
-The global route had not finished when the session's work was committed,
-so no slack after routing exists for the new RTL. Why the changed output
-register of ``footprint_pipe`` gives a longer path was not analysed. That
-is the first thing to settle before a whole ``make signoff`` of this RTL,
-since a 88 ps miss after the tree is more than the flow's repairs closed
-in R10 (29.8 ps).
+The congestion map was not read, and why the changed output register of
+``footprint_pipe`` gives a longer path was not analysed. Both come before a
+whole ``make signoff`` of this RTL, since the miss after the tree (88.5 ps)
+is three times what the flow's repairs closed in R10 (29.8 ps) and the
+global route no longer completes.

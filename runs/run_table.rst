@@ -27,10 +27,11 @@ R10    bbe41d5  make signoff        +4.6    0        1.7             0      21,4
 R11    7ce1079  synthesis, rtl                                              21,431
 R12    f7baa03  detailed route (1)                                          21,470
 R13    271ae5d  ECO route (2)       +4.6    0        2.5             7,044  21,470
-R14    5a5c909  clock tree          -88.5   -731                            21,431
+R14    5a5c909  global route (3)    -102.2  -898                            21,431
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
 in its second pass with routes equal to R10's (``r12_route_memory.rst``). (2) R13's slack is the
 flow's view of R10's final block before the ECO, and its DRC column the router's count after
-the ECO route's second pass, where it was stopped (``r13_eco_trial.rst``).
+the ECO route's second pass, where it was stopped (``r13_eco_trial.rst``). (3) R14's global
+route stopped on congestion after its timing repair, whose slack is given (``r14_changed_rtl_tree.rst``).

@@ -39,8 +39,9 @@ Three changes since R10 have not yet been through a whole `make signoff`:
 
 The changed RTL was built through the clock tree in run R14 (`runs/r14_changed_rtl_tree.rst`),
 and there it misses setup by 88.5 ps on 17 endpoints (R10: 29.8 ps on 2), at the output register
-of the footprint pipes that R11 rewrote. That miss must be settled before a whole
-`make signoff` from a clean checkout of the changed RTL.
+of the footprint pipes that R11 rewrote, and its global route stopped on congestion after the
+timing repair (-102.2 ps on 23 endpoints). Both must be settled before a whole `make signoff`
+from a clean checkout of the changed RTL.
 
 ## Targets and results
 
