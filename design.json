@@ -14,7 +14,9 @@
     "rtl/filter_carry_save.sv",
     "rtl/filter_lane.sv",
     "rtl/footprint.sv",
+    "rtl/footprint_half_step.sv",
     "rtl/footprint_pipe.sv",
+    "rtl/footprint_start.sv",
     "rtl/fp16_align.sv",
     "rtl/fp16_round.sv",
     "rtl/fp32_to_fixed.sv",

@@ -70,13 +70,6 @@ module footprint_pipe
     return count;
   endfunction
 
-  // One 3:2 carry-save level on 24-bit rows, returns {carry, sum}
-  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
-    logic [22:0] majority;
-    majority = (a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]);
-    return {majority, 1'b0, a ^ b ^ c};
-  endfunction
-
   // Second half of fp32_to_fixed: the decoded shift applied
   function automatic logic [23:0] significand_shift(input logic [22:0] mantissa, input logic [4:0] right,
                                                     input logic zero, input logic saturate);
@@ -755,16 +748,18 @@ module footprint_pipe
     assign steps_ones[plane] = 3'(steps_back[plane][0]) + 3'(steps_back[plane][1])
                              + 3'(steps_back[plane][2]) + 3'(steps_back[plane][3]);
 
+    // Each add is a module of its own, so that ABC maps it for its own
+    // depth. Inside the pipe's module it was mapped to the slack of the
+    // pipe's deepest path, as a ripple carry.
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      // verilator lint_off UNUSEDSIGNAL
-      logic [35:0] total;
-      // verilator lint_on UNUSEDSIGNAL
-      logic        negative;
-
-      assign total               = s10.product[plane][axis][0] + s10.product[plane][axis][1];
-      assign delta[plane][axis]  = total[35:12] ^ {24{s10.delta_negative[plane][axis]}};
-      assign negative            = s10.centre_negative[axis];
-      assign centre[plane][axis] = (s10.centre_mag[plane][axis] ^ {24{negative}}) + {23'd0, negative};
+      footprint_half_step u_half_step (
+        .product         (s10.product[plane][axis]),
+        .delta_negative  (s10.delta_negative[plane][axis]),
+        .centre_mag      (s10.centre_mag[plane][axis]),
+        .centre_negative (s10.centre_negative[axis]),
+        .delta           (delta[plane][axis]),
+        .centre          (centre[plane][axis])
+      );
     end
   end
 
@@ -787,27 +782,15 @@ module footprint_pipe
   plane_t [1:0]          plane_out;
   logic [1:0][1:0][23:0] start;
 
-  // start = centre - (N - 1) * delta. Each set bit i of N - 1 adds
-  // ~(delta << i) + 1, and the ones are counted in the previous stage. The
-  // six rows go through three carry-save levels before the one add.
   for (genvar plane = 0; plane < 2; plane++) begin : g_start
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [3:0][23:0] back;
-      logic [1:0][23:0] first;
-      logic [1:0][23:0] second;
-      logic [1:0][23:0] third;
-      logic [1:0][23:0] last;
-
-      for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_row
-        assign back[bit_index] = s11.steps_back[plane][bit_index] ? ~(s11.delta[plane][axis] << bit_index) : 24'd0;
-      end
-
-      assign first  = compress(s11.centre[plane][axis], {21'd0, s11.steps_ones[plane]}, back[0]);
-      assign second = compress(back[1], back[2], back[3]);
-      assign third  = compress(first[0], first[1], second[0]);
-      assign last   = compress(third[0], third[1], second[1]);
-
-      assign start[plane][axis] = last[0] + last[1];
+      footprint_start u_start (
+        .centre     (s11.centre[plane][axis]),
+        .delta      (s11.delta[plane][axis]),
+        .steps_back (s11.steps_back[plane]),
+        .steps_ones (s11.steps_ones[plane]),
+        .start      (start[plane][axis])
+      );
     end
 
     assign plane_out[plane].start_s = start[plane][0];
