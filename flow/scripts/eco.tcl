@@ -118,7 +118,64 @@ if {[sta::worst_slack -max] < $::env(ECO_SETUP_SLACK_MARGIN)} {
 }
 
 # Hold: the target leaves the block the margin that flat timing at a top
-# takes away (4 to 6 ps inside an ASAP7 block).
+# takes away (4 to 6 ps inside an ASAP7 block). Data-path cells first take
+# a slower threshold flavour, which needs no new cell or wire, as long as
+# setup through them keeps its margin. Buffers are inserted only where that
+# is not enough, and their nets are then routed.
+proc slower_master {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] ||
+      [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+# Paths are looked up again after every swap, since a swap invalidates the
+# timer's path objects.
+proc hold_swaps {hold_margin setup_margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![$endpoint is_top_level_port]} {
+      lappend endpoints [get_full_name $endpoint]
+    }
+  }
+
+  set swaps 0
+  foreach endpoint_name $endpoints {
+    set path [find_timing_paths -path_delay min -to [get_pins $endpoint_name]]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+    foreach driver_name $drivers {
+      if {[get_property [get_pins $endpoint_name] slack_min] >= $hold_margin} {
+        break
+      }
+      set inst [get_cells -of_objects [get_pins $driver_name]]
+      set master [get_property $inst ref_name]
+      set slower [slower_master $master]
+      if {$slower eq "" || [[[ord::get_db] findMaster $master] isSequential]} {
+        continue
+      }
+      replace_cell $inst $slower
+      if {[get_property [get_pins $driver_name] slack_max] < $setup_margin} {
+        replace_cell $inst $master
+      } else {
+        incr swaps
+      }
+    }
+  }
+  return $swaps
+}
+
+if {[sta::worst_slack -min] < $::env(ECO_HOLD_SLACK_MARGIN)} {
+  record hold_threshold_swaps [hold_swaps $::env(ECO_HOLD_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)]
+}
 if {[sta::worst_slack -min] < $::env(ECO_HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) \
     -setup_margin 0
@@ -214,6 +271,7 @@ record cells_moved $moved
 record nets_rerouted $rerouted
 
 global_route -end_incremental
+record_slack after
 close $report
 
 # The detailed route runs in a session of its own (eco_route.tcl), so that
