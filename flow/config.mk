@@ -121,6 +121,18 @@ export GRT_ADJUST_M2        = 0.4
 export GRT_ADJUST_M3        = 0.45
 
 # ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router's windows count in gcells, and each window carries a fixed
+# margin that makes up most of it on the global route's 0.57 um grid. At a
+# scale of 2 the first pass on R10's global route peaked at 21.4 GB on 8
+# threads, against about 32 GB at 1, and ended with fewer violations (run
+# R16). It stays at 1 until a whole route has been run at 2.
+export ROUTE_GCELL_SCALE    ?= 1
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_gcells.tcl
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
