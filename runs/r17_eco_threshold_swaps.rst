@@ -63,3 +63,9 @@ The detailed route of the 91 cleared nets was not run, because the whole
 depends on that route, which in R13 walked the whole die, so no ECO block
 exists and sign-off did not judge one. The swaps alone do not reach the
 target on the pass-through inputs, whose paths hold a single buffer.
+
+Two steps come next for that route. The router is first run on R10's
+unchanged final block, to see whether the die-wide M1 and M2 spacing
+violations of R13 come from the starting block or from the edits. Then
+every net whose pin loses its access point (``DRT-1231``, as in R13) loses
+its wires as well, and the route is run again.
