@@ -111,7 +111,62 @@ if {$electrical > 0} {
   repair_design -slew_margin 0 -cap_margin 0
 }
 
-# Setup
+# Setup: data-path cells take a faster threshold flavour first, as long as
+# hold through them keeps its margin (or what it had, if less). Resizing,
+# which changes the footprint and so the wires, comes only after that.
+proc faster_master {name} {
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] ||
+      [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return $faster
+  }
+  return ""
+}
+
+proc setup_swaps {setup_margin hold_margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![$endpoint is_top_level_port]} {
+      lappend endpoints [get_full_name $endpoint]
+    }
+  }
+
+  set swaps 0
+  foreach endpoint_name $endpoints {
+    set path [find_timing_paths -path_delay max -to [get_pins $endpoint_name]]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+        set drivers [linsert $drivers 0 [get_full_name $pin]]
+      }
+    }
+    foreach driver_name $drivers {
+      if {[get_property [get_pins $endpoint_name] slack_max] >= $setup_margin} {
+        break
+      }
+      set inst [get_cells -of_objects [get_pins $driver_name]]
+      set master [get_property $inst ref_name]
+      set faster [faster_master $master]
+      if {$faster eq "" || [[[ord::get_db] findMaster $master] isSequential]} {
+        continue
+      }
+      set hold_before [get_property [get_pins $driver_name] slack_min]
+      replace_cell $inst $faster
+      if {[get_property [get_pins $driver_name] slack_min] < min($hold_margin, $hold_before)} {
+        replace_cell $inst $master
+      } else {
+        incr swaps
+      }
+    }
+  }
+  return $swaps
+}
+
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_SLACK_MARGIN)} {
+  record setup_threshold_swaps [setup_swaps $::env(ECO_SETUP_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)]
+}
 if {[sta::worst_slack -max] < $::env(ECO_SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) \
     -skip_pin_swap -skip_gate_cloning -sequence "sizeup,swap"
