@@ -28,10 +28,19 @@ R11    7ce1079  synthesis, rtl                                              21,4
 R12    f7baa03  detailed route (1)                                          21,470
 R13    271ae5d  ECO route (2)       +4.6    0        2.5             7,044  21,470
 R14    5a5c909  global route (3)    -102.2  -898                            21,431
+R15    d970efd  make signoff        -16.5   -33      -4.2  0         0      21,785
+R16    276e934  detailed route (4)                                          21,470
+R17    e974a01  ECO edits (5)       +4.6    0        7.0                    21,470
+R18    00b93c3  ECO edits (6)       +1.1    0        7.0                    21,785
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
 in its second pass with routes equal to R10's (``r12_route_memory.rst``). (2) R13's slack is the
 flow's view of R10's final block before the ECO, and its DRC column the router's count after
 the ECO route's second pass, where it was stopped (``r13_eco_trial.rst``). (3) R14's global
-route stopped on congestion after its timing repair, whose slack is given (``r14_changed_rtl_tree.rst``).
+route stopped on congestion after its timing repair, whose slack is given (``r14_changed_rtl_tree.rst``). (4) R16 ran only the first pass of the detailed route on R10's global route,
+with wider windows, to measure its memory (``r16_route_windows.rst``). (5) and (6) R17 and R18
+ran the ECO's edits on R10's and R15's final blocks; their slack is the flow's view after the
+edits, with the new nets not yet routed (``r17_eco_threshold_swaps.rst``, ``r18_eco_r15.rst``).
+R15's slack and hold are sign-off's, setup at SS and hold in ``func`` at FF
+(``r15_make_signoff.rst``).

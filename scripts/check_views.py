@@ -146,12 +146,25 @@ def read_liberty(path):
     return pins
 
 
-def read_constant_outputs(path):
+def read_allow_entries(path, seen):
+    # A configuration's include list names files from the project's root.
+    if path in seen:
+        return []
+    seen.add(path)
+    if not Path(path).is_file():
+        raise Unreadable(f"{path}: no such configuration")
     configuration = tomllib.loads(Path(path).read_text())
-    names = {name for entry in configuration.get("allow", []) if entry.get("what") == "constant_output"
+    entries = list(configuration.get("allow", []))
+    for included in configuration.get("include", []):
+        entries += read_allow_entries(included, seen)
+    return entries
+
+
+def read_constant_outputs(path):
+    names = {name for entry in read_allow_entries(path, set()) if entry.get("what") == "constant_output"
              for name in entry.get("names", [])}
     if not names:
-        raise Unreadable(f"{path}: no constant_output entry")
+        raise Unreadable(f"{path}: no constant_output entry, included files counted")
     return names
 
 
