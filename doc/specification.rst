@@ -66,7 +66,7 @@ The plan column is the synthesis of the frozen RTL (run R10's
 R06's). Two changes after the freeze moved the count. Run R11
 held only the varying carry-save bits (144,165 cells), and run R15 gave the
 footprint pipes' stage 11 and 12 adds modules of their own, so that
-synthesis maps them for depth (147,700 cells, the footprint unit 52,026).
+synthesis maps them for depth (147,692 cells in sign-off's count, the footprint unit 52,026).
 Sign-off's size check allows 1.5 times the plan. The first estimate missed the arithmetic that the reference model makes
 bit-exact (R01, section 3):
 
