@@ -16,6 +16,9 @@ The block is a hard macro of 175.293 x 260.780 um with eight
 at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
 supply grid. Unless stated otherwise, every figure below is from run R10
 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and ``runs/r10_views.rst``).
+The views under ``views/`` and the power table of section 5 are those of
+run R15 (commit d970efd), whose block misses sign-off (section 12). Its pin
+positions and clock figures were not yet read into this document.
 
 2 Pins
 ======
@@ -23,7 +26,7 @@ supply grid. Unless stated otherwise, every figure below is from run R10
 Every signal pin is a 0.24 um stub on the die edge, one track wide, and
 neighbouring pins on one layer stand two tracks apart. The east and west
 edges use M4 and M6, the north and south edges M5 and M7. The pin groups
-of R10's LEF (``views/yuv_sampler.lef``, read by ``scripts/check_views.py``)
+of R10's LEF (read by ``scripts/check_views.py``)
 are listed below, with their position along the edge measured from its
 south or west end.
 
@@ -341,7 +344,11 @@ the block's run and commit when the folder has no ``6_final.origin``.
 12 Status
 =========
 
-The block is not signed off. R10's sign-off ended in SIGNOFF OPEN, with the
-``rtl`` check's register item open on its tool row in ``signoff/pending``.
-Every other check passed or had nothing to judge. The README's results
-table lists what has been measured and by which run.
+The block is not signed off. R15's ``make signoff`` ended in SIGNOFF FAIL,
+with setup 16.5 ps short at SS on four SRAM write data inputs, hold 4.2 ps
+short at FF on one pass-through input and up to 22.1 ps short in ``shift``
+on ``scan_in[15]``, two pins 6.8 ps over the slew limit and ``scan_in[15]``
+without a port buffer (``runs/r15_make_signoff.rst``). Each stands on a row
+of ``signoff/pending``. R10's block, older than the RTL of R15, ended in
+SIGNOFF OPEN. The README's results table lists what has been measured and
+by which run.
