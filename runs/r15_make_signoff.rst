@@ -120,6 +120,13 @@ the constant outputs only in ``signoff/yuv_sampler.toml``, from which they
 had moved to ``yuv_sampler.common.toml``. Fixed in commit 8ba2a42, it passes
 on R15's views.
 
+With R15's views committed (commit 8e4276c) and the misses of ``slack`` and
+``electrical`` on rows of ``signoff/pending``, ``signoff run --record`` ran
+again on R15's block from 22:03 UTC, beside the end of the first run::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN yuv_sampler (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, levels, record
+
 Other sign-off figures: IR drop 2.21% (15.5 mV) on the worst rail, power
 127.1 mW (73.6 mW of it the SRAMs' estimate), setup +128.3 ps at TT and
 +185.4 ps at FF, utilization 58.4%, 147,692 cells after synthesis.

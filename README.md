@@ -25,9 +25,10 @@ clocks, power, gate-level simulation and the design's seven faults. Four checks 
 - `rebuilt`: the committed views were R10's (they are R15's since commit 8e4276c);
 - `record`: the figures differ from R10's `runs/signoff.csv`.
 
-The first three stand on rows of `signoff/pending` with their figures. `signoff run` on R15's
-block again, with its views committed and those rows in place, is recorded in
-`runs/signoff.csv` (section "Targets and results"). The ECO's edits take the flow's view of
+The first two stand on rows of `signoff/pending` with their figures. A second `signoff run
+--record` on R15's block at commit 00b93c3's configuration (R15's views committed, those rows
+in place) ended in SIGNOFF OPEN, with 28 checks passing and only `slack` and `electrical` open,
+and wrote `runs/signoff.csv`. The ECO's edits take the flow's view of
 R15's block to +1.08 ps of setup and +7.01 ps of hold (run R18, `runs/r18_eco_r15.rst`), but
 their 54 nets have not been routed, so no ECO block has been judged.
 
