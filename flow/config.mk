@@ -117,6 +117,9 @@ export SUPPLY_PIN_LAYER    = M9
 # the pixel port's west pins (horizontal, x 4 to 8 um, y 227 to 247 um), so
 # M2 keeps 0.4.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+export GRT_SETUP_SLACK_MARGIN = 20
+export GRT_HOLD_SLACK_MARGIN  = 15
 export GRT_ADJUST_M2        = 0.4
 export GRT_ADJUST_M3        = 0.45
 
@@ -128,8 +131,9 @@ export GRT_ADJUST_M3        = 0.45
 # margin that makes up most of it on the global route's 0.57 um grid. At a
 # scale of 2 the first pass on R10's global route peaked at 21.4 GB on 8
 # threads, against about 32 GB at 1, and ended with fewer violations (run
-# R16). It stays at 1 until a whole route has been run at 2.
-export ROUTE_GCELL_SCALE    ?= 1
+# R16). R15 routed at 1 on 12 threads and peaked at 44.4 GB, over the 40 GB
+# that a 48 GB machine without swap leaves; the route runs at 2 from R19 on.
+export ROUTE_GCELL_SCALE    ?= 2
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_gcells.tcl
 
 # ----------------------------------------------------------------------------

@@ -228,7 +228,14 @@ dict for {chain members} $order {
   if {![llength $members]} {
     error "scan chain $chain is empty"
   }
-  set previous [port_net "scan_in\[$chain\]"]
+  # Each scan input drives one buffer of its own, placed by the first flop
+  # of its chain; the port then switches no scan mux or flop directly (R15
+  # left scan_in[15] driving the ring reset synchronizer's mux unbuffered).
+  set in_buffer [new_cell $::buffer_master "scan_in_buffer_$chain" [lindex $members 0]]
+  set in_net [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  [$in_buffer findITerm Y] connect $in_net
+  set previous $in_net
   foreach inst $members {
     link $inst $previous
     set previous [output_net $inst]

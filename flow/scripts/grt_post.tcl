@@ -1,0 +1,30 @@
+# ============================================================================
+# grt_post.tcl
+# Port references and repair against the global route, after the stock repair
+# ============================================================================
+
+# The port budgets count from a reference register near the mean clock
+# arrival (constraints/*.sdc), which the constraints pick when they are
+# read. The stage read them as the tree stage wrote them, with the
+# placement's estimate of the clock wires; they are read again here with
+# the global route's estimate, as sign-off reads them with the extraction.
+#
+# The stock repair adds its hold buffers after its last slew repair. In R15
+# a hold buffer (HB4xp67) in sequencer lane 1 drove its load at 326.8 ps
+# against 320 ps at SS, so slew is repaired again (with SLEW_MARGIN), then
+# setup and hold with the stage's margins (grt_pre.tcl), and the changed
+# cells are legalised and their nets routed again.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/flow.sdc
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_post.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
