@@ -119,7 +119,7 @@ export SUPPLY_PIN_LAYER    = M9
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export GRT_SETUP_SLACK_MARGIN = 20
-export GRT_HOLD_SLACK_MARGIN  = 15
+export GRT_HOLD_SLACK_MARGIN  = 10
 export GRT_ADJUST_M2        = 0.4
 export GRT_ADJUST_M3        = 0.45
 
