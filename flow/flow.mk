@@ -109,10 +109,17 @@ final: route
 
 # ECO on the routed block, as the flow variant eco: the repairs that the
 # routed block still needs, then the final report and the GDS of that
-# variant. Its detailed route runs like the route stage's.
+# variant. Its detailed route connects only the nets that the ECO changed:
+# the block goes out as DEF, every other routed net becomes a special net
+# whose wires stand as fixed shapes (eco_def.py hold), the router runs on
+# that scratch design, and the changed nets' new wires are encoded back into
+# the ECO block (eco_def.py wires, eco_route.tcl). The router reroutes every
+# regular net that it reads, so routing the block itself would redo it all.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/eco
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 ECO_STAMP   := $(ECO_RESULTS)/5_4_eco.done
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ECO_ROUTE_THREADS ?= 8
 
 eco: final
 	if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_STAMP) ]; then \
@@ -121,8 +128,16 @@ eco: final
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_input.sdc && \
 	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_4_eco_input.spef && \
 	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	    LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ROUTE_THREADS) \
-	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run && \
+	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_export.tcl RUN_LOG_NAME_STEM=5_5_eco_export run && \
+	    $(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py hold $(ECO_RESULTS)/5_5_eco.def \
+	        $(ECO_RESULTS)/5_5_eco_changed.txt $(ECO_RESULTS)/5_4_eco_cells.txt \
+	        $(ECO_RESULTS)/5_5_eco_all.guide $(ECO_TECH_LEF) $(ECO_RESULTS)/5_5_eco_scratch.def \
+	        $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets.guide && \
+	    LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_scratch.tcl RUN_LOG_NAME_STEM=5_5_eco_scratch run && \
+	    $(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py wires $(ECO_RESULTS)/5_5_eco_scratch_routed.def \
+	        $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_wires.tcl && \
+	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run && \
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \
 	fi

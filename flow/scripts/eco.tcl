@@ -311,6 +311,22 @@ dict for {name signature} $before {
   }
 }
 
+# The outlines of added, moved and resized cells, so that the route can
+# also free the pins that unchanged nets' wires now cover (eco_def.py hold).
+set outlines [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
+dict for {name signature} $after {
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {[lindex $old 1] eq [lindex $signature 1] && [lindex $old 2] eq [lindex $signature 2] &&
+        [lindex $old 0] eq [lindex $signature 0]} {
+      continue
+    }
+  }
+  set box [[$block findInst $name] getBBox]
+  puts $outlines "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $outlines
+
 set rerouted 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -319,13 +335,23 @@ foreach net_name [dict keys $touched] {
     incr rerouted
   }
 }
+global_route -end_incremental
+
+# Nets left without wires, whichever edit took them: the route connects
+# each of them again.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
 record cells_added $added
 record cells_removed $removed
 record cells_resized $resized
 record cells_moved $moved
-record nets_rerouted $rerouted
-
-global_route -end_incremental
+record nets_of_changed_cells $rerouted
+record nets_rerouted $unwired
 record_slack after
 close $report
 

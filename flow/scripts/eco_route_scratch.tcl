@@ -1,0 +1,26 @@
+# ============================================================================
+# eco_route_scratch.tcl
+# Detailed route of the changed nets, every other net held as fixed shapes
+# ============================================================================
+
+# The scratch design (eco_def.py hold) holds every routed net that the ECO
+# left alone as a special net, so the router connects only the changed
+# nets, around the block's wires as they stand.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_5_eco_scratch.def
+read_guides $::env(RESULTS_DIR)/5_5_eco_nets.guide
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_def $::env(RESULTS_DIR)/5_5_eco_scratch_routed.def
+
+# A violation left here would stand in the ECO block, so the stage stops.
+set violations [drt::detailed_route_num_drvs]
+puts "eco_route_scratch: $violations violations after the route"
+if {$violations > 0} {
+  error "eco_route_scratch: the route left $violations violations ($::env(REPORTS_DIR)/5_5_eco_drc.rpt)"
+}
