@@ -32,6 +32,9 @@ R15    d970efd  make signoff        -16.5   -33      -4.2  0         0      21,7
 R16    276e934  detailed route (4)                                          21,470
 R17    e974a01  ECO edits (5)       +4.6    0        7.0                    21,470
 R18    00b93c3  ECO edits (6)       +1.1    0        7.0                    21,785
+R19    372e759  global route (7)    +20.1   0        8.5   0                21,791
+R20    20dcf39  global route        +20.1   0        8.5   0                21,791
+R20    20dcf39  make signoff (8)    +21.0   0        pass            0      21,791
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -43,4 +46,8 @@ with wider windows, to measure its memory (``r16_route_windows.rst``). (5) and (
 ran the ECO's edits on R10's and R15's final blocks; their slack is the flow's view after the
 edits, with the new nets not yet routed (``r17_eco_threshold_swaps.rst``, ``r18_eco_r15.rst``).
 R15's slack and hold are sign-off's, setup at SS and hold in ``func`` at FF
-(``r15_make_signoff.rst``).
+(``r15_make_signoff.rst``). (7) R19, a whole ``make signoff``, stopped when the machine was shut down
+in its first detailed-route pass; its global-route figures were read from its log while it
+ran, and R20 repeated them. (8) R20's setup is the flow's final report (extracted); its hold
+column is sign-off's ``slack`` check, which passed every hold item, and its sign-off had not
+ended when this row was written (``r20_make_signoff.rst``).

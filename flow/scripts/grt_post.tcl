@@ -23,6 +23,10 @@ global_route -start_incremental
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
+# The hold repair just above adds buffers too: in R20 one of its 52
+# (hold18171 in sequencer lane 1) drove 326.5 ps at SS in the final
+# report, so slew is repaired once more after it.
+repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_post.rpt
 estimate_parasitics -global_routing

@@ -32,6 +32,26 @@ and wrote `runs/signoff.csv`. The ECO's edits take the flow's view of
 R15's block to +1.08 ps of setup and +7.01 ps of hold (run R18, `runs/r18_eco_r15.rst`), but
 their 54 nets have not been routed, so no ECO block has been judged.
 
+Run R20 (`runs/r20_make_signoff.rst`) is the next whole `make signoff NUM_CORES=12
+BLOCK_RUN=R20`, from a clean checkout of commit 20dcf39 with an empty `build/` and `HOME` and
+no swap. It adds a buffer on each scan input, a second repair after the global route against
+port references read from the global routes (+20.09 ps of setup and +8.45 ps of hold in the
+flow's view after it), and detailed routing on a gcell grid of 1.14 um. Its detailed route
+ended with no violation after 8 passes in 3 h 30 min, and peaked at 33.1 GB resident, under
+the 40 GB goal (R15: 44.4 GB). On its final block, sign-off's `slack` check found no miss in
+either mode at any corner, `scan_in[15]` has its buffer, and of the checks that had ended when
+this README was written (`lock`, `size`, `placement`, `structure`, `design`, `bench`,
+`coverage`, `crossings`, `equiv`, `mutants`, `lvs`, `parasitics`, `corners`, `grid`), only
+three had failed: `rebuilt`, because the committed views were R15's (they are R20's since the
+commit that brings this README); `slack` and `electrical`, on rows of `signoff/pending` under
+which nothing failed any more, since removed; and `electrical`'s slew items, where one hold
+buffer (`hold18171`) and the pin it drives reach 326.5 ps against 320 at SS. `rtl`, `drc`,
+`clocks`, `faults`, `gatesim`, `power`, `ir` and `record` had not ended, so R20 has no verdict
+yet, and `runs/signoff.csv` still holds R15's figures. The own checks that had ended
+(utilization, shares, four-state reset, scan shift) pass. The ECO stage ran on R20's block
+(`make eco`): it resizes the slow buffer, adds 61 cells and takes hold to +7.0 ps in the
+flow's view, and its route of the 391 nets it changed or freed was running.
+
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
 estimate of 51,000 (section 2 of the specification and run R01 give why). R15's synthesis has
@@ -42,8 +62,10 @@ the tree (R15, section 2).
 ## Targets and results
 
 Each figure names the run that made it. Run records are in `runs/` and the run table in
-`runs/run_table.rst`. Layout, sign-off and own-check figures are R15's (`make signoff` of
-commit d970efd), on its final block with its extracted parasitics.
+`runs/run_table.rst`. Rows that name R20 come from `make signoff` of commit 20dcf39 (run
+R20) on its final block with its extracted parasitics, from the sign-off checks and own checks
+that had ended when this README was written; the others are R15's (`make signoff` of commit
+d970efd), whose sign-off ran whole.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -53,25 +75,25 @@ commit d970efd), on its final block with its extracted parasitics.
 | Design faults caught (`[[fault]]`) | all | 7 of 7 | R15 |
 | Line and branch coverage | 90% | 100% and 100% | R15 |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R15 |
-| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,692 | R15 synthesis |
+| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes) | R20 synthesis |
 | Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R15 |
-| Setup, sign-off (SS, TT, FF) | no violation | -16.5 ps at SS on 4 endpoints (open), +128.3 ps at TT, +185.4 ps at FF (`func`) | R15 |
-| Hold, sign-off, `func` | no violation | -4.2 ps at FF and -0.9 ps at SS on `pt_in_data[427]` (open), +0.004 ps at TT | R15 |
-| Hold, sign-off, `shift` | no violation | -22.1, -15.6 and -11.4 ps at SS, TT and FF on `scan_in[15]` (open) | R15 |
-| Data slew, sign-off | 320 ps | 326.8 ps on two pins (open) | R15 |
-| Input buffers at the ports | every input | `scan_in[15]` has none (open) | R15 |
+| Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner; flow's final report +21.03 ps (R15: -16.5 ps at SS) | R20 |
+| Hold, sign-off, `func` | no violation | pass at every corner (R15: -4.2 ps at FF on `pt_in_data[427]`) | R20 |
+| Hold, sign-off, `shift` | no violation | pass at every corner (R15: -22.1 ps at SS on `scan_in[15]`) | R20 |
+| Data slew, sign-off | 320 ps | 326.5 ps on two pins, a hold buffer and its load (open) | R20 |
+| Input buffers at the ports | every input | pass | R20 |
 | Static IR drop, sign-off | 3% | 2.21% (15.5 mV), worst rail | R15 |
 | Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass (33.7 ps, 30.3 ps) | R15 |
 | DRC, LVS, routing, grid, macros, placement, corners | pass | pass | R15 |
 | Crossings, structure, equivalence, RTL, gate-level bench, power | pass | pass | R15 |
-| Detailed routing | no violation | 0 after 10 passes, 2 h 15 min | R15 |
-| Detailed-route memory | under 40 GB | 44.4 GB resident, no swap (open); 21.4 GB in a first pass with wider windows | R15; R16 |
-| ECO hold on the pass-through inputs, FF | at least +5 ps | -4.2 ps; +7.12 ps in the flow's view after the ECO's edits, not routed (open) | R15; R18 |
-| Utilization (`check_floorplan.py`) | 50 to 70% | 58.4% routed, 16 of 16 chains | R15 |
-| SLVT share (`netlist_shares.py`) | at most 28% | 0.44% | R15 |
-| Gated flops (`netlist_shares.py`) | at least 90% | 97.64% | R15 |
-| Four-state reset simulation | no unknown output | pass | R15 |
-| Scan shift simulation, 16 chains | all pass | all pass | R15, `scripts/scan_shift.py` |
+| Detailed routing | no violation | 0 after 8 passes, 3 h 30 min | R20 |
+| Detailed-route memory | under 40 GB | 33.1 GB resident, no swap, 12 threads, 1.14 um gcells | R20 |
+| ECO hold on the pass-through inputs, FF | at least +5 ps | sign-off's hold passes on R20's final block; +6.06 ps before and +7.46 ps after the ECO's edits in the flow's view, ECO block not yet judged (open) | R20 |
+| Utilization (`check_floorplan.py`) | 50 to 70% | 58.4% routed, 16 of 16 chains | R20 |
+| SLVT share (`netlist_shares.py`) | at most 28% | 0.73% | R20 |
+| Gated flops (`netlist_shares.py`) | at least 90% | 97.64% | R20 |
+| Four-state reset simulation | no unknown output | pass | R20 |
+| Scan shift simulation, 16 chains | all pass | all pass | R20, `scripts/scan_shift.py` |
 | Idle over full standard-cell power | at most 15% | 14.5% | R15, extracted, TT |
 | Partial over full standard-cell power | at most 40% | 38.6% | R15, extracted, TT |
 | Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 30.2 ps at SS (clk) | R15 |
@@ -89,20 +111,23 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- R15's four classes of misses (setup at SS, hold in `func` and `shift`, two slew pins, the
-  unbuffered `scan_in[15]`) stand on rows of `signoff/pending` with their figures. The ECO's
-  edits fix the first three in the flow's view (R18). Its detailed route, which in R13 walked
-  the whole die and did not converge, has not been run on them. The next steps are to run the
-  router on the unchanged final block, and to clear the wires of any net whose pin loses its
-  access point (`DRT-1231`). The port buffer on `scan_in[15]` needs a flow change, because the
-  flow buffers no scan input.
-- Detailed routing peaked at 44.4 GB with no swap in R15 (12 threads, jemalloc), over the 40 GB
-  goal. Windows of twice the width, through a gcell grid widened before the router reads it
-  (`ROUTE_GCELL_SCALE` = 2), cut a first pass on R10's global route from 32.0 to 17.7 GB and
-  from 33,802 to 22,152 violations (R16). The setting stays at 1 until a whole route has run
-  with it.
-- The ECO's hold target (+5 ps at FF on the pass-through inputs) is met only in the flow's
-  view after unrouted edits (+7.12 ps, R18).
+- R20's final block misses one sign-off item: two pins at 326.5 ps of slew against 320 at
+  SS, a hold buffer that the global-route stage's last hold repair added after its last slew
+  repair, and its load (`signoff/pending`). `flow/scripts/grt_post.tcl` now repairs slew once
+  more after that hold repair; no run has used it yet. On the routed block the ECO resizes the
+  buffer.
+- R20's sign-off had not ended when this README was written: `rtl`, `drc`, `clocks`,
+  `faults`, `gatesim`, `power`, `ir`, `record` and the own checks `load-power`, `clock-report`
+  and `check-views` had no result, so R20 has no verdict, and `runs/signoff.csv` is R15's.
+- The ECO's route of only the changed nets (special-net scratch design) has routed the whole
+  chain on ORFS's `gcd`, and on R15's block its first scratch route left 3 shorts at new cells'
+  pins, since answered by freeing nearby nets; its route on R20's block (391 nets) was running,
+  so no ECO block has been judged by `make signoff-eco`.
+- Detailed routing on 1.14 um gcells keeps the peak at 33.1 GB but took 3 h 30 min in R20,
+  against 2 h 15 min on the stock grid in R15, because its first four passes each ran through
+  the whole die. With it a whole `make signoff` takes about 6 h 15 min. A schedule with wide
+  windows only where the router rips up every window, and stock windows after, is the next
+  thing to measure.
 - Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
@@ -130,9 +155,14 @@ building on the last; the final block (variant `base`) is the one that sign-off 
 `make views` writes its hand-off views to `build/views/` (with `FINAL_BLOCK` naming another
 build's results folder, from that block alone). The LEF and the SS and FF Liberty models are
 committed under `views/`, and sign-off's `rebuilt` check holds them equal to the build
-(`runs/r10_views.rst`, `doc/integration.rst`). `make eco` runs the scripted ECO
-(`flow/scripts/eco.tcl`, then `flow/scripts/eco_route.tcl` for its detailed route) on the
-routed block as variant `eco`, and `make signoff-eco` judges that block under
+(`runs/r10_views.rst`, `doc/integration.rst`). `make eco` runs the scripted ECO on the
+routed block as variant `eco`: `flow/scripts/eco.tcl` makes the edits by class (threshold
+swaps first, then resizing and buffers) and places new and resized cells with every unchanged
+cell locked; the detailed route then connects only the nets that the edits left without wires,
+with every other routed net held as fixed special-net shapes in a scratch DEF
+(`flow/scripts/eco_def.py hold`, `eco_route_scratch.tcl`), and writes their new wires back into
+the block (`eco_def.py wires`, `eco_route.tcl`), because the router reroutes every regular net
+that it reads; and `make signoff-eco` judges that block under
 `signoff/yuv_sampler_eco.toml`, which holds it to the final block with a `[frozen]` table.
 Both configurations include `signoff/yuv_sampler.common.toml`, and `[files]` in each names the
 variant it judges. `make layout-picture` draws the unit picture above from a routed database
@@ -144,7 +174,7 @@ project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop s
 the block and the floorplan settings). Their logs go to
 `build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
 records the target's wall time with each flow stage's time (`scripts/stage_times.py`): 4 h 37 min
-in R15, 3 h 37 min of it the flow. The
+in R15, 3 h 37 min of it the flow; in R20 the flow took 5 h 0 min, 3 h 30 min of it the detailed route. The
 target fails if the sign-off command or any own check does; SIGNOFF OPEN, with every miss on a
 pending row, exits 0. `make grid-study` estimates the
 static drop of `flow/scripts/pdn.tcl` on a placed database with the instance power of a
@@ -158,8 +188,9 @@ case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-po
 `tests/cases/checks/`).
 
 Detailed routing runs under jemalloc (`ROUTE_MALLOC`, Debian package libjemalloc2) on
-`ROUTE_THREADS` = 12 and peaked at 44.4 GB on this block with no swap (R15), so a 48 GB machine must run
-nothing else heavy meanwhile. The thread count hardly changes the peak.
+`ROUTE_THREADS` = 12, on a gcell grid widened to 1.14 um (`ROUTE_GCELL_SCALE` = 2), and peaked at
+33.1 GB on this block with no swap (R20; 44.4 GB on the stock grid in R15). The thread count hardly
+changes the peak.
 
 The project needs the installed `signoff` command, which is its sign-off and the only source
 of a SIGNOFF PASS, together with Yosys,
