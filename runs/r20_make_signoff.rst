@@ -174,9 +174,85 @@ slew; the script now repairs slew once more after the hold repair.
 chains) had passed; ``load-power``, ``clock-report`` and ``check-views``
 had not ended.
 
-ECO_SECTION
+5. ECO on R20's final block
+---------------------------
 
-5. ECO route scripts (commit 20dcf39)
+``make eco NUM_CORES=4 ECO_ROUTE_THREADS=6`` ran in R20's checkout from
+06:31, beside the views and the sign-off run, on R20's ``6_final.odb``
+and its extraction. The edits took 6 min (from the stage's log)::
+
+    eco: before_setup_ps 21.03
+    eco: before_hold_ps 1.33
+    eco: before_pass_through_hold_ps 6.06
+    eco: electrical_misses_before 2
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    eco: hold_threshold_swaps 8
+    [INFO RSZ-0046] Found 65 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    eco: cells_added 61
+    eco: cells_removed 0
+    eco: cells_resized 9
+    eco: cells_moved 0
+    eco: nets_of_changed_cells 98
+    eco: nets_rerouted 241
+    eco: after_setup_ps 21.03
+    eco: after_hold_ps 7.00
+    eco: after_pass_through_hold_ps 7.46
+
+The resizer reports 26 hold buffers; the stage counts 61 new instances,
+all named ``hold*``, so some of its buffers are chains. The 8 threshold
+swaps keep their footprint, and no unchanged cell moved: the legaliser
+placed the 70 new and resized cells with every other cell locked. 98
+nets lost their wires to the edits and 143 new nets have none, so 241
+nets are to be routed (``nets_rerouted``). The pass-through inputs were
+already at +6.06 ps in the flow's view, over the +5 ps target, and
+sign-off's ``slack`` passed them on the final block. The hold target of
+the edits (``ECO_HOLD_SLACK_MARGIN`` = 7 ps) drives the hold buffers.
+
+The export and ``eco_def.py hold`` gave::
+
+    eco_route_export: 241 changed nets
+    eco_def: 161492 nets held as special nets, 631 regular nets left; to route: 241 changed nets and 150 whose wires lie within 72 of a changed cell on M1 or M2
+
+The scratch route (6 threads) of the 391 nets, from its log::
+
+    [INFO DRT-0199]   Number of violations = 514.
+    [INFO DRT-0267] cpu time = 00:34:48, elapsed time = 00:07:14, memory = 4656.85 (MB), peak = 19232.82 (MB)
+    [INFO DRT-0199]   Number of violations = 66.
+    [INFO DRT-0267] cpu time = 00:35:43, elapsed time = 00:07:07, memory = 5818.54 (MB), peak = 19732.69 (MB)
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 01:11:52, elapsed time = 00:14:45, memory = 2866.31 (MB), peak = 19732.69 (MB)
+    eco_route_scratch: 0 violations after the route
+
+Four passes, 14 min 45 s, a peak of 19.7 GB, and no violation left. The
+wires of the 391 nets went back into the ECO block, which then had no net
+without wires and no antenna violation::
+
+    eco_def: wires of 391 nets written to [...]/eco/5_5_eco_wires.tcl
+    eco: wires of 391 nets written back
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The ECO block's final report (``6_finish.rpt`` of variant ``eco``,
+extracted, both corners loaded)::
+
+    worst slack max 21.19
+    clk period_min = 867.81 fmax = 1152.32
+    max slew violation count 0
+    max cap violation count 0
+    setup violation count 0
+    hold violation count 0
+
+So in the flow's view the ECO block clears R20's one sign-off miss (the
+two slew pins) and keeps setup. Its GDS was being written and
+``make signoff-eco`` (sign-off with the ``[frozen]`` table against the
+final block) had not run when this record was written, so the ECO block
+has no sign-off result, and ``[files]`` still names the final block
+(variant ``base``).
+
+6. ECO route scripts (commit 20dcf39)
 -------------------------------------
 
 The ECO's detailed route no longer runs on the routed block. This

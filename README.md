@@ -49,8 +49,11 @@ buffer (`hold18171`) and the pin it drives reach 326.5 ps against 320 at SS. `rt
 `clocks`, `faults`, `gatesim`, `power`, `ir` and `record` had not ended, so R20 has no verdict
 yet, and `runs/signoff.csv` still holds R15's figures. The own checks that had ended
 (utilization, shares, four-state reset, scan shift) pass. The ECO stage ran on R20's block
-(`make eco`): it resizes the slow buffer, adds 61 cells and takes hold to +7.0 ps in the
-flow's view, and its route of the 391 nets it changed or freed was running.
+(`make eco`): it resized the slow buffer, added 61 hold buffers with every other cell locked,
+and routed the 241 nets left without wires and 150 freed nets in 14 min 45 s to no violation
+at a 19.7 GB peak, with every other wire kept. The ECO block's final report shows no slew,
+capacitance, setup or hold violation (+21.19 ps of setup), but `make signoff-eco` has not run
+on it.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
@@ -119,10 +122,9 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - R20's sign-off had not ended when this README was written: `rtl`, `drc`, `clocks`,
   `faults`, `gatesim`, `power`, `ir`, `record` and the own checks `load-power`, `clock-report`
   and `check-views` had no result, so R20 has no verdict, and `runs/signoff.csv` is R15's.
-- The ECO's route of only the changed nets (special-net scratch design) has routed the whole
-  chain on ORFS's `gcd`, and on R15's block its first scratch route left 3 shorts at new cells'
-  pins, since answered by freeing nearby nets; its route on R20's block (391 nets) was running,
-  so no ECO block has been judged by `make signoff-eco`.
+- The ECO block of R20 (route of only its 391 changed and freed nets, no violation) has not
+  been judged by `make signoff-eco`, so the judged block stays the final block (variant
+  `base`) with its slew miss.
 - Detailed routing on 1.14 um gcells keeps the peak at 33.1 GB but took 3 h 30 min in R20,
   against 2 h 15 min on the stock grid in R15, because its first four passes each ran through
   the whole die. With it a whole `make signoff` takes about 6 h 15 min. A schedule with wide
