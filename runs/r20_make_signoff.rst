@@ -146,6 +146,12 @@ started beside the own checks. When this record was written its log
     FAIL  slack        42 of 44 items passed, 656 s
     PASS  corners      11 of 11 items passed, 659 s
     PASS  grid         7 of 7 items passed, 678 s
+    PASS  macros       7 of 7 items passed, 875 s
+    PASS  gatesim      24 of 24 items passed, 878 s
+    PASS  power        4 of 4 items passed, 960 s
+    PASS  rtl          7 of 7 items passed, 1364 s
+    PASS  drc          3 of 3 items passed, 1377 s
+    PASS  ir           2 of 2 items passed, 1494 s
 
 with these misses, in sign-off's words (shortened where marked)::
 
@@ -167,12 +173,17 @@ class as R15's: in ``grt_post.tcl`` the second hold repair (52 buffers)
 came after the second slew repair, so ``hold18171`` was never checked for
 slew; the script now repairs slew once more after the hold repair.
 
-``rtl``, ``drc``, ``clocks``, ``faults``, ``gatesim``, ``power``, ``ir`` and
-``record`` had not ended, so the run has no verdict here. Of the own checks,
-``check-utilization`` (58.4%, 16 of 16 chains), ``check-shares`` (SLVT
-0.73%, gated flops 97.64%), ``four-state`` and ``scan-shift`` (16 of 16
-chains) had passed; ``load-power``, ``clock-report`` and ``check-views``
-had not ended.
+``clocks``, ``faults`` and ``record`` had not ended, so the run has no
+verdict here. Of the own checks, ``check-utilization`` (58.4%, 16 of 16
+chains), ``check-shares`` (SLVT 0.73%, gated flops 97.64%), ``four-state``,
+``scan-shift`` (16 of 16 chains), ``check-views`` and ``load-power`` had
+passed::
+
+    idle/full              14.7%   limit 15%   PASS
+    partial_load/full      38.8%   limit 40%   PASS
+    check_views: PASS (0 failures)
+
+and ``clock-report`` had not ended.
 
 5. ECO on R20's final block
 ---------------------------

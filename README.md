@@ -41,15 +41,16 @@ ended with no violation after 8 passes in 3 h 30 min, and peaked at 33.1 GB resi
 the 40 GB goal (R15: 44.4 GB). On its final block, sign-off's `slack` check found no miss in
 either mode at any corner, `scan_in[15]` has its buffer, and of the checks that had ended when
 this README was written (`lock`, `size`, `placement`, `structure`, `design`, `bench`,
-`coverage`, `crossings`, `equiv`, `mutants`, `lvs`, `parasitics`, `corners`, `grid`), only
-three had failed: `rebuilt`, because the committed views were R15's (they are R20's since the
+`coverage`, `crossings`, `equiv`, `mutants`, `lvs`, `parasitics`, `corners`, `grid`,
+`macros`, `gatesim`, `power`, `rtl`, `drc`, `ir`), only three had failed: `rebuilt`, because the committed views were R15's (they are R20's since the
 commit that brings this README); `slack` and `electrical`, on rows of `signoff/pending` under
 which nothing failed any more, since removed; and `electrical`'s slew items, where one hold
-buffer (`hold18171`) and the pin it drives reach 326.5 ps against 320 at SS. `rtl`, `drc`,
-`clocks`, `faults`, `gatesim`, `power`, `ir` and `record` had not ended, so R20 has no verdict
-yet, and `runs/signoff.csv` still holds R15's figures. The own checks that had ended
-(utilization, shares, four-state reset, scan shift) pass. The ECO stage ran on R20's block
-(`make eco`): it resized the slow buffer, added 61 hold buffers with every other cell locked,
+buffer (`hold18171`) and the pin it drives reach 326.5 ps against 320 at SS. `clocks`,
+`faults` and `record` had not ended, so R20 has no verdict yet, and `runs/signoff.csv` still
+holds R15's figures. The own checks that had ended pass: utilization, shares, four-state
+reset, scan shift, the views check, and standard-cell power at idle and partial load (14.7%
+and 38.8% of full, limits 15% and 40%); the clock report had not ended. The ECO stage ran on R20's block
+(`make eco`): it resized the slow buffer, added 61 cells, all hold buffers, with every other cell locked,
 and routed the 241 nets left without wires and 150 freed nets in 14 min 45 s to no violation
 at a 19.7 GB peak, with every other wire kept. The ECO block's final report shows no slew,
 capacitance, setup or hold violation (+21.19 ps of setup), but `make signoff-eco` has not run
@@ -119,9 +120,10 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
   repair, and its load (`signoff/pending`). `flow/scripts/grt_post.tcl` now repairs slew once
   more after that hold repair; no run has used it yet. On the routed block the ECO resizes the
   buffer.
-- R20's sign-off had not ended when this README was written: `rtl`, `drc`, `clocks`,
-  `faults`, `gatesim`, `power`, `ir`, `record` and the own checks `load-power`, `clock-report`
-  and `check-views` had no result, so R20 has no verdict, and `runs/signoff.csv` is R15's.
+- R20's sign-off had not ended when this README was written: `clocks`, `faults`, `record`
+  and the own check `clock-report` had no result, so R20 has no verdict, and
+  `runs/signoff.csv` is R15's. Its figures in the power table and integration notes are still
+  R15's.
 - The ECO block of R20 (route of only its 391 changed and freed nets, no violation) has not
   been judged by `make signoff-eco`, so the judged block stays the final block (variant
   `base`) with its slew miss.
