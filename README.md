@@ -52,7 +52,7 @@ reset, scan shift, the views check, and standard-cell power at idle and partial 
 and 38.8% of full, limits 15% and 40%); the clock report had not ended. The ECO stage ran on R20's block
 (`make eco`): it resized the slow buffer, added 61 cells, all hold buffers, with every other cell locked,
 and routed the 241 nets left without wires and 150 freed nets in 14 min 45 s to no violation
-at a 19.7 GB peak, with every other wire kept. The ECO block's final report shows no slew,
+at a 19.7 GB peak; the stage writes wires only for those nets. The ECO block's final report shows no slew,
 capacitance, setup or hold violation (+21.19 ps of setup), but `make signoff-eco` has not run
 on it.
 
