@@ -152,6 +152,7 @@ started beside the own checks. When this record was written its log
     PASS  rtl          7 of 7 items passed, 1364 s
     PASS  drc          3 of 3 items passed, 1377 s
     PASS  ir           2 of 2 items passed, 1494 s
+    PASS  routing      6 of 6 items passed, 2118 s
 
 with these misses, in sign-off's words (shortened where marked)::
 

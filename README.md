@@ -42,7 +42,7 @@ the 40 GB goal (R15: 44.4 GB). On its final block, sign-off's `slack` check foun
 either mode at any corner, `scan_in[15]` has its buffer, and of the checks that had ended when
 this README was written (`lock`, `size`, `placement`, `structure`, `design`, `bench`,
 `coverage`, `crossings`, `equiv`, `mutants`, `lvs`, `parasitics`, `corners`, `grid`,
-`macros`, `gatesim`, `power`, `rtl`, `drc`, `ir`), only three had failed: `rebuilt`, because the committed views were R15's (they are R20's since the
+`macros`, `gatesim`, `power`, `rtl`, `drc`, `ir`, `routing`), only three had failed: `rebuilt`, because the committed views were R15's (they are R20's since the
 commit that brings this README); `slack` and `electrical`, on rows of `signoff/pending` under
 which nothing failed any more, since removed; and `electrical`'s slew items, where one hold
 buffer (`hold18171`) and the pin it drives reach 326.5 ps against 320 at SS. `clocks`,
