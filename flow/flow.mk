@@ -85,8 +85,11 @@ cts: place
 # block reached 28 and 30 GB a fifth into the first pass. With glibc's
 # allocator the freed batches stayed resident and R10 peaked at 47.7 GB;
 # jemalloc hands them back, so the peak is one batch. The global route keeps
-# the flow's allocator and thread count.
-ROUTE_THREADS ?= 12
+# the flow's allocator and thread count. R20 routed on 12 threads in
+# 3 h 30 min at 1098% CPU and peaked at 33.1 GB; from R22 on the route takes
+# 14 of the machine's 15 cores, for a shorter route with its peak kept
+# under 40 GB.
+ROUTE_THREADS ?= 14
 ROUTE_MALLOC  ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 route: cts
