@@ -50,9 +50,19 @@ check-floorplan: place
 # model's tests, the bench with coverage and mutants, and the floorplan
 # check's bad case. Each part logs to build/ci and is printed whole when it
 # ends. ci fails if any part failed or did not run.
+# CI's flow is a variant of its own (ci), whose global placement is neither
+# timing- nor routability-driven. The early run judges only constraints and
+# taps, which do not depend on those two modes. In two runs of .ci/run in a
+# clone of commit c09c97f, the second with this change, beside a whole flow run, global placement
+# took 15 min 7 s with both modes and 6 min 10 s without, and CI 34.5 and
+# 26.6 min. The flow's own variant (base) keeps both modes, and CI never
+# writes its results.
 CI_LOGS         := build/ci
 CI_FLOW_CORES   ?= 8
 CI_SIGNOFF_JOBS ?= 7
+CI_VARIANT      := ci
+CI_GPL_ARGS     := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_PLACED_ODB   := $(FLOW_WORK)/results/asap7/yuv_sampler/$(CI_VARIANT)/3_3_place_gp.odb
 CI_PART         := scripts/ci_part.sh $(CI_LOGS)
 CI_PARTS        := model bench floorplan-bad flow early floorplan
 
@@ -76,7 +86,8 @@ ci:
 	exit $$status
 
 ci-placed:
-	$(CI_PART) flow $(MAKE) --no-print-directory place-global NUM_CORES=$(CI_FLOW_CORES)
+	$(CI_PART) flow $(MAKE) --no-print-directory place-global NUM_CORES=$(CI_FLOW_CORES) \
+	    FLOW_VARIANT=$(CI_VARIANT) FLOW_ARGS="$(CI_GPL_ARGS)"
 	$(MAKE) --no-print-directory -k -j 2 ci-early ci-floorplan
 
 ci-model:
@@ -90,11 +101,11 @@ ci-floorplan-bad:
 	$(CI_PART) floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad
 
 ci-early:
-	$(CI_PART) early signoff run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $(GLOBAL_PLACED_ODB) \
+	$(CI_PART) early signoff run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $(CI_PLACED_ODB) \
 	    --out build/signoff/early
 
 ci-floorplan:
-	$(CI_PART) floorplan $(PYTHON) scripts/check_floorplan.py --global-placement --odb $(GLOBAL_PLACED_ODB)
+	$(CI_PART) floorplan $(PYTHON) scripts/check_floorplan.py --global-placement --odb $(CI_PLACED_ODB)
 
 # ----------------------------------------------------------------------------
 # Sign-off
