@@ -122,6 +122,10 @@ export GRT_SETUP_SLACK_MARGIN = 20
 export GRT_HOLD_SLACK_MARGIN  = 10
 export GRT_ADJUST_M2        = 0.4
 export GRT_ADJUST_M3        = 0.45
+# Slew margin of grt_post.tcl's last repair, after its hold repair: the
+# global route's estimate read an HB4xp67 hold buffer under 256 ps that
+# extraction gave 326 ps (runs R20 and R22)
+export GRT_POST_SLEW_MARGIN = 35
 
 # ----------------------------------------------------------------------------
 # Detailed routing

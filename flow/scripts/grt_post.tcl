@@ -24,9 +24,20 @@ repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
 # The hold repair just above adds buffers too: in R20 one of its 52
-# (hold18171 in sequencer lane 1) drove 326.5 ps at SS in the final
-# report, so slew is repaired once more after it.
-repair_design_helper
+# (hold18171, an HB4xp67 in sequencer lane 1) drove 326.5 ps at SS in the
+# final report. In R22 a repair right after it, with the stage's 20% slew
+# margin (256 ps), found no violation on the global route's estimate, and
+# the placement's estimate read the same buffer at 259 ps. R22's global
+# route repeats R20's figures, so R20's extraction gave that buffer at least
+# 1.26 times the estimate. The last repair therefore works
+# to GRT_POST_SLEW_MARGIN (35%, 208 ps), which covers up to 1.54 times; on
+# R22's global-route block 40 driver pins lie over 208 ps in the placement's
+# estimate.
+set last_repair_args "-verbose"
+append_env_var last_repair_args CAP_MARGIN -cap_margin 1
+lappend last_repair_args -slew_margin $::env(GRT_POST_SLEW_MARGIN)
+append_env_var last_repair_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+log_cmd repair_design {*}$last_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_post.rpt
 estimate_parasitics -global_routing
