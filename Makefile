@@ -137,9 +137,23 @@ signoff-start:
 
 # The views come first, because sign-off's rebuilt check compares them.
 signoff: signoff-start final views
+	$(MAKE) --no-print-directory signoff-checks
+
+# The sign-off command and the own checks on the block that build/ holds,
+# without rebuilding it. A new block writes views that name its run, so
+# rebuilt fails until they are committed, and record until the figures are
+# recorded: after committing the views, run
+#   make signoff-checks SIGNOFF_ARGS="--release --record"
+# on the same build and commit runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff-checks
+
+signoff-checks:
 	mkdir -p build/signoff
+	test -f $(SIGNOFF_START) || date +%s > $(SIGNOFF_START)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
 	run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) POWER_ODB=$(FINAL_ODB) \
 	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \
