@@ -97,6 +97,28 @@ route: cts
 	test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
+# A study: the detailed route of build/'s global route with the passes of
+# ROUTE_SCHEDULE (flow/scripts/route_schedule.tcl), in a work folder of its
+# own, so that the flow's results stay as they are. The default schedule
+# keeps the stock router's first pass, then works only on violations, in
+# windows that shrink as the costs rise (run R23).
+ROUTE_STUDY_WORK ?= $(FLOW_ROOT)/build/route_study
+ROUTE_STUDY_RESULTS = $(ROUTE_STUDY_WORK)/results/asap7/yuv_sampler/$(FLOW_VARIANT)
+ROUTE_SCHEDULE ?= {7 0 3 8 0 8 0.95 1 1} {7 -2 8 8 32 16 0.95 0 0} {7 -5 8 8 32 16 0.95 0 0} \
+                  {5 -1 8 16 64 32 0.95 0 0} {5 -3 8 16 64 32 0.95 0 0} {4 -2 8 32 128 64 0.95 0 0} \
+                  {4 0 8 32 128 64 0.95 0 0} {7 -1 16 32 128 64 0.95 0 0} {7 -4 16 64 256 128 0.95 0 0} \
+                  {3 -1 16 64 256 128 0.95 0 0}
+
+.PHONY: route-study
+
+route-study:
+	test -f $(FLOW_RESULTS)/5_1_grt.odb || { echo "route-study: no global route in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(ROUTE_STUDY_RESULTS)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ROUTE_STUDY_RESULTS)/
+	ROUTE_SCHEDULE="$(ROUTE_SCHEDULE)" LD_PRELOAD=$(ROUTE_MALLOC) \
+	    $(subst WORK_HOME=$(FLOW_WORK),WORK_HOME=$(ROUTE_STUDY_WORK),$(ORFS)) NUM_CORES=$(ROUTE_THREADS) \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/route_schedule.tcl RUN_LOG_NAME_STEM=5_2_route_schedule run
+
 # The run and commit that built the final block are kept beside it in
 # 6_final.origin, for the header line of the hand-off views. BLOCK_RUN names
 # the run, and the commit is that of the checkout.
