@@ -16,9 +16,10 @@ The block is a hard macro of 175.293 x 260.780 um with eight
 at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
 supply grid. Unless stated otherwise, every figure below is from run R10
 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and ``runs/r10_views.rst``).
-The views under ``views/`` and the power table of section 5 are those of
-run R15 (commit d970efd), whose block misses sign-off (section 12). Its pin
-positions and clock figures were not yet read into this document.
+The views under ``views/`` are those of run R20 (commit 20dcf39), and the
+power table of section 5 is run R15's (commit d970efd); neither block is
+signed off (section 12). Their pin positions and clock figures were not yet
+read into this document.
 
 2 Pins
 ======
@@ -269,8 +270,8 @@ well. At sign-off the shift mode has +670 ps of setup slack at SS.
 The views below are written by ``make views`` from the final block into
 ``build/views/``. The LEF and the two Liberty models are also committed
 under ``views/``, and sign-off's ``rebuilt`` check holds them equal to the
-build. Their first line names the run and commit of the block (R10,
-bbe41d5).
+build. Their first line names the run and commit of the block (R20,
+20dcf39).
 
 ===========================  ==================================================
 File                         Content
@@ -330,11 +331,19 @@ budgets from the means in section 3.1.
 From a clean checkout, ``make signoff NUM_CORES=12`` builds the flow to the
 final block's GDS, writes the views and runs sign-off with the project's
 own checks. R10 ran this target in 4 h 53 min, 4 h 2 min of it for the flow
-and 50 min for sign-off, with a peak of 47.7 GB during detailed routing on
-12 threads. A machine with 48 GB needs swap or fewer threads for that
-stage. On R10's block the views took 5 min 15 s and 3.0 GB on 2 threads,
-and ``make check-views`` 6 min 14 s and 2.6 GB. That whole target has not
-yet run with the views included.
+and 50 min for sign-off, and R15 in 4 h 37 min, 3 h 37 min of it for the
+flow. Since run R19 the detailed route works on a gcell grid of 1.14 um,
+which kept R20's route at a peak of 33.1 GB resident with no swap (R15, on
+the stock grid: 44.4 GB), but took 3 h 30 min, and R20's flow 5 h 0 min
+(``runs/r20_make_signoff.rst``). On R10's block the views took 5 min 15 s
+and 3.0 GB on 2 threads, and ``make check-views`` 6 min 14 s and 2.6 GB.
+
+The views' header names the run and commit of the block, so a new block's
+views differ from the committed ones in that line at least, and sign-off's
+``rebuilt`` check fails until they are committed. After committing them,
+``make signoff-checks SIGNOFF_ARGS="--release --record"`` runs the sign-off
+and the own checks once more on the same ``build/`` without rebuilding the
+block, and writes ``runs/signoff.csv``.
 
 From a final block built elsewhere, ``make views FINAL_BLOCK=<results
 folder>`` copies its final files into ``build/`` and writes the views
@@ -348,7 +357,11 @@ The block is not signed off. R15's ``make signoff`` ended in SIGNOFF FAIL,
 with setup 16.5 ps short at SS on four SRAM write data inputs, hold 4.2 ps
 short at FF on one pass-through input and up to 22.1 ps short in ``shift``
 on ``scan_in[15]``, two pins 6.8 ps over the slew limit and ``scan_in[15]``
-without a port buffer (``runs/r15_make_signoff.rst``). Each stands on a row
-of ``signoff/pending``. R10's block, older than the RTL of R15, ended in
-SIGNOFF OPEN. The README's results table lists what has been measured and
-by which run.
+without a port buffer (``runs/r15_make_signoff.rst``). R20's block met
+every timing item of sign-off in both modes at every corner, and missed
+only the slew limit on two pins (326.5 ps against 320 at SS), but its
+sign-off had not ended when it was recorded (``runs/r20_make_signoff.rst``).
+The views under ``views/`` are R20's; every other figure in this document
+is R10's or R15's, as stated at its place, and will be replaced by those of
+the block that is signed off. The README's results table lists what has
+been measured and by which run.

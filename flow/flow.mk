@@ -87,8 +87,9 @@ cts: place
 # jemalloc hands them back, so the peak is one batch. The global route keeps
 # the flow's allocator and thread count. R20 routed on 12 threads in
 # 3 h 30 min at 1098% CPU and peaked at 33.1 GB; from R22 on the route takes
-# 14 of the machine's 15 cores, for a shorter route with its peak kept
-# under 40 GB.
+# 14 of the machine's 15 cores. R22's first pass peaked at 24.5 GB as R20's
+# did, but took 67 min against R20's 40, on a machine whose own load was not
+# measured (runs/r22_r23_route.rst).
 ROUTE_THREADS ?= 14
 ROUTE_MALLOC  ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
