@@ -93,9 +93,21 @@ cts: place
 ROUTE_THREADS ?= 14
 ROUTE_MALLOC  ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
+# With ROUTE_STEPS = 1 the detailed route runs the passes of ROUTE_SCHEDULE
+# (below) through flow/scripts/route_schedule.tcl, which writes
+# 5_2_route.odb, and ORFS's route target then goes on from it; with 0 the
+# stock router picks its passes.
+ROUTE_STEPS ?= 0
+ROUTE_STEPS_ODB = $(FLOW_RESULTS)/5_2_route.odb
+
 route: cts
 	$(ORFS) grt
 	test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	if [ "$(ROUTE_STEPS)" = 1 ] && { [ ! -f $(ROUTE_STEPS_ODB) ] || [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(ROUTE_STEPS_ODB) ]; }; then \
+	    ROUTE_SCHEDULE="$(ROUTE_SCHEDULE)" LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/route_schedule.tcl RUN_LOG_NAME_STEM=5_2_route run && \
+	    test -f $(ROUTE_STEPS_ODB); \
+	fi
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 # A study: the detailed route of build/'s global route with the passes of

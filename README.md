@@ -10,51 +10,33 @@ through the block in exactly two register stages.
 
 ![Final block of run R15, standard cells coloured by unit, with the SRAMs and pins](runs/layout_units.png)
 
-The block is not signed off, and release 1.0 has not been made. The last whole sign-off is run
-R15 (`runs/r15_make_signoff.rst`): one `make signoff NUM_CORES=12 BLOCK_RUN=R15` from a clean
-checkout of commit d970efd, with an empty `build/` and `HOME` and no swap, 4 h 37 min in all.
-It built the RTL as changed after the freeze (runs R11 and R15) and ended in SIGNOFF FAIL with
-27 checks passing. The `rtl` check now passes (7 of 7), and so do DRC, LVS, routing, IR drop,
-clocks, power, gate-level simulation and the design's seven faults. Four checks failed:
+The block is not signed off, and release 1.0 has not been made.
 
-- `slack`: setup misses by 16.5 ps at SS on four write data inputs of lane 1's cb SRAM, the
-  pass-through input `pt_in_data[427]` misses hold by 4.2 ps at FF, and `scan_in[15]` misses
-  hold in `shift` by up to 22.1 ps at the ring reset synchroniser's first flop;
-- `electrical`: two pins reach 326.8 ps of slew against 320, and `scan_in[15]` meets a scan
-  mux with no buffer;
-- `rebuilt`: the committed views were R10's (they are R15's since commit 8e4276c);
-- `record`: the figures differ from R10's `runs/signoff.csv`.
+- The last whole sign-off that reached its verdict is run R15 (`runs/r15_make_signoff.rst`), a
+  `make signoff NUM_CORES=12 BLOCK_RUN=R15` from a clean checkout of commit d970efd: SIGNOFF
+  FAIL, with 27 checks passing. A second `signoff run --record` on R15's block, with its views
+  committed and its misses on pending rows, ended in SIGNOFF OPEN and wrote `runs/signoff.csv`.
+- Run R20 (`runs/r20_make_signoff.rst`), a `make signoff` from a clean checkout of commit
+  20dcf39, fixed R15's timing misses: on its final block sign-off's `slack` check found no miss
+  in either mode at any corner, and of the checks that had ended when its record was written,
+  only `rebuilt` (the committed views were R15's; R20's are committed since) and the slew items
+  of `electrical` failed. One hold buffer (`hold18171`, an HB4xp67) and the pin it drives reach
+  326.5 ps against 320 at SS. `clocks`, `faults` and `record` had not ended, so R20 has no
+  verdict. Its detailed route ended clean at a 33.1 GB peak, but took 3 h 30 min.
+- Run R22 (`runs/r22_r23_route.rst`), the next whole `make signoff` from a clean checkout of
+  commit c09c97f (route on 14 threads), repeated R20's global route figure for figure. Its first
+  detailed-route pass took 67 min against R20's 40, and the run was stopped in its second pass,
+  because it could not have reached sign-off before this landing. On its global-route block the
+  slow hold buffer reads 259 ps in the placement's estimate and under 256 ps in the global
+  route's, against 326.5 ps extracted in R20, so the last slew repair of `grt_post.tcl` now
+  works to a 35% margin. No run has used that yet.
+- Run R23 is a study of a shorter detailed-route schedule on R22's global route (`make
+  route-study`, section 6 of the same record). XXX_R23_README
 
-The first two stand on rows of `signoff/pending` with their figures. A second `signoff run
---record` on R15's block at commit 00b93c3's configuration (R15's views committed, those rows
-in place) ended in SIGNOFF OPEN, with 28 checks passing and only `slack` and `electrical` open,
-and wrote `runs/signoff.csv`. The ECO's edits take the flow's view of
-R15's block to +1.08 ps of setup and +7.01 ps of hold (run R18, `runs/r18_eco_r15.rst`), but
-their 54 nets have not been routed, so no ECO block has been judged.
-
-Run R20 (`runs/r20_make_signoff.rst`) is the next whole `make signoff NUM_CORES=12
-BLOCK_RUN=R20`, from a clean checkout of commit 20dcf39 with an empty `build/` and `HOME` and
-no swap. It adds a buffer on each scan input, a second repair after the global route against
-port references read from the global routes (+20.09 ps of setup and +8.45 ps of hold in the
-flow's view after it), and detailed routing on a gcell grid of 1.14 um. Its detailed route
-ended with no violation after 8 passes in 3 h 30 min, and peaked at 33.1 GB resident, under
-the 40 GB goal (R15: 44.4 GB). On its final block, sign-off's `slack` check found no miss in
-either mode at any corner, `scan_in[15]` has its buffer, and of the checks that had ended when
-this README was written (`lock`, `size`, `placement`, `structure`, `design`, `bench`,
-`coverage`, `crossings`, `equiv`, `mutants`, `lvs`, `parasitics`, `corners`, `grid`,
-`macros`, `gatesim`, `power`, `rtl`, `drc`, `ir`, `routing`), only three had failed: `rebuilt`, because the committed views were R15's (they are R20's since the
-commit that brings this README); `slack` and `electrical`, on rows of `signoff/pending` under
-which nothing failed any more, since removed; and `electrical`'s slew items, where one hold
-buffer (`hold18171`) and the pin it drives reach 326.5 ps against 320 at SS. `clocks`,
-`faults` and `record` had not ended, so R20 has no verdict yet, and `runs/signoff.csv` still
-holds R15's figures. The own checks that had ended pass: utilization, shares, four-state
-reset, scan shift, the views check, and standard-cell power at idle and partial load (14.7%
-and 38.8% of full, limits 15% and 40%); the clock report had not ended. The ECO stage ran on R20's block
-(`make eco`): it resized the slow buffer, added 61 cells, all hold buffers, with every other cell locked,
-and routed the 241 nets left without wires and 150 freed nets in 14 min 45 s to no violation
-at a 19.7 GB peak; the stage writes wires only for those nets. The ECO block's final report shows no slew,
-capacitance, setup or hold violation (+21.19 ps of setup), but `make signoff-eco` has not run
-on it.
+A whole `make signoff` took 4 h 37 min in R15 and about 6 h 15 min at R20's settings, and the
+views must then be committed and sign-off run once more with `--record` before the block can be
+signed off, about one hour more. Shortening the detailed route is therefore the way to a
+sign-off from a clean checkout within one working session.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
@@ -117,21 +99,23 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
 - R20's final block misses one sign-off item: two pins at 326.5 ps of slew against 320 at
   SS, a hold buffer that the global-route stage's last hold repair added after its last slew
-  repair, and its load (`signoff/pending`). `flow/scripts/grt_post.tcl` now repairs slew once
-  more after that hold repair; no run has used it yet. On the routed block the ECO resizes the
+  repair, and its load (`signoff/pending`). A slew repair right after that hold repair, at the
+  stage's 20% margin, found nothing on R22's identical global route; it now works to 35%
+  (`GRT_POST_SLEW_MARGIN`), and no run has used it yet. On the routed block the ECO resizes the
   buffer.
-- R20's sign-off had not ended when this README was written: `clocks`, `faults`, `record`
-  and the own check `clock-report` had no result, so R20 has no verdict, and
-  `runs/signoff.csv` is R15's. Its figures in the power table and integration notes are still
-  R15's.
+- R20's sign-off had not ended when its record was written: `clocks`, `faults`, `record` and
+  the own check `clock-report` had no result, so R20 has no verdict, and `runs/signoff.csv` is
+  R15's. The figures in the power table and the integration notes are still R15's and R10's.
 - The ECO block of R20 (route of only its 391 changed and freed nets, no violation) has not
   been judged by `make signoff-eco`, so the judged block stays the final block (variant
   `base`) with its slew miss.
 - Detailed routing on 1.14 um gcells keeps the peak at 33.1 GB but took 3 h 30 min in R20,
-  against 2 h 15 min on the stock grid in R15, because its first four passes each ran through
-  the whole die. With it a whole `make signoff` takes about 6 h 15 min. A schedule with wide
-  windows only where the router rips up every window, and stock windows after, is the next
-  thing to measure.
+  against 2 h 15 min on the stock grid in R15, and R22's first pass took 67 min on 14 threads
+  against R20's 40 on 12. With the record run that a new block needs, a sign-off from a clean
+  checkout does not fit one working session. R23 measures a shorter schedule
+  (`runs/r22_r23_route.rst`, section 6). XXX_R23_OPEN
+- The views, power table and integration notes of a signed-off block (hand-off) wait for that
+  block.
 - Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
@@ -141,18 +125,21 @@ The test command, which CI runs, is
     make ci
 
 It runs two chains side by side. The flow stops at global placement (`make place-global`, ORFS's
-`3_3_place_gp.odb`, with the scan chains stitched and no timing repair), and `signoff run --early`
-and `scripts/check_floorplan.py --global-placement` then run on that database. On it the check
-notes cells in a macro's halo instead of failing them, because legalization has not run yet.
+`3_3_place_gp.odb`, with the scan chains stitched and no timing repair), in a flow variant of its
+own (`ci`) whose global placement is neither timing- nor routability-driven, and `signoff run
+--early` and `scripts/check_floorplan.py --global-placement` then run on that database. The early
+run judges constraints and taps, which those two placement modes do not change; the flow's own
+variant (`base`) keeps both, and CI never writes its results. On that database the floorplan
+check notes cells in a macro's halo instead of failing them, because legalization has not run yet.
 Beside the flow run the model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`) and the floorplan check's planted bad
 case. The flow takes 8 threads and `signoff` 7 jobs (`CI_FLOW_CORES`, `CI_SIGNOFF_JOBS`). Each
 part's log is printed whole when the part ends and kept in `build/ci/`, and `make ci` fails if
-any part fails or does not run. A run of `.ci/run` on a clean clone of commit ae92e4a, with an
-empty `HOME`, took 21.6 minutes: the flow to global placement took 19.4 and the early run 2.2,
-while the bench chain finished in 2.6. Other jobs shared the machine for part of that run. The CI
-of the landing at commit 989058f passed in 1,102 s (18.4 minutes), within the 20 that the
-requirements aim at; the RTL of R15 adds about 3,500 cells to what that run synthesized.
+any part fails or does not run. The CI of the landing at commit 43ba085 passed in 1,788 s
+(29.8 minutes). Two runs of `.ci/run` in a clone of commit c09c97f, with an empty `HOME` and beside
+a whole flow run (R22), took 34.5 minutes with the placement modes on and 26.6 with them off (the
+change above): global placement took 15 min 7 s and 6 min 10 s, and the bench chain 3.4 and 3.5
+minutes. How long CI takes alone, after this change, was not measured; the requirements aim at 20.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last; the final block (variant `base`) is the one that sign-off judges, and
@@ -179,6 +166,7 @@ the block and the floorplan settings). Their logs go to
 `build/signoff/full.log` and `build/signoff/own_checks.log`, and `build/signoff/duration.txt`
 records the target's wall time with each flow stage's time (`scripts/stage_times.py`): 4 h 37 min
 in R15, 3 h 37 min of it the flow; in R20 the flow took 5 h 0 min, 3 h 30 min of it the detailed route. The
+sign-off and own checks alone are `make signoff-checks`. The
 target fails if the sign-off command or any own check does; SIGNOFF OPEN, with every miss on a
 pending row, exits 0. `make grid-study` estimates the
 static drop of `flow/scripts/pdn.tcl` on a placed database with the instance power of a
@@ -192,9 +180,19 @@ case under `tests/cases/` that it fails on (`make scan-shift-bad`, `make load-po
 `tests/cases/checks/`).
 
 Detailed routing runs under jemalloc (`ROUTE_MALLOC`, Debian package libjemalloc2) on
-`ROUTE_THREADS` = 12, on a gcell grid widened to 1.14 um (`ROUTE_GCELL_SCALE` = 2), and peaked at
-33.1 GB on this block with no swap (R20; 44.4 GB on the stock grid in R15). The thread count hardly
-changes the peak.
+`ROUTE_THREADS` = 14 (12 up to R20), on a gcell grid widened to 1.14 um (`ROUTE_GCELL_SCALE` = 2),
+and peaked at 33.1 GB on this block with no swap (R20; 44.4 GB on the stock grid in R15). The
+thread count hardly changes the peak: R22's first pass on 14 threads reached 24.5 GB, as R20's did
+on 12. `make route-study` routes the global route of `build/` with the passes of `ROUTE_SCHEDULE`
+(`flow/scripts/route_schedule.tcl`, one `drt::step_dr` a pass) in `build/route_study/`, leaving the
+flow's results alone.
+
+After a run that changes the block, `make views` writes views whose header names that run, so
+sign-off's `rebuilt` check fails on the committed ones until the new ones are committed, and
+`record` until `runs/signoff.csv` is written again. So commit `build/views/yuv_sampler.lef`,
+`yuv_sampler_ss.lib` and `yuv_sampler_ff.lib` under `views/`, then run `make signoff-checks
+SIGNOFF_ARGS="--release --record"` on the same `build/` (the sign-off and the own checks, without
+rebuilding the block), and commit `runs/signoff.csv`.
 
 The project needs the installed `signoff` command, which is its sign-off and the only source
 of a SIGNOFF PASS, together with Yosys,
