@@ -96,8 +96,10 @@ ROUTE_MALLOC  ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # With ROUTE_STEPS = 1 the detailed route runs the passes of ROUTE_SCHEDULE
 # (below) through flow/scripts/route_schedule.tcl, which writes
 # 5_2_route.odb, and ORFS's route target then goes on from it; with 0 the
-# stock router picks its passes.
-ROUTE_STEPS ?= 0
+# stock router picks its passes. On R22's global route the schedule ended
+# clean after four passes in 2 h 12 min at a 24.8 GB peak (run R23), where
+# the stock router's first pass alone took 67 min in R22.
+ROUTE_STEPS ?= 1
 ROUTE_STEPS_ODB = $(FLOW_RESULTS)/5_2_route.odb
 
 route: cts
@@ -114,7 +116,8 @@ route: cts
 # ROUTE_SCHEDULE (flow/scripts/route_schedule.tcl), in a work folder of its
 # own, so that the flow's results stay as they are. The default schedule
 # keeps the stock router's first pass, then works only on violations, in
-# windows that shrink as the costs rise (run R23).
+# windows that shrink as the costs rise (run R23: 35,752, 255, 7 and 0
+# violations after its four passes).
 ROUTE_STUDY_WORK ?= $(FLOW_ROOT)/build/route_study
 ROUTE_STUDY_RESULTS = $(ROUTE_STUDY_WORK)/results/asap7/yuv_sampler/$(FLOW_VARIANT)
 ROUTE_SCHEDULE ?= {7 0 3 8 0 8 0.95 1 1} {7 -2 8 8 32 16 0.95 0 0} {7 -5 8 8 32 16 0.95 0 0} \

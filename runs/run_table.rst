@@ -35,6 +35,9 @@ R18    00b93c3  ECO edits (6)       +1.1    0        7.0                    21,7
 R19    372e759  global route (7)    +20.1   0        8.5   0                21,791
 R20    20dcf39  global route        +20.1   0        8.5   0                21,791
 R20    20dcf39  make signoff (8)    +21.0   0        pass            0      21,791
+R22    c09c97f  global route        +20.1   0        8.5   0                21,791
+R22    c09c97f  detailed route (9)                                   35752  21,791
+R23    c09c97f  detailed route (10)                                  0      21,791
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -50,4 +53,7 @@ R15's slack and hold are sign-off's, setup at SS and hold in ``func`` at FF
 in its first detailed-route pass; its global-route figures were read from its log while it
 ran, and R20 repeated them. (8) R20's setup is the flow's final report (extracted); its hold
 column is sign-off's ``slack`` check, which passed every hold item, and its sign-off had not
-ended when this row was written (``r20_make_signoff.rst``).
+ended when this row was written (``r20_make_signoff.rst``). (9) R22, a whole ``make signoff`` with the route on 14
+threads, was stopped in its second detailed-route pass; its DRC column is the router's count after
+the first pass (``r22_r23_route.rst``). (10) R23 routed R22's global route with
+``route_schedule.tcl``'s four passes and was not taken further (same record).

@@ -30,13 +30,18 @@ The block is not signed off, and release 1.0 has not been made.
   slow hold buffer reads 259 ps in the placement's estimate and under 256 ps in the global
   route's, against 326.5 ps extracted in R20, so the last slew repair of `grt_post.tcl` now
   works to a 35% margin. No run has used that yet.
-- Run R23 is a study of a shorter detailed-route schedule on R22's global route (`make
-  route-study`, section 6 of the same record). XXX_R23_README
+- Run R23 routed R22's global route with a shorter schedule (`make route-study`, section 6 of
+  the same record): the stock first pass, then passes only on violations, in windows that
+  shrink as the costs rise. It ended with no violation after four passes (35,752, 255, 7, 0) in
+  2 h 12 min at a 24.8 GB peak, where R20's stock route took 3 h 30 min at 33.1 GB and R22's
+  first pass alone 67 min. The route stage now runs that schedule (`ROUTE_STEPS` = 1); R23's
+  block has not been through the final stage or sign-off, and the path through the route
+  stage has not run yet.
 
 A whole `make signoff` took 4 h 37 min in R15 and about 6 h 15 min at R20's settings, and the
 views must then be committed and sign-off run once more with `--record` before the block can be
-signed off, about one hour more. Shortening the detailed route is therefore the way to a
-sign-off from a clean checkout within one working session.
+signed off, about one hour more. R23's shorter route schedule is the way to a sign-off from a
+clean checkout within one working session.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
@@ -112,8 +117,8 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - Detailed routing on 1.14 um gcells keeps the peak at 33.1 GB but took 3 h 30 min in R20,
   against 2 h 15 min on the stock grid in R15, and R22's first pass took 67 min on 14 threads
   against R20's 40 on 12. With the record run that a new block needs, a sign-off from a clean
-  checkout does not fit one working session. R23 measures a shorter schedule
-  (`runs/r22_r23_route.rst`, section 6). XXX_R23_OPEN
+  checkout did not fit one working session. R23's schedule routed the same global route clean
+  in 2 h 12 min at 24.8 GB; the next whole `make signoff` is the first to use it.
 - The views, power table and integration notes of a signed-off block (hand-off) wait for that
   block.
 - Release 1.0 waits for a block that is signed off.
@@ -185,7 +190,8 @@ and peaked at 33.1 GB on this block with no swap (R20; 44.4 GB on the stock grid
 thread count hardly changes the peak: R22's first pass on 14 threads reached 24.5 GB, as R20's did
 on 12. `make route-study` routes the global route of `build/` with the passes of `ROUTE_SCHEDULE`
 (`flow/scripts/route_schedule.tcl`, one `drt::step_dr` a pass) in `build/route_study/`, leaving the
-flow's results alone.
+flow's results alone; with `ROUTE_STEPS` = 1 (the default since R23) the route stage itself runs
+that schedule, and with 0 the stock router's.
 
 After a run that changes the block, `make views` writes views whose header names that run, so
 sign-off's `rebuilt` check fails on the committed ones until the new ones are committed, and
