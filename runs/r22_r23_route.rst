@@ -1,5 +1,5 @@
 R22 and R23 Route on 14 threads, the slow hold buffer, and a route schedule
-==========================================================================
+===========================================================================
 
 1. Runs
 -------

@@ -37,7 +37,7 @@ R20    20dcf39  global route        +20.1   0        8.5   0                21,7
 R20    20dcf39  make signoff (8)    +21.0   0        pass            0      21,791
 R22    c09c97f  global route        +20.1   0        8.5   0                21,791
 R22    c09c97f  detailed route (9)                                   35752  21,791
-R23    c09c97f  detailed route (10)                                  0      21,791
+R23    c09c97f  route study (10)                                     0      21,791
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
