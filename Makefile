@@ -111,19 +111,20 @@ ci-floorplan:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off from an empty build/: the flow through GDS, the sign-off
-# command, then the project's own checks. Every check runs even when an
-# earlier one fails, and the target fails if any did. The sign-off command
-# and the own checks run side by side, each with its log under
-# build/signoff/, and build/signoff/duration.txt records the wall time of
-# the whole target with the time of each flow stage.
-# The block judged is the flow's final block (variant base). The ECO stage
-# (make eco, variant eco, judged by make signoff-eco under its own
-# configuration) adds hold buffers without moving a cell, but in R13 its
-# detailed route did not converge on R10's block, so it stays out of this
-# target until it does.
+# The whole sign-off from an empty build/: the flow through GDS, the ECO
+# stage on its final block, the views, the sign-off command, then the
+# project's own checks. Every check runs even when an earlier one fails, and
+# the target fails if any did. The sign-off command and the own checks run
+# side by side, each with its log under build/signoff/, and
+# build/signoff/duration.txt records the wall time of the whole target with
+# the time of each flow stage.
+# The block judged is that of JUDGED_VARIANT (flow/flow.mk): the ECO block
+# (variant eco) by default, which make eco builds from the flow's final
+# block (variant base) by adding cells and wires only, and which the
+# [frozen] table of the configuration holds to that block.
+# JUDGED_VARIANT=base judges the final block itself.
 SIGNOFF_CONFIG := $(CONFIG)
-FINAL_RESULTS := $(FLOW_RESULTS)
+FINAL_RESULTS := $(JUDGED_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report check-views
 SIGNOFF_JOBS  ?= 10
@@ -136,7 +137,7 @@ signoff-start:
 	date +%s > $(SIGNOFF_START)
 
 # The views come first, because sign-off's rebuilt check compares them.
-signoff: signoff-start final views
+signoff: signoff-start final $(JUDGED_TARGET) views
 	$(MAKE) --no-print-directory signoff-checks
 
 # The sign-off command and the own checks on the block that build/ holds,
@@ -153,7 +154,8 @@ signoff-checks:
 	mkdir -p build/signoff
 	test -f $(SIGNOFF_START) || date +%s > $(SIGNOFF_START)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(JUDGED_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    --out build/signoff/full > build/signoff/full.log 2>&1 & \
 	run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) POWER_ODB=$(FINAL_ODB) \
 	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \
@@ -164,13 +166,6 @@ signoff-checks:
 	    --logs $(FLOW_WORK)/logs/asap7/yuv_sampler > build/signoff/duration.txt || status=1; \
 	cat build/signoff/duration.txt; \
 	exit $$status
-
-# Sign-off of the ECO block, with the [frozen] table against the final block
-.PHONY: signoff-eco
-
-signoff-eco: eco
-	mkdir -p build/signoff
-	signoff run signoff/yuv_sampler_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco
 
 check-utilization:
 	$(PYTHON) scripts/check_floorplan.py --odb $(FINAL_ODB)
@@ -221,7 +216,7 @@ clock-report:
 # ----------------------------------------------------------------------------
 
 # Cells coloured by unit, SRAMs, pins and the die outline, without wiring.
-LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LAYOUT_ODB ?= $(JUDGED_RESULTS)/6_final.odb
 LAYOUT_DIR := build/layout
 ORFS_ONE    = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=1,$(ORFS))
 
@@ -260,7 +255,7 @@ grid-study:
 # ----------------------------------------------------------------------------
 
 # The final database once it exists, else the placed one
-POWER_ODB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(PLACED_ODB))
+POWER_ODB ?= $(firstword $(wildcard $(JUDGED_RESULTS)/6_final.odb) $(PLACED_ODB))
 
 .PHONY: load-power load-power-bad
 

@@ -159,6 +159,7 @@ final: route
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/eco
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 ECO_STAMP   := $(ECO_RESULTS)/5_4_eco.done
+ECO_ORIGIN  := $(ECO_RESULTS)/6_final.origin
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_ROUTE_THREADS ?= 8
 
@@ -180,6 +181,8 @@ eco: final
 	        $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_wires.tcl && \
 	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run && \
 	    $(ORFS_ECO) do-6_report do-gds && \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	    echo "$(word 1,$(file < $(BLOCK_ORIGIN)))+ECO $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)" > $(ECO_ORIGIN) && \
 	    touch $(ECO_STAMP); \
 	fi
 
@@ -187,16 +190,26 @@ eco: final
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, netlist, SPEF and the constraints of the final block (variant base,
-# the block that sign-off judges), with a Liberty model at SS and at FF,
+# GDS, netlist, SPEF and the constraints of the judged block, with a
+# Liberty model at SS and at FF,
 # each written in a session with that corner alone so that neither view
 # takes the other's delays. The header line of the LEF and Liberty names the
-# block's run and commit from 6_final.origin, and not the checkout that
+# block's run and commit from its 6_final.origin, and not the checkout that
 # writes the views, so that views rebuilt later from the same block equal
 # the committed ones (sign-off's rebuilt check compares the LEF as text).
+# The ECO block's origin names the final block's run with '+ECO' and the
+# commit of the checkout that ran the ECO.
+#
+# The views are those of the judged block: JUDGED_VARIANT eco (the ECO
+# block, which make signoff judges) or base (the flow's final block).
+JUDGED_VARIANT ?= eco
+JUDGED_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/$(JUDGED_VARIANT)
+JUDGED_ORIGIN  := $(JUDGED_RESULTS)/6_final.origin
+JUDGED_TARGET  := $(if $(filter eco,$(JUDGED_VARIANT)),eco,final)
+ORFS_JUDGED     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(JUDGED_VARIANT),$(ORFS))
 VIEWS_DIR    := $(FLOW_ROOT)/build/views
-VIEWS_RUN    ?= $(word 1,$(file < $(BLOCK_ORIGIN)))
-VIEWS_COMMIT ?= $(word 2,$(file < $(BLOCK_ORIGIN)))
+VIEWS_RUN    ?= $(word 1,$(file < $(JUDGED_ORIGIN)))
+VIEWS_COMMIT ?= $(word 2,$(file < $(JUDGED_ORIGIN)))
 
 # Ports whose figures in the flat block are set beside the Liberty models
 # by scripts/check_views.py
@@ -219,28 +232,28 @@ FINAL_FILES := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
 
 final-block:
 	test -d "$(FINAL_BLOCK)"
-	mkdir -p $(FLOW_RESULTS)
+	mkdir -p $(JUDGED_RESULTS)
 	for file in $(FINAL_FILES); do \
-	    cp -u $(FINAL_BLOCK)/$$file $(FLOW_RESULTS)/$$file || exit 1; \
+	    cp -u $(FINAL_BLOCK)/$$file $(JUDGED_RESULTS)/$$file || exit 1; \
 	done
 	if [ -f $(FINAL_BLOCK)/6_final.origin ]; then \
-	    cp $(FINAL_BLOCK)/6_final.origin $(BLOCK_ORIGIN); \
+	    cp $(FINAL_BLOCK)/6_final.origin $(JUDGED_ORIGIN); \
 	elif [ -n "$(BLOCK_COMMIT)" ]; then \
-	    echo "$(BLOCK_RUN) $(BLOCK_COMMIT)" > $(BLOCK_ORIGIN); \
-	elif [ ! -f $(BLOCK_ORIGIN) ] || [ $(FINAL_BLOCK)/6_final.odb -nt $(BLOCK_ORIGIN) ]; then \
+	    echo "$(BLOCK_RUN) $(BLOCK_COMMIT)" > $(JUDGED_ORIGIN); \
+	elif [ ! -f $(JUDGED_ORIGIN) ] || [ $(FINAL_BLOCK)/6_final.odb -nt $(JUDGED_ORIGIN) ]; then \
 	    echo "$(FINAL_BLOCK) has no 6_final.origin: give BLOCK_RUN and BLOCK_COMMIT"; exit 1; \
 	fi
 
-views: $(if $(FINAL_BLOCK),final-block,final)
-	test -n "$(VIEWS_RUN)" -a -n "$(VIEWS_COMMIT)" || { echo "no run and commit in $(BLOCK_ORIGIN)"; exit 1; }
+views: $(if $(FINAL_BLOCK),final-block,$(JUDGED_TARGET))
+	test -n "$(VIEWS_RUN)" -a -n "$(VIEWS_COMMIT)" || { echo "no run and commit in $(JUDGED_ORIGIN)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
-	$(ORFS) CORNERS= CORNER=WC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss \
+	$(ORFS_JUDGED) CORNERS= CORNER=WC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss \
 	    VIEWS_RUN=$(VIEWS_RUN) VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ss run
-	$(ORFS) CORNERS= CORNER=BC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff \
+	$(ORFS_JUDGED) CORNERS= CORNER=BC VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff \
 	    VIEWS_RUN=$(VIEWS_RUN) VIEWS_COMMIT=$(VIEWS_COMMIT) \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_ff run
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/
+	cp $(JUDGED_RESULTS)/6_final.gds $(JUDGED_RESULTS)/6_final.v $(JUDGED_RESULTS)/6_final.spef $(VIEWS_DIR)/
 	cp $(FLOW_ROOT)/constraints/yuv_sampler_func.sdc $(FLOW_ROOT)/constraints/yuv_sampler_shift.sdc $(VIEWS_DIR)/
 
 # The flat block's port figures at each view's corner, and the check of
@@ -250,10 +263,10 @@ views: $(if $(FINAL_BLOCK),final-block,final)
 
 port-timing:
 	mkdir -p $(VIEWS_DIR)/check
-	$(ORFS) CORNERS= CORNER=WC VIEW_CORNER=ss PORT_TIMING_DIR=$(VIEWS_DIR)/check \
+	$(ORFS_JUDGED) CORNERS= CORNER=WC VIEW_CORNER=ss PORT_TIMING_DIR=$(VIEWS_DIR)/check \
 	    PORT_TIMING_PORTS="$(PORT_TIMING_PORTS)" \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=7_port_timing_ss run
-	$(ORFS) CORNERS= CORNER=BC VIEW_CORNER=ff PORT_TIMING_DIR=$(VIEWS_DIR)/check \
+	$(ORFS_JUDGED) CORNERS= CORNER=BC VIEW_CORNER=ff PORT_TIMING_DIR=$(VIEWS_DIR)/check \
 	    PORT_TIMING_PORTS="$(PORT_TIMING_PORTS)" \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=7_port_timing_ff run
 

@@ -1,28 +1,0 @@
-# ============================================================================
-# yuv_sampler_eco.toml
-# Sign-off configuration of the block after the ECO
-# ============================================================================
-
-include  = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.common.toml"]
-design   = "design.json"
-patience = 4
-
-# ----------------------------------------------------------------------------
-# Built files
-# ----------------------------------------------------------------------------
-
-[files]
-synth = "build/flow/results/asap7/yuv_sampler/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/yuv_sampler/eco/6_final.odb"
-gds   = "build/flow/results/asap7/yuv_sampler/eco/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen against the routed block
-# ----------------------------------------------------------------------------
-
-# The ECO only adds to the flow's final block: pins and outline stay, and
-# the logic changes only by buffers, sizes and threshold swaps.
-[frozen]
-start  = "build/flow/results/asap7/yuv_sampler/base/6_final.odb"
-keep   = ["logic", "pins", "outline"]
-reason = "the ECO repairs the routed block of the frozen RTL in place"
