@@ -44,7 +44,17 @@ SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 # and a stamp records it so that later stages are not rebuilt again.
 SCAN_STAMP := $(FLOW_RESULTS)/1_3_scan_replace.done
 
-synth:
+# A fresh checkout dates every file at the checkout, after a build folder
+# kept from an earlier session, and ORFS compares dates. Each tracked file
+# without local changes therefore takes the time of its last commit
+# (scripts/source_dates.py) before any stage runs, so that a kept build's
+# stages are redone only where an input was committed after them.
+.PHONY: source-dates
+
+source-dates:
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/source_dates.py --root $(FLOW_ROOT)
+
+synth: source-dates
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 	if [ ! -f $(SCAN_STAMP) ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(SCAN_STAMP) ]; then \
 	    $(ORFS) do-synth-report && \
@@ -221,7 +231,10 @@ PORT_TIMING_PORTS ?= pix_req_valid pix_req_data[0] pix_req_data[300] pix_req_rea
                      ring_in_valid ring_in_data[0] ring_out_valid ring_out_data[0]
 
 # FINAL_BLOCK names the results folder of a final block built elsewhere.
-# Its final files are copied in and no flow stage runs. They are copies and
+# Its final files are copied in and no flow stage runs. FINAL_BLOCK may also
+# name the judged block's own results folder: nothing is copied then, and
+# the views are written from the block in build/ without a flow stage,
+# which a fresh checkout needs, since its files are newer than the build. They are copies and
 # not links, because a later flow stage would write through a link into the
 # other build. Without a 6_final.origin there, BLOCK_RUN and BLOCK_COMMIT
 # name the run and commit that built it, once.
@@ -232,6 +245,8 @@ FINAL_FILES := 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds
 
 final-block:
 	test -d "$(FINAL_BLOCK)"
+	test -f $(FINAL_BLOCK)/6_final.odb
+ifneq ($(abspath $(FINAL_BLOCK)),$(JUDGED_RESULTS))
 	mkdir -p $(JUDGED_RESULTS)
 	for file in $(FINAL_FILES); do \
 	    cp -u $(FINAL_BLOCK)/$$file $(JUDGED_RESULTS)/$$file || exit 1; \
@@ -243,6 +258,7 @@ final-block:
 	elif [ ! -f $(JUDGED_ORIGIN) ] || [ $(FINAL_BLOCK)/6_final.odb -nt $(JUDGED_ORIGIN) ]; then \
 	    echo "$(FINAL_BLOCK) has no 6_final.origin: give BLOCK_RUN and BLOCK_COMMIT"; exit 1; \
 	fi
+endif
 
 views: $(if $(FINAL_BLOCK),final-block,$(JUDGED_TARGET))
 	test -n "$(VIEWS_RUN)" -a -n "$(VIEWS_COMMIT)" || { echo "no run and commit in $(JUDGED_ORIGIN)"; exit 1; }

@@ -12,36 +12,30 @@ through the block in exactly two register stages.
 
 The block is not signed off, and release 1.0 has not been made.
 
-- The last whole sign-off that reached its verdict is run R15 (`runs/r15_make_signoff.rst`), a
-  `make signoff NUM_CORES=12 BLOCK_RUN=R15` from a clean checkout of commit d970efd: SIGNOFF
-  FAIL, with 27 checks passing. A second `signoff run --record` on R15's block, with its views
-  committed and its misses on pending rows, ended in SIGNOFF OPEN and wrote `runs/signoff.csv`.
-- Run R20 (`runs/r20_make_signoff.rst`), a `make signoff` from a clean checkout of commit
-  20dcf39, fixed R15's timing misses: on its final block sign-off's `slack` check found no miss
-  in either mode at any corner, and of the checks that had ended when its record was written,
-  only `rebuilt` (the committed views were R15's; R20's are committed since) and the slew items
-  of `electrical` failed. One hold buffer (`hold18171`, an HB4xp67) and the pin it drives reach
-  326.5 ps against 320 at SS. `clocks`, `faults` and `record` had not ended, so R20 has no
-  verdict. Its detailed route ended clean at a 33.1 GB peak, but took 3 h 30 min.
-- Run R22 (`runs/r22_r23_route.rst`), the next whole `make signoff` from a clean checkout of
-  commit c09c97f (route on 14 threads), repeated R20's global route figure for figure. Its first
-  detailed-route pass took 67 min against R20's 40, and the run was stopped in its second pass,
-  because it could not have reached sign-off before this landing. On its global-route block the
-  slow hold buffer reads 259 ps in the placement's estimate and under 256 ps in the global
-  route's, against 326.5 ps extracted in R20, so the last slew repair of `grt_post.tcl` now
-  works to a 35% margin. No run has used that yet.
-- Run R23 routed R22's global route with a shorter schedule (`make route-study`, section 6 of
-  the same record): the stock first pass, then passes only on violations, in windows that
-  shrink as the costs rise. It ended with no violation after four passes (35,752, 255, 7, 0) in
-  2 h 12 min at a 24.8 GB peak, where R20's stock route took 3 h 30 min at 33.1 GB and R22's
-  first pass alone 67 min. The route stage now runs that schedule (`ROUTE_STEPS` = 1); R23's
-  block has not been through the final stage or sign-off, and the path through the route
-  stage has not run yet.
+- Run R24 (`runs/r24_make_signoff.rst`), a `make signoff NUM_CORES=12 BLOCK_RUN=R24` from a
+  clean checkout of commit bd24e6f, built the final block with the new route schedule inside
+  the route stage: four passes (35,310, 274, 1 and 0 violations) in 2 h 12 min at a 24.7 GB
+  peak, with no antenna violation. The flow's final report (extracted, both corners) has
+  +11.42 ps of setup and no slew or capacitance violation, so the slew miss of R20 is gone in
+  the flow's view, but 5 hold violations, the worst -21.91 ps at FF on a scan path in the
+  result port. Their cause is the order in `grt_post.tcl`: its last repair, a slew repair at a
+  35% margin, inserted 179 buffers after the last timing repair (section 3 of the record).
+- From commit bb4efc0 sign-off judges the ECO block (variant `eco`), which `make signoff` now
+  builds from the final block. The ECO on R24's final block raised hold from -23.62 to
+  +7.01 ps in the flow's view (108 hold buffers, 5 threshold swaps, 110 cells added, 5
+  resized, none moved, 407 nets to route) and kept setup at +11.42 ps; the pass-through
+  inputs went from +6.62 to +7.42 ps at FF.
+- ECO_STATUS_LINE
+- The last whole sign-off that reached its verdict is still run R15's (`runs/r15_make_signoff.rst`,
+  SIGNOFF FAIL with 27 checks passing, and a second `signoff run --record` with its misses on
+  pending rows that wrote `runs/signoff.csv`). R20 (`runs/r20_make_signoff.rst`) met every
+  timing item of sign-off on its final block and missed only the slew limit on two pins
+  (326.5 ps against 320 at SS), but its sign-off had not ended when it was recorded. R22 and
+  R23 (`runs/r22_r23_route.rst`) led to the route schedule that R24 used.
 
-A whole `make signoff` took 4 h 37 min in R15 and about 6 h 15 min at R20's settings, and the
-views must then be committed and sign-off run once more with `--record` before the block can be
-signed off, about one hour more. R23's shorter route schedule is the way to a sign-off from a
-clean checkout within one working session.
+A whole `make signoff` took 4 h 37 min in R15; R24's flow to the final block took 4 h 49 min on
+a machine on which every stage ran 1.4 to 1.9 times as long as in R20, and the ECO, the views
+and one sign-off run with `--record` (about one hour in R20) come after it.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
@@ -55,8 +49,10 @@ the tree (R15, section 2).
 Each figure names the run that made it. Run records are in `runs/` and the run table in
 `runs/run_table.rst`. Rows that name R20 come from `make signoff` of commit 20dcf39 (run
 R20) on its final block with its extracted parasitics, from the sign-off checks and own checks
-that had ended when this README was written; the others are R15's (`make signoff` of commit
-d970efd), whose sign-off ran whole.
+that had ended when this README was written. Rows that name R24 come from `make signoff` of
+commit bd24e6f (run R24) and the ECO on its final block at commit bb4efc0: the flow's own
+reports, since sign-off has not yet run on R24's blocks. The others are R15's (`make signoff`
+of commit d970efd), whose sign-off ran whole.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -66,20 +62,20 @@ d970efd), whose sign-off ran whole.
 | Design faults caught (`[[fault]]`) | all | 7 of 7 | R15 |
 | Line and branch coverage | 90% | 100% and 100% | R15 |
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R15 |
-| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes) | R20 synthesis |
+| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes in R20) | R20 and R24 synthesis |
 | Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R15 |
 | Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner; flow's final report +21.03 ps (R15: -16.5 ps at SS) | R20 |
 | Hold, sign-off, `func` | no violation | pass at every corner (R15: -4.2 ps at FF on `pt_in_data[427]`) | R20 |
 | Hold, sign-off, `shift` | no violation | pass at every corner (R15: -22.1 ps at SS on `scan_in[15]`) | R20 |
-| Data slew, sign-off | 320 ps | 326.5 ps on two pins, a hold buffer and its load (open) | R20 |
+| Data slew, sign-off | 320 ps | 326.5 ps on two pins in R20, a hold buffer and its load; R24's final block has no slew violation in the flow's final report, and sign-off has not judged it or its ECO block (open) | R20, R24 |
 | Input buffers at the ports | every input | pass | R20 |
 | Static IR drop, sign-off | 3% | 2.21% (15.5 mV), worst rail | R15 |
 | Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass (33.7 ps, 30.3 ps) | R15 |
 | DRC, LVS, routing, grid, macros, placement, corners | pass | pass | R15 |
 | Crossings, structure, equivalence, RTL, gate-level bench, power | pass | pass | R15 |
-| Detailed routing | no violation | 0 after 8 passes, 3 h 30 min | R20 |
-| Detailed-route memory | under 40 GB | 33.1 GB resident, no swap, 12 threads, 1.14 um gcells | R20 |
-| ECO hold on the pass-through inputs, FF | at least +5 ps | sign-off's hold passes on R20's final block; +6.06 ps before and +7.46 ps after the ECO's edits in the flow's view, ECO block not yet judged (open) | R20 |
+| Detailed routing | no violation | 0 after 4 passes of the schedule, 2 h 12 min (R20: 8 stock passes, 3 h 30 min) | R24 |
+| Detailed-route memory | under 40 GB | 24.7 GB resident, no swap, 14 threads, 1.14 um gcells (R20: 33.1 GB) | R24 |
+| ECO hold on the pass-through inputs, FF | at least +5 ps | +6.62 ps before and +7.42 ps after the ECO's edits on R24's final block in the flow's view (worst hold -23.62 to +7.01 ps); the ECO block is not yet judged by sign-off (open) | R24 |
 | Utilization (`check_floorplan.py`) | 50 to 70% | 58.4% routed, 16 of 16 chains | R20 |
 | SLVT share (`netlist_shares.py`) | at most 28% | 0.73% | R20 |
 | Gated flops (`netlist_shares.py`) | at least 90% | 97.64% | R20 |
@@ -102,23 +98,22 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- R20's final block misses one sign-off item: two pins at 326.5 ps of slew against 320 at
-  SS, a hold buffer that the global-route stage's last hold repair added after its last slew
-  repair, and its load (`signoff/pending`). A slew repair right after that hold repair, at the
-  stage's 20% margin, found nothing on R22's identical global route; it now works to 35%
-  (`GRT_POST_SLEW_MARGIN`), and no run has used it yet. On the routed block the ECO resizes the
-  buffer.
-- R20's sign-off had not ended when its record was written: `clocks`, `faults`, `record` and
-  the own check `clock-report` had no result, so R20 has no verdict, and `runs/signoff.csv` is
-  R15's. The figures in the power table and the integration notes are still R15's and R10's.
-- The ECO block of R20 (route of only its 391 changed and freed nets, no violation) has not
-  been judged by `make signoff-eco`, so the judged block stays the final block (variant
-  `base`) with its slew miss.
-- Detailed routing on 1.14 um gcells keeps the peak at 33.1 GB but took 3 h 30 min in R20,
-  against 2 h 15 min on the stock grid in R15, and R22's first pass took 67 min on 14 threads
-  against R20's 40 on 12. With the record run that a new block needs, a sign-off from a clean
-  checkout did not fit one working session. R23's schedule routed the same global route clean
-  in 2 h 12 min at 24.8 GB; the next whole `make signoff` is the first to use it.
+- Sign-off has not run on R24's final block or on its ECO block. The next step is
+  `make signoff-checks SIGNOFF_ARGS="--release --record"` on R24's `build/` at the commit
+  that holds the ECO block's views, then `runs/signoff.csv` committed. `runs/signoff.csv` is
+  still R15's.
+- The slew miss of R20 (326.5 ps against 320 at SS on a hold buffer and its load) stays on
+  its `signoff/pending` row until sign-off has judged a block without it. R24's final block
+  shows no slew violation in the flow's final report.
+- `grt_post.tcl` ends with a slew repair and no timing repair after it. In R24 that left the
+  flow's view of the global-route block at -17.50 ps of setup (on `scan_en` paths that
+  sign-off's modes do not time at the `clk` period) and -11.31 ps of hold, and the final block
+  with 5 hold violations, which the ECO repairs. A timing repair after the slew repair gave
+  +20.09 and +10.00 ps back on R24's global route, in a study outside the flow (section 3 of
+  `runs/r24_make_signoff.rst`); the flow keeps its order while R24's block is the one judged.
+- With the route schedule a whole `make signoff` takes about 4 h 49 min to the final block on
+  a machine as slow as R24's, plus the ECO, the views and the sign-off, so the record run
+  after the views are committed still does not fit the same working session.
 - The views, power table and integration notes of a signed-off block (hand-off) wait for that
   block.
 - Release 1.0 waits for a block that is signed off.
@@ -147,24 +142,29 @@ change above): global placement took 15 min 7 s and 6 min 10 s, and the bench ch
 minutes. How long CI takes alone, after this change, was not measured; the requirements aim at 20.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
-building on the last; the final block (variant `base`) is the one that sign-off judges, and
-`make views` writes its hand-off views to `build/views/` (with `FINAL_BLOCK` naming another
-build's results folder, from that block alone). The LEF and the SS and FF Liberty models are
-committed under `views/`, and sign-off's `rebuilt` check holds them equal to the build
-(`runs/r10_views.rst`, `doc/integration.rst`). `make eco` runs the scripted ECO on the
-routed block as variant `eco`: `flow/scripts/eco.tcl` makes the edits by class (threshold
-swaps first, then resizing and buffers) and places new and resized cells with every unchanged
-cell locked; the detailed route then connects only the nets that the edits left without wires,
-with every other routed net held as fixed special-net shapes in a scratch DEF
-(`flow/scripts/eco_def.py hold`, `eco_route_scratch.tcl`), and writes their new wires back into
-the block (`eco_def.py wires`, `eco_route.tcl`), because the router reroutes every regular net
-that it reads; and `make signoff-eco` judges that block under
-`signoff/yuv_sampler_eco.toml`, which holds it to the final block with a `[frozen]` table.
-Both configurations include `signoff/yuv_sampler.common.toml`, and `[files]` in each names the
-variant it judges. `make layout-picture` draws the unit picture above from a routed database
-(`LAYOUT_ODB`).
-`make signoff NUM_CORES=12` builds everything through the final block's GDS and its views
-from an empty `build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
+building on the last, and `make eco` then runs the scripted ECO on the final block (variant
+`base`) as variant `eco`: `flow/scripts/eco.tcl` makes the edits by class (threshold swaps
+first, then resizing and buffers) where the flow's view of the routed block shows a miss, and
+places new and resized cells with every unchanged cell locked; the detailed route then connects
+only the nets that the edits left without wires, with every other routed net held as fixed
+special-net shapes in a scratch DEF (`flow/scripts/eco_def.py hold`, `eco_route_scratch.tcl`),
+and writes their new wires back into the block (`eco_def.py wires`, `eco_route.tcl`), because
+the router reroutes every regular net that it reads. The ECO block is the one that sign-off
+judges. `signoff/yuv_sampler.toml` names it by its `variant` (`eco` by default; `-D
+variant=base` judges the final block), and its `[frozen]` table holds it to the final block:
+pins and outline kept, logic changed only by buffers, sizes and threshold swaps. The make
+variable `JUDGED_VARIANT` (`eco`, or `base`) picks the same block for the views and the own
+checks. `make views` writes the judged block's hand-off views to `build/views/` (with
+`FINAL_BLOCK` naming another build's results folder, from that block alone). The LEF and the SS
+and FF Liberty models are committed under `views/`, and sign-off's `rebuilt` check holds them
+equal to the build (`runs/r10_views.rst`, `doc/integration.rst`). `make layout-picture` draws
+the unit picture above from a routed database (`LAYOUT_ODB`). Before any flow stage, `make
+source-dates` (`scripts/source_dates.py`) gives each tracked file without local changes the time
+of its last commit, so that a build folder kept from an earlier session is not rebuilt by a fresh
+checkout's newer file dates; `make views FINAL_BLOCK=build/flow/results/asap7/yuv_sampler/eco`
+writes the views of the judged block in `build/` without any flow stage.
+`make signoff NUM_CORES=12` builds everything through the final block's GDS, the ECO block and
+its views from an empty `build/`, then runs `signoff run` (on `SIGNOFF_JOBS` cores, 10 by default) side by side with the
 project's own checks: `check-utilization`, `check-shares` (SLVT and gated-flop shares),
 `four-state`, `scan-shift`, `load-power`, `clock-report` and `check-views` (the views against
 the block and the floorplan settings). Their logs go to
