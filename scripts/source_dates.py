@@ -30,6 +30,11 @@ def main():
     parser.add_argument("--root", default=".", help="the repository's root")
     args = parser.parse_args()
     root = pathlib.Path(args.root).resolve()
+    inside = subprocess.run(["git", "-C", str(root), "rev-parse", "--is-inside-work-tree"],
+                            capture_output=True, text=True)
+    if inside.returncode != 0 or inside.stdout.strip() != "true":
+        print(f"source_dates: {root} is not a git checkout; file dates left as they are")
+        return 0
 
     tracked = set(git(root, "ls-files", "-z").split("\0")) - {""}
     changed = set(git(root, "diff", "--name-only", "-z", "HEAD").split("\0")) - {""}
