@@ -361,7 +361,10 @@ without a port buffer (``runs/r15_make_signoff.rst``). R20's block met
 every timing item of sign-off in both modes at every corner, and missed
 only the slew limit on two pins (326.5 ps against 320 at SS), but its
 sign-off had not ended when it was recorded (``runs/r20_make_signoff.rst``).
-The views under ``views/`` are R20's; every other figure in this document
-is R10's or R15's, as stated at its place, and will be replaced by those of
-the block that is signed off. The README's results table lists what has
-been measured and by which run.
+R24's final block (``runs/r24_make_signoff.rst``) has no slew violation in
+the flow's final report and 5 hold violations, which the ECO stage
+repairs; from commit bb4efc0 sign-off judges that ECO block, and it has
+not yet been judged. The views under ``views/`` are still R20's.
+Every other figure in this document is R10's or R15's, as stated at its
+place, and will be replaced by those of the block that is signed off. The
+README's results table lists what has been measured and by which run.

@@ -38,6 +38,9 @@ R20    20dcf39  make signoff (8)    +21.0   0        pass            0      21,7
 R22    c09c97f  global route        +20.1   0        8.5   0                21,791
 R22    c09c97f  detailed route (9)                                   35752  21,791
 R23    c09c97f  route study (10)                                     0      21,791
+R24    bd24e6f  global route        -17.5            -11.3 0                21,791
+R24    bd24e6f  make signoff (11)   +11.4   0        -21.9           0      21,791
+R24    bb4efc0  ECO (12)            +11.4   0        7.0                    21,791
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -56,4 +59,9 @@ column is sign-off's ``slack`` check, which passed every hold item, and its sign
 ended when this row was written (``r20_make_signoff.rst``). (9) R22, a whole ``make signoff`` with the route on 14
 threads, was stopped in its second detailed-route pass; its DRC column is the router's count after
 the first pass (``r22_r23_route.rst``). (10) R23 routed R22's global route with
-``route_schedule.tcl``'s four passes and was not taken further (same record).
+``route_schedule.tcl``'s four passes and was not taken further (same record). (11) R24, a whole ``make signoff``
+with the route schedule in the route stage, was stopped after its final block; its row is the
+flow's final report (extracted), hold at FF; the stage's log gives no TNS at global
+route (``r24_make_signoff.rst``). (12) The ECO on R24's final block at commit
+bb4efc0, in the flow's view after the edits, before its route; its DRC column is left empty
+until the ECO's route and sign-off have been read (same record).

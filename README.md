@@ -15,17 +15,21 @@ The block is not signed off, and release 1.0 has not been made.
 - Run R24 (`runs/r24_make_signoff.rst`), a `make signoff NUM_CORES=12 BLOCK_RUN=R24` from a
   clean checkout of commit bd24e6f, built the final block with the new route schedule inside
   the route stage: four passes (35,310, 274, 1 and 0 violations) in 2 h 12 min at a 24.7 GB
-  peak, with no antenna violation. The flow's final report (extracted, both corners) has
-  +11.42 ps of setup and no slew or capacitance violation, so the slew miss of R20 is gone in
-  the flow's view, but 5 hold violations, the worst -21.91 ps at FF on a scan path in the
-  result port. Their cause is the order in `grt_post.tcl`: its last repair, a slew repair at a
-  35% margin, inserted 179 buffers after the last timing repair (section 3 of the record).
+  peak, with no antenna violation. Sign-off's `slack` and `electrical` checks alone on that
+  block passed setup in both modes at every corner (+11.42 ps) and every slew item, so R20's
+  slew miss is gone, but hold fails on one scan path into lane 1's result buffer, -23.6 ps at
+  FF and -8.9 ps at TT, on 7 endpoints at FF, in `func` and `shift`. The cause is the order
+  in `grt_post.tcl`: its last repair, a slew repair at a 35% margin, inserted 179 buffers
+  after the last timing repair (section 3 of the record).
 - From commit bb4efc0 sign-off judges the ECO block (variant `eco`), which `make signoff` now
   builds from the final block. The ECO on R24's final block raised hold from -23.62 to
   +7.01 ps in the flow's view (108 hold buffers, 5 threshold swaps, 110 cells added, 5
   resized, none moved, 407 nets to route) and kept setup at +11.42 ps; the pass-through
   inputs went from +6.62 to +7.42 ps at FF.
-- ECO_STATUS_LINE
+- The ECO's detailed route connected its 720 nets (407 changed, 313 freed around the new
+  cells, every other net held) with no violation in 18 min 35 s at a 22.4 GB peak. The
+  write-back of those wires, the ECO block's final report and GDS, its views and its sign-off
+  had not ended when this README was written.
 - The last whole sign-off that reached its verdict is still run R15's (`runs/r15_make_signoff.rst`,
   SIGNOFF FAIL with 27 checks passing, and a second `signoff run --record` with its misses on
   pending rows that wrote `runs/signoff.csv`). R20 (`runs/r20_make_signoff.rst`) met every
@@ -34,7 +38,7 @@ The block is not signed off, and release 1.0 has not been made.
   R23 (`runs/r22_r23_route.rst`) led to the route schedule that R24 used.
 
 A whole `make signoff` took 4 h 37 min in R15; R24's flow to the final block took 4 h 49 min on
-a machine on which every stage ran 1.4 to 1.9 times as long as in R20, and the ECO, the views
+a machine on which every stage ran 1.3 to 1.9 times as long as in R20, and the ECO, the views
 and one sign-off run with `--record` (about one hour in R20) come after it.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
@@ -50,9 +54,11 @@ Each figure names the run that made it. Run records are in `runs/` and the run t
 `runs/run_table.rst`. Rows that name R20 come from `make signoff` of commit 20dcf39 (run
 R20) on its final block with its extracted parasitics, from the sign-off checks and own checks
 that had ended when this README was written. Rows that name R24 come from `make signoff` of
-commit bd24e6f (run R24) and the ECO on its final block at commit bb4efc0: the flow's own
-reports, since sign-off has not yet run on R24's blocks. The others are R15's (`make signoff`
-of commit d970efd), whose sign-off ran whole.
+commit bd24e6f (run R24) and the ECO on its final block at commit bb4efc0. Those marked "final
+block" are sign-off's `slack` and `electrical` checks alone on R24's final block (`signoff run
+signoff/yuv_sampler.toml -D variant=base --only slack,electrical`, SIGNOFF FAIL on hold), the
+others the flow's own reports. The others are R15's (`make signoff` of commit d970efd), whose
+sign-off ran whole.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -64,10 +70,10 @@ of commit d970efd), whose sign-off ran whole.
 | Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R15 |
 | Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes in R20) | R20 and R24 synthesis |
 | Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R15 |
-| Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner; flow's final report +21.03 ps (R15: -16.5 ps at SS) | R20 |
-| Hold, sign-off, `func` | no violation | pass at every corner (R15: -4.2 ps at FF on `pt_in_data[427]`) | R20 |
-| Hold, sign-off, `shift` | no violation | pass at every corner (R15: -22.1 ps at SS on `scan_in[15]`) | R20 |
-| Data slew, sign-off | 320 ps | 326.5 ps on two pins in R20, a hold buffer and its load; R24's final block has no slew violation in the flow's final report, and sign-off has not judged it or its ECO block (open) | R20, R24 |
+| Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner on R24's final block, +11.42 ps (R20: pass, R15: -16.5 ps at SS) | R24, final block |
+| Hold, sign-off, `func` | no violation | R24's final block: -23.6 ps at FF and -8.9 ps at TT on one scan path into lane 1's result buffer, 7 endpoints at FF; the ECO block (+7.01 ps in the flow's view) is not yet judged (open); R20: pass | R24, final block |
+| Hold, sign-off, `shift` | no violation | R24's final block: the same path, -23.6 ps at FF and -8.9 ps at TT (open, as above); R20: pass | R24, final block |
+| Data slew, sign-off | 320 ps | pass on R24's final block (R20: 326.5 ps on two pins, a hold buffer and its load) | R24, final block |
 | Input buffers at the ports | every input | pass | R20 |
 | Static IR drop, sign-off | 3% | 2.21% (15.5 mV), worst rail | R15 |
 | Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass (33.7 ps, 30.3 ps) | R15 |
@@ -98,13 +104,13 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- Sign-off has not run on R24's final block or on its ECO block. The next step is
-  `make signoff-checks SIGNOFF_ARGS="--release --record"` on R24's `build/` at the commit
-  that holds the ECO block's views, then `runs/signoff.csv` committed. `runs/signoff.csv` is
-  still R15's.
-- The slew miss of R20 (326.5 ps against 320 at SS on a hold buffer and its load) stays on
-  its `signoff/pending` row until sign-off has judged a block without it. R24's final block
-  shows no slew violation in the flow's final report.
+- The ECO block of R24 has not been judged by sign-off, and only sign-off's `slack` and
+  `electrical` checks have run on R24's final block. The next steps are the ECO block's
+  views, committed under `views/`, then `make signoff-checks SIGNOFF_ARGS="--release
+  --record"` on R24's `build/`, and `runs/signoff.csv` committed. `runs/signoff.csv` is still
+  R15's, and the views under `views/` are R20's.
+- The slew miss of R20 is gone: sign-off's `electrical` check passes every slew item on R24's
+  final block, and its `signoff/pending` row is removed, since nothing fails under it.
 - `grt_post.tcl` ends with a slew repair and no timing repair after it. In R24 that left the
   flow's view of the global-route block at -17.50 ps of setup (on `scan_en` paths that
   sign-off's modes do not time at the `clk` period) and -11.31 ps of hold, and the final block
