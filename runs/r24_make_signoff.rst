@@ -226,9 +226,16 @@ started at 19:59, from its log::
     eco_route_scratch: 0 violations after the route
 
 Six passes, 18 min 35 s, a peak of 22.4 GB, and no violation left (R20's
-ECO: 391 nets, four passes, 14 min 45 s). The wires' write-back into the
-ECO block, its final report with extraction and its GDS were running when
-this record was written, so the ECO block has no final report here.
+ECO: 391 nets, four passes, 14 min 45 s). The wires of the 720 nets went
+back into the ECO block at 20:25, which then had no net without wires and
+no antenna violation::
+
+    eco: wires of 720 nets written back
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The ECO block's final report with extraction and its GDS were running
+when this record was written, so the ECO block has no final report here.
 
 7. Views
 --------

@@ -27,9 +27,10 @@ The block is not signed off, and release 1.0 has not been made.
   resized, none moved, 407 nets to route) and kept setup at +11.42 ps; the pass-through
   inputs went from +6.62 to +7.42 ps at FF.
 - The ECO's detailed route connected its 720 nets (407 changed, 313 freed around the new
-  cells, every other net held) with no violation in 18 min 35 s at a 22.4 GB peak. The
-  write-back of those wires, the ECO block's final report and GDS, its views and its sign-off
-  had not ended when this README was written.
+  cells, every other net held) with no violation in 18 min 35 s at a 22.4 GB peak, and their
+  wires went back into the ECO block with no net left without wires and no antenna violation.
+  The ECO block's final report and GDS, its views and its sign-off had not ended when this
+  README was written.
 - The last whole sign-off that reached its verdict is still run R15's (`runs/r15_make_signoff.rst`,
   SIGNOFF FAIL with 27 checks passing, and a second `signoff run --record` with its misses on
   pending rows that wrote `runs/signoff.csv`). R20 (`runs/r20_make_signoff.rst`) met every
