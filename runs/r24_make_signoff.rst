@@ -234,8 +234,20 @@ no antenna violation::
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.
 
-The ECO block's final report with extraction and its GDS were running
-when this record was written, so the ECO block has no final report here.
+The ECO stage ended at 20:40:50. The ECO block's final report
+(``6_finish.rpt`` of variant ``eco``, extracted, both corners loaded)::
+
+    worst slack max 11.63
+    clk period_min = 877.37 fmax = 1139.77
+    max slew violation count 0
+    max fanout violation count 0
+    max cap violation count 0
+    setup violation count 0
+    hold violation count 0
+
+with the worst hold path at +1.76 ps. In the flow's view the ECO block
+clears the final block's hold misses and keeps setup and slew; sign-off
+has not judged it yet. Its ``6_final.origin`` reads ``R24+ECO bb4efc0``.
 
 7. Views
 --------

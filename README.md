@@ -29,8 +29,8 @@ The block is not signed off, and release 1.0 has not been made.
 - The ECO's detailed route connected its 720 nets (407 changed, 313 freed around the new
   cells, every other net held) with no violation in 18 min 35 s at a 22.4 GB peak, and their
   wires went back into the ECO block with no net left without wires and no antenna violation.
-  The ECO block's final report and GDS, its views and its sign-off had not ended when this
-  README was written.
+  The ECO block's final report (extracted) has +11.63 ps of setup, +1.76 ps of hold and no
+  slew, capacitance, setup or hold violation. Sign-off has not judged it yet.
 - The last whole sign-off that reached its verdict is still run R15's (`runs/r15_make_signoff.rst`,
   SIGNOFF FAIL with 27 checks passing, and a second `signoff run --record` with its misses on
   pending rows that wrote `runs/signoff.csv`). R20 (`runs/r20_make_signoff.rst`) met every
