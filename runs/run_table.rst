@@ -40,7 +40,7 @@ R22    c09c97f  detailed route (9)                                   35752  21,7
 R23    c09c97f  route study (10)                                     0      21,791
 R24    bd24e6f  global route        -17.5            -11.3 0                21,791
 R24    bd24e6f  make signoff (11)   +11.4   0        -21.9           0      21,791
-R24    bb4efc0  ECO (12)            +11.4   0        7.0                    21,791
+R24    bb4efc0  ECO (12)            +11.6   0        1.8             0      21,791
 =====  =======  ==================  ======  =======  ====  ========  =====  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -63,5 +63,5 @@ the first pass (``r22_r23_route.rst``). (10) R23 routed R22's global route with
 with the route schedule in the route stage, was stopped after its final block; its row is the
 flow's final report (extracted), hold at FF; the stage's log gives no TNS at global
 route (``r24_make_signoff.rst``). (12) The ECO on R24's final block at commit
-bb4efc0, in the flow's view after the edits, before its route; its DRC column is left empty
-until the ECO's route and sign-off have been read (same record).
+bb4efc0: the ECO block's final report (extracted), and its DRC column the ECO route's count;
+sign-off has not judged it yet (same record).
