@@ -16,9 +16,9 @@ The block is a hard macro of 175.293 x 260.780 um with eight
 at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
 supply grid. Unless stated otherwise, every figure below is from run R10
 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and ``runs/r10_views.rst``).
-The views under ``views/`` are those of run R20 (commit 20dcf39), and the
-power table of section 5 is run R15's (commit d970efd); neither block is
-signed off (section 12). Their pin positions and clock figures were not yet
+The views under ``views/`` are those of R24's ECO block (``R24+ECO``,
+commit bb4efc0), and the power table of section 5 is run R15's (commit
+d970efd); neither block is signed off (section 12). Their pin positions and clock figures were not yet
 read into this document.
 
 2 Pins
@@ -270,8 +270,8 @@ well. At sign-off the shift mode has +670 ps of setup slack at SS.
 The views below are written by ``make views`` from the final block into
 ``build/views/``. The LEF and the two Liberty models are also committed
 under ``views/``, and sign-off's ``rebuilt`` check holds them equal to the
-build. Their first line names the run and commit of the block (R20,
-20dcf39).
+build. Their first line names the run and commit of the block (R24+ECO,
+bb4efc0).
 
 ===========================  ==================================================
 File                         Content
@@ -364,7 +364,7 @@ sign-off had not ended when it was recorded (``runs/r20_make_signoff.rst``).
 R24's final block (``runs/r24_make_signoff.rst``) has no slew violation in
 the flow's final report and 5 hold violations, which the ECO stage
 repairs; from commit bb4efc0 sign-off judges that ECO block, and it has
-not yet been judged. The views under ``views/`` are still R20's.
+not yet been judged. The views under ``views/`` are that ECO block's.
 Every other figure in this document is R10's or R15's, as stated at its
 place, and will be replaced by those of the block that is signed off. The
 README's results table lists what has been measured and by which run.

@@ -252,15 +252,18 @@ has not judged it yet. Its ``6_final.origin`` reads ``R24+ECO bb4efc0``.
 7. Views
 --------
 
-The views of the ECO block come after its route, final report and GDS,
-and had not been written when this record was written. ``views/`` still
-holds R20's.
+``make views NUM_CORES=4 FINAL_BLOCK=build/flow/results/asap7/yuv_sampler/eco``
+wrote the ECO block's views from 20:40:55 to 20:47:46, at commit e4bc942,
+without a flow stage. The LEF and the two Liberty models are committed
+under ``views/``; their header names ``R24+ECO`` and commit bb4efc0. They
+have not yet been read against the block (``make check-views``) or
+compared by sign-off's ``rebuilt`` check.
 
 8. What is open
 ---------------
 
-- The ECO block's route, final report and GDS (section 6), its views, and
-  its whole sign-off with ``--record``. Since commit 860e362 every flow
+- The ECO block's whole sign-off with ``--record``, and the own checks on
+  it. Since commit 860e362 every flow
   target first gives the checkout's files their last commit's time
   (``make source-dates``), so a later checkout with this ``build/`` runs
   ``make eco`` from the ECO's own stamp without redoing the flow, and

@@ -106,10 +106,10 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
 - The ECO block of R24 has not been judged by sign-off, and only sign-off's `slack` and
-  `electrical` checks have run on R24's final block. The next steps are the ECO block's
-  views, committed under `views/`, then `make signoff-checks SIGNOFF_ARGS="--release
-  --record"` on R24's `build/`, and `runs/signoff.csv` committed. `runs/signoff.csv` is still
-  R15's, and the views under `views/` are R20's.
+  `electrical` checks have run on R24's final block. The ECO block's views are committed under
+  `views/` (header `R24+ECO`, commit bb4efc0). The next step is `make signoff-checks
+  SIGNOFF_ARGS="--release --record"` on R24's `build/`, and `runs/signoff.csv` committed.
+  `runs/signoff.csv` is still R15's.
 - The slew miss of R20 is gone: sign-off's `electrical` check passes every slew item on R24's
   final block, and its `signoff/pending` row is removed, since nothing fails under it.
 - `grt_post.tcl` ends with a slew repair and no timing repair after it. In R24 that left the
