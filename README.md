@@ -8,7 +8,7 @@ with a programmable matrix and returns the weighted average as RGBA FP16. A conf
 its own 250 MHz clock loads descriptors and coefficients, and a 521-bit load-return bus passes
 through the block in exactly two register stages.
 
-![Final block of run R15, standard cells coloured by unit, with the SRAMs and pins](runs/layout_units.png)
+![ECO block of run R24 (R24+ECO, the block that sign-off judges), standard cells coloured by unit, with the SRAMs and pins](runs/layout_units.png)
 
 The block is not signed off, and release 1.0 has not been made.
 
@@ -204,8 +204,10 @@ After a run that changes the block, `make views` writes views whose header names
 sign-off's `rebuilt` check fails on the committed ones until the new ones are committed, and
 `record` until `runs/signoff.csv` is written again. So commit `build/views/yuv_sampler.lef`,
 `yuv_sampler_ss.lib` and `yuv_sampler_ff.lib` under `views/`, then run `make signoff-checks
-SIGNOFF_ARGS="--release --record"` on the same `build/` (the sign-off and the own checks, without
-rebuilding the block), and commit `runs/signoff.csv`.
+SIGNOFF_ARGS=--record` on the same `build/` (the sign-off and the own checks, without
+rebuilding the block), commit `runs/signoff.csv`, and run `make signoff-checks
+SIGNOFF_ARGS=--release` for the release bars. The sign-off command refuses the two flags in one
+run, because a release compares its figures with the record.
 
 The project needs the installed `signoff` command, which is its sign-off and the only source
 of a SIGNOFF PASS, together with Yosys,
