@@ -56,12 +56,16 @@ check-floorplan: place
 # clone of commit c09c97f, the second with this change, beside a whole flow run, global placement
 # took 15 min 7 s with both modes and 6 min 10 s without, and CI 34.5 and
 # 26.6 min. The flow's own variant (base) keeps both modes, and CI never
-# writes its results.
+# writes its results. CI's variant also sets SKIP_REPORT_METRICS, so that no
+# stage writes ORFS's timing reports, which nothing in CI reads. The
+# floorplan stage on R24's synthesis, run alone beside a sign-off run, took
+# 6 min 0 s, of which 4 min 23 s went to those reports and 34 s to its timing
+# repair; R24's synthesis report stage took 1 min 39 s.
 CI_LOGS         := build/ci
 CI_FLOW_CORES   ?= 8
 CI_SIGNOFF_JOBS ?= 7
 CI_VARIANT      := ci
-CI_GPL_ARGS     := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_FLOW_ARGS    := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
 CI_PLACED_ODB   := $(FLOW_WORK)/results/asap7/yuv_sampler/$(CI_VARIANT)/3_3_place_gp.odb
 CI_PART         := scripts/ci_part.sh $(CI_LOGS)
 CI_PARTS        := model bench floorplan-bad flow early floorplan
@@ -87,7 +91,7 @@ ci:
 
 ci-placed:
 	$(CI_PART) flow $(MAKE) --no-print-directory place-global NUM_CORES=$(CI_FLOW_CORES) \
-	    FLOW_VARIANT=$(CI_VARIANT) FLOW_ARGS="$(CI_GPL_ARGS)"
+	    FLOW_VARIANT=$(CI_VARIANT) FLOW_ARGS="$(CI_FLOW_ARGS)"
 	$(MAKE) --no-print-directory -k -j 2 ci-early ci-floorplan
 
 ci-model:
@@ -144,8 +148,12 @@ signoff: signoff-start final $(JUDGED_TARGET) views
 # without rebuilding it. A new block writes views that name its run, so
 # rebuilt fails until they are committed, and record until the figures are
 # recorded: after committing the views, run
-#   make signoff-checks SIGNOFF_ARGS="--release --record"
-# on the same build and commit runs/signoff.csv.
+#   make signoff-checks SIGNOFF_ARGS=--record
+# on the same build and commit runs/signoff.csv, then
+#   make signoff-checks SIGNOFF_ARGS=--release
+# for the release bars. The sign-off command refuses --release and --record
+# in one run ("write it in a run of your own"), since a release compares its
+# figures with the record.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-checks

@@ -341,9 +341,12 @@ and 3.0 GB on 2 threads, and ``make check-views`` 6 min 14 s and 2.6 GB.
 The views' header names the run and commit of the block, so a new block's
 views differ from the committed ones in that line at least, and sign-off's
 ``rebuilt`` check fails until they are committed. After committing them,
-``make signoff-checks SIGNOFF_ARGS="--release --record"`` runs the sign-off
-and the own checks once more on the same ``build/`` without rebuilding the
-block, and writes ``runs/signoff.csv``.
+``make signoff-checks SIGNOFF_ARGS=--record`` runs the sign-off and the own
+checks once more on the same ``build/`` without rebuilding the block, and
+writes ``runs/signoff.csv``. Once that is committed, ``make signoff-checks
+SIGNOFF_ARGS=--release`` applies the release bars; the sign-off command
+refuses both flags in one run, since a release compares its figures with the
+record.
 
 From a final block built elsewhere, ``make views FINAL_BLOCK=<results
 folder>`` copies its final files into ``build/`` and writes the views
