@@ -216,11 +216,15 @@ export CLOCK_PIN_SLEW_LIMIT   = 75
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-# Hold is brought to 7 ps in the flow's view, so that sign-off reads at
-# least 5 ps: flat timing at a top reads hold inside an ASAP7 block 4 to 6 ps
-# worse than the block alone, and the flow read R10's worst hold (+2.5 ps)
-# 0.8 ps above sign-off (+1.7 ps). Setup is repaired only where it misses.
-export ECO_HOLD_SLACK_MARGIN  = 7
+# Hold is brought to 12 ps in the flow's view, which estimates the changed
+# nets from their global routes. At 7 ps, R24's ECO block read +7.01 ps in
+# that view, +1.76 ps in its final report once routed and extracted, and
+# -1.02 ps at sign-off (FF, lane 1's result_valid into high_part[76]/SI):
+# 8 ps between the ECO's view and sign-off. Flat timing at a top reads hold
+# inside an ASAP7 block 4 to 6 ps worse than the block alone, so sign-off's
+# figure should stay above 0 with a few ps to spare. Setup is repaired only
+# where it misses.
+export ECO_HOLD_SLACK_MARGIN  = 12
 export ECO_SETUP_SLACK_MARGIN = 0
 
 # New and resized cells may move at most this far (um) from where the

@@ -166,35 +166,102 @@ final: route
 # that scratch design, and the changed nets' new wires are encoded back into
 # the ECO block (eco_def.py wires, eco_route.tcl). The router reroutes every
 # regular net that it reads, so routing the block itself would redo it all.
+#
+# The router leaves out its corner-spacing and end-of-line rules between a
+# new wire and a held special net, and R24's ECO block had 23 M2 and M3
+# corner-spacing markers at sign-off, each beside a net that the ECO routed.
+# So each round ends with the router's own check of the wired block itself
+# (eco_drc.tcl, on the tiles of ECO_DRC_TILE that the round's wires touch,
+# in ECO_DRC_JOBS sessions side by side), and every net of a violation
+# beside the round's wires is routed again in the next round (eco_def.py
+# drc, eco_retry.tcl), at most ECO_ROUTE_ROUNDS rounds in all. A violation
+# left after the last round stays in the block for sign-off to judge, and
+# 5_6_eco_rounds.txt lists what each round routed and found.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/eco
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 ECO_STAMP   := $(ECO_RESULTS)/5_4_eco.done
 ECO_ORIGIN  := $(ECO_RESULTS)/6_final.origin
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_ROUTE_THREADS ?= 8
+ECO_ROUTE_ROUNDS  ?= 3
+ECO_DRC_TILE      ?= 20000
+ECO_DRC_JOBS      ?= 4
+ECO_ROUNDS_FILE   := $(ECO_RESULTS)/5_6_eco_rounds.txt
+
+.PHONY: eco-round
 
 eco: final
 	if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_STAMP) ]; then \
 	    mkdir -p $(ECO_RESULTS) && \
+	    rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_ROUNDS_FILE) && \
 	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_input.odb && \
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_input.sdc && \
 	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_4_eco_input.spef && \
 	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_export.tcl RUN_LOG_NAME_STEM=5_5_eco_export run && \
-	    $(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py hold $(ECO_RESULTS)/5_5_eco.def \
-	        $(ECO_RESULTS)/5_5_eco_changed.txt $(ECO_RESULTS)/5_4_eco_cells.txt \
-	        $(ECO_RESULTS)/5_5_eco_all.guide $(ECO_TECH_LEF) $(ECO_RESULTS)/5_5_eco_scratch.def \
-	        $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets.guide && \
-	    LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) \
-	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_scratch.tcl RUN_LOG_NAME_STEM=5_5_eco_scratch run && \
-	    $(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py wires $(ECO_RESULTS)/5_5_eco_scratch_routed.def \
-	        $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_wires.tcl && \
-	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route run && \
+	    input=5_4_eco.odb; cells=$(ECO_RESULTS)/5_4_eco_cells.txt; round=1; \
+	    while :; do \
+	        $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUTE_INPUT=$$input \
+	            ECO_ROUTE_CELLS=$$cells || exit 1; \
+	        again=$$(grep -c . $(ECO_RESULTS)/5_6_eco_again_r$$round.txt); \
+	        echo "round $$round: routed $$(grep -c . $(ECO_RESULTS)/5_5_eco_nets_r$$round.txt) nets, $$again nets in violations beside them" >> $(ECO_ROUNDS_FILE); \
+	        if [ "$$again" -eq 0 ]; then break; fi; \
+	        if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	            echo "after round $$round: $$again nets still in violations, left for sign-off" >> $(ECO_ROUNDS_FILE); \
+	            break; \
+	        fi; \
+	        $(ORFS_ECO) ECO_RETRY_NETS=$(ECO_RESULTS)/5_6_eco_again_r$$round.txt \
+	            RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_retry.tcl RUN_LOG_NAME_STEM=5_6_eco_retry_r$$round run || exit 1; \
+	        input=5_6_eco_retry.odb; cells=$(ECO_RESULTS)/5_6_eco_no_cells.txt; : > $$cells; \
+	        round=$$((round + 1)); \
+	    done && \
+	    cat $(ECO_ROUNDS_FILE) && \
+	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill run && \
 	    $(ORFS_ECO) do-6_report do-gds && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    echo "$(word 1,$(file < $(BLOCK_ORIGIN)))+ECO $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)" > $(ECO_ORIGIN) && \
 	    touch $(ECO_STAMP); \
 	fi
+
+# One round of the ECO's detailed route (see eco above): the export of
+# ECO_ROUTE_INPUT, the scratch design and its route, the wires written
+# back, and the router's check of the wired block, whose nets to route
+# again go to 5_6_eco_again_rN.txt.
+ECO_ROUND       ?= 1
+ECO_ROUTE_INPUT ?= 5_4_eco.odb
+ECO_ROUTE_CELLS ?= $(ECO_RESULTS)/5_4_eco_cells.txt
+ECO_DRC_DIR      = $(ECO_RESULTS)/5_6_eco_drc_r$(ECO_ROUND)
+
+eco-round:
+	$(ORFS_ECO) ECO_ROUTE_INPUT=$(ECO_ROUTE_INPUT) \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_export.tcl RUN_LOG_NAME_STEM=5_5_eco_export_r$(ECO_ROUND) run
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py hold $(ECO_RESULTS)/5_5_eco.def \
+	    $(ECO_RESULTS)/5_5_eco_changed.txt $(ECO_ROUTE_CELLS) \
+	    $(ECO_RESULTS)/5_5_eco_all.guide $(ECO_TECH_LEF) $(ECO_RESULTS)/5_5_eco_scratch.def \
+	    $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets.guide
+	cp $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets_r$(ECO_ROUND).txt
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_scratch.tcl RUN_LOG_NAME_STEM=5_5_eco_scratch_r$(ECO_ROUND) run
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py wires $(ECO_RESULTS)/5_5_eco_scratch_routed.def \
+	    $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_wires.tcl
+	$(ORFS_ECO) ECO_ROUTE_INPUT=$(ECO_ROUTE_INPUT) \
+	    RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_r$(ECO_ROUND) run
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py tiles $(ECO_RESULTS)/5_5_eco_scratch_routed.def \
+	    $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_DRC_TILE) $(ECO_RESULTS)/5_6_eco_tiles_r$(ECO_ROUND).txt \
+	    $(ECO_TECH_LEF)
+	rm -rf $(ECO_DRC_DIR)
+	mkdir -p $(ECO_DRC_DIR)
+	status=0; pids=; \
+	for job in $$(seq 0 $$(($(ECO_DRC_JOBS) - 1))); do \
+	    $(ORFS_ECO) NUM_CORES=2 ECO_DRC_DIR=$(ECO_DRC_DIR) ECO_DRC_JOBS=$(ECO_DRC_JOBS) ECO_DRC_JOB=$$job \
+	        ECO_DRC_TILES=$(ECO_RESULTS)/5_6_eco_tiles_r$(ECO_ROUND).txt \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_drc.tcl RUN_LOG_NAME_STEM=5_6_eco_drc_r$(ECO_ROUND)_$$job run & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+	test $$(ls $(ECO_DRC_DIR)/tile_*.rpt | wc -l) -eq $$(grep -c . $(ECO_RESULTS)/5_6_eco_tiles_r$(ECO_ROUND).txt)
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py drc $(ECO_RESULTS)/5_5_eco_nets.txt \
+	    $(ECO_RESULTS)/5_6_eco_again_r$(ECO_ROUND).txt $(ECO_DRC_DIR)/tile_*.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -20,6 +20,20 @@ then written back into the ECO block.
          OUT.tcl replaces the wires of the nets named in NETS.txt with those
          that the scratch design's route gave them, in the block that is
          loaded.
+  tiles  ROUTED.def NETS.txt SIZE OUT.txt TECH.lef
+         The tiles of SIZE x SIZE (DEF units) that the new wires of the nets
+         in NETS.txt touch, one box a line, for the router's own design-rule
+         check of the block once the wires are back (eco_drc.tcl).
+  drc    NETS.txt OUT.txt REPORT...
+         The nets to route again: every net named in a violation of the
+         router's check reports that also names a net of NETS.txt (the nets
+         that this round routed). In the scratch design the held nets are
+         special nets, and the router leaves out its corner and end-of-line
+         rules between a held shape and a new wire (R24+ECO: 23 M2 and M3
+         corner-spacing markers at sign-off, each beside a net that the ECO
+         routed), so both nets of such a violation are routed again, as
+         regular nets, in the next round. A violation that names no net of
+         this round lies in wires that the round did not draw, and is left.
 
 Every routing statement must have one of the forms that OpenROAD's DEF
 writer uses (a segment, a via or a patch at one point); anything else stops
@@ -367,14 +381,90 @@ def wires(def_path, changed_path, out_path):
     print(f"eco_def: wires of {len(done)} nets written to {out_path}")
 
 
+def tiles(def_path, nets_path, size, out_path, tech_lef):
+    names = read_changed(nets_path)
+    size = int(size)
+    if size <= 0:
+        fail(f"tile size {size} is not positive")
+    widths = layer_widths(tech_lef)
+    with open(def_path) as handle:
+        lines = handle.read().split("\n")
+    marks = sections(lines)
+    touched = set()
+    done = set()
+    for entry in entries(lines, marks["NETS"], marks["END NETS"]):
+        name, _, statements = split_entry(entry)
+        if plain(name) not in names:
+            continue
+        done.add(plain(name))
+        rects, vias = hold_shapes(statements, widths, name)
+        points = [(xl, yl, xh, yh) for _, xl, yl, xh, yh in rects]
+        points += [(x, y, x, y) for _, x, y, _ in vias]
+        for xl, yl, xh, yh in points:
+            for tx in range(xl // size, xh // size + 1):
+                for ty in range(yl // size, yh // size + 1):
+                    touched.add((tx, ty))
+    missing = names - done
+    if missing:
+        fail(f"{len(missing)} routed nets are not in the routed DEF, first {sorted(missing)[0]}")
+    if not touched:
+        fail("the routed nets have no wires")
+    with open(out_path, "w") as handle:
+        for tx, ty in sorted(touched):
+            handle.write(f"{tx * size} {ty * size} {(tx + 1) * size} {(ty + 1) * size}\n")
+    print(f"eco_def: {len(touched)} tiles of {size} around the wires of {len(done)} nets")
+
+
+VIOLATION = re.compile(r"^violation type:\s*(.*)$")
+SOURCES = re.compile(r"^\s*srcs:\s*(.*)$")
+
+
+def drc(nets_path, out_path, *reports):
+    routed = read_changed(nets_path)
+    if not reports:
+        fail("no check report given")
+    again = set()
+    counted, kept = 0, 0
+    for path in reports:
+        kind = None
+        with open(path) as handle:
+            for line in handle:
+                match = VIOLATION.match(line)
+                if match:
+                    kind = match.group(1).strip()
+                    counted += 1
+                    continue
+                match = SOURCES.match(line)
+                if match:
+                    if kind is None:
+                        fail(f"{path}: sources without a violation type: {line.strip()}")
+                    nets = [plain(word[4:]) for word in match.group(1).split() if word.startswith("net:")]
+                    if any(net in routed for net in nets):
+                        kept += 1
+                        again.update(nets)
+                    kind = None
+                    continue
+                if line.strip() and not line.strip().startswith("bbox"):
+                    fail(f"{path}: unparsed line: {line.strip()}")
+    with open(out_path, "w") as handle:
+        handle.write("".join(net + "\n" for net in sorted(again)))
+    print(f"eco_def: {counted} violations in {len(reports)} reports, {kept} beside the nets of "
+          f"this round; {len(again)} nets to route again")
+
+
 def main():
     if len(sys.argv) == 10 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "wires":
         wires(*sys.argv[2:])
+    elif len(sys.argv) == 7 and sys.argv[1] == "tiles":
+        tiles(*sys.argv[2:])
+    elif len(sys.argv) >= 5 and sys.argv[1] == "drc":
+        drc(*sys.argv[2:])
     else:
         fail("usage: eco_def.py hold ECO.def CHANGED.txt CELLS.txt ALL.guide TECH.lef OUT.def "
-             "NETS.txt NETS.guide | wires ROUTED.def NETS.txt OUT.tcl")
+             "NETS.txt NETS.guide | wires ROUTED.def NETS.txt OUT.tcl | "
+             "tiles ROUTED.def NETS.txt SIZE OUT.txt TECH.lef | drc NETS.txt OUT.txt REPORT...")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,10 @@
 # ============================================================================
 # eco_route.tcl
-# The changed nets' new wires into the ECO block, then fill
+# The changed nets' new wires into the ECO block
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco_input.sdc
+load_design $::env(ECO_ROUTE_INPUT) 5_4_eco_input.sdc
 
 # Wires from the scratch design's route (eco_route_scratch.tcl), encoded by
 # eco_def.py wires. Every other net keeps the wires of the routed block.
@@ -22,10 +22,6 @@ if {$unrouted > 0} {
   error "eco_route: $unrouted nets without wires"
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The router's own check of this block (eco_drc.tcl) and the fill
+# (eco_fill.tcl) read it.
+write_db $::env(RESULTS_DIR)/5_6_eco_wired.odb

@@ -3,7 +3,10 @@
 # The ECO block as DEF, with the nets that the ECO left without wires
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/5_4_eco.odb
+# ECO_ROUTE_INPUT is the ECO's own block in the first round (5_4_eco.odb),
+# and in a later round the block whose violating nets lost their wires
+# (eco_retry.tcl).
+read_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_INPUT)
 set block [ord::get_db_block]
 
 # A changed net is a signal net with two or more pins and no wires: the
