@@ -216,15 +216,17 @@ export CLOCK_PIN_SLEW_LIMIT   = 75
 # ECO on the routed block
 # ----------------------------------------------------------------------------
 
-# Hold is brought to 12 ps in the flow's view, which estimates the changed
-# nets from their global routes. At 7 ps, R24's ECO block read +7.01 ps in
-# that view, +1.76 ps in its final report once routed and extracted, and
-# -1.02 ps at sign-off (FF, lane 1's result_valid into high_part[76]/SI):
-# 8 ps between the ECO's view and sign-off. Flat timing at a top reads hold
-# inside an ASAP7 block 4 to 6 ps worse than the block alone, so sign-off's
-# figure should stay above 0 with a few ps to spare. Setup is repaired only
-# where it misses.
-export ECO_HOLD_SLACK_MARGIN  = 12
+# Hold is brought to 7 ps in the ECO's view, so that sign-off reads at
+# least 5 ps: flat timing at a top reads hold inside an ASAP7 block 4 to 6 ps
+# worse than the block alone, and the flow read R10's worst hold (+2.5 ps)
+# 0.8 ps above sign-off (+1.7 ps). Setup is repaired only where it misses.
+# On R24's block that view did not hold: the ECO read +7.01 ps after its
+# edits, a fresh session of the same database with R24's extraction
+# -1.58 ps (lane 1's result_valid into high_part[76]/SI, a path that the
+# ECO did not change), and the routed ECO block -1.02 ps, as sign-off did.
+# A margin of 12 ps gave 1,909 new cells and 7,941 nets to route, and that
+# run was stopped.
+export ECO_HOLD_SLACK_MARGIN  = 7
 export ECO_SETUP_SLACK_MARGIN = 0
 
 # New and resized cells may move at most this far (um) from where the
