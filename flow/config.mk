@@ -228,6 +228,12 @@ export CLOCK_PIN_SLEW_LIMIT   = 75
 # run was stopped.
 export ECO_HOLD_SLACK_MARGIN  = 7
 export ECO_SETUP_SLACK_MARGIN = 0
+# Buffers that eco.tcl inserts ahead of an endpoint still below the hold
+# margin in the extraction's view, the passes it makes, and the setup slack
+# (ps) that such an endpoint must keep.
+export ECO_HOLD_BUFFER        = BUFx2_ASAP7_75t_R
+export ECO_HOLD_PASSES        = 3
+export ECO_HOLD_SETUP_FLOOR   = 30
 
 # New and resized cells may move at most this far (um) from where the
 # repair put them. Every other cell is locked.

@@ -259,8 +259,132 @@ under ``views/``; their header names ``R24+ECO`` and commit bb4efc0. They
 have not yet been read against the block (``make check-views``) or
 compared by sign-off's ``rebuilt`` check.
 
-8. What is open
----------------
+8. Sign-off of the ECO block
+----------------------------
+
+On the same ``build/`` and checkout, brought to commit 8657e27 (which
+changes no input of the flow), ``make signoff-checks SIGNOFF_ARGS="--release
+--record"`` started at 21:15 UTC. The sign-off command refused the two
+flags in one run::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the make's own checks ran on, and ``signoff run signoff/yuv_sampler.toml
+-D variant=eco -j 10 --record --out build/signoff/record`` was started
+beside them. Its lines up to the point where it was stopped (section 9)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 138 s
+    PASS  placement    4 of 4 items passed, 147 s
+    PASS  bench        16 of 16 items passed, 179 s
+    PASS  design       14 of 14 items passed, 182 s
+    PASS  structure    7 of 7 items passed, 188 s
+    PASS  coverage     3 of 3 items passed, 205 s
+    PASS  mutants      2 of 2 items passed, 423 s
+    PASS  equiv        6 of 6 items passed, 482 s
+    PASS  grid         7 of 7 items passed, 636 s
+    PASS  frozen       3 of 3 items passed, 814 s
+    PASS  gatesim      24 of 24 items passed, 932 s
+    PASS  macros       7 of 7 items passed, 1098 s
+    PASS  lvs          7 of 7 items passed, 1100 s
+    PASS  crossings    7 of 7 items passed, 1128 s
+    PASS  electrical   13 of 13 items passed, 1296 s
+    PASS  parasitics   3 of 3 items passed, 1306 s
+    FAIL  slack        40 of 42 items passed, 1315 s
+            fail hold/func/FF: -0.001017 ns (at least 0), lane[1].u_lane/u_convert/result_valid$_SDFF_PN0_/QN to lane[1].u_lane/u_convert/high_part[76]$_DFF_P_/SI; 1 of 45140 endpoints miss, by 0.001017 ns in all
+            fail hold/shift/FF: -0.001017 ns (at least 0), (the same path); 1 of 45142 endpoints miss
+    PASS  corners      11 of 11 items passed, 1316 s
+    PASS  power        4 of 4 items passed, 1333 s
+    PASS  ir           2 of 2 items passed, 1926 s
+    FAIL  drc          3 of 5 items passed, 2018 s
+            fail rule/M2.S.6: 8 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (22.60, 67.60) in yuv_sampler, (24.79, 74.66) in yuv_sampler, (29.22, 77.12) in yuv_sampler and 5 more; stock blocks have none
+            fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (165.09, 142.32) in yuv_sampler, (164.15, 138.38) in yuv_sampler, (163.97, 143.08) in yuv_sampler and 12 more; stock blocks have none
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 2116 s
+    PASS  clocks       16 of 16 items passed, 5782 s
+    PASS  exceptions   3 of 3 items passed, 5782 s
+    PASS  constrained  19 of 19 items passed, 5782 s
+    PASS  sdc          21 of 21 items passed, 5785 s
+
+The ``routing`` and ``timing`` checks had not reported, and the run wrote
+no verdict and no ``runs/signoff.csv``. Every own check passed on the ECO
+block (``build/signoff/own_checks.log``): ``check_floorplan.py`` (0
+failures), SLVT 0.74% and gated flops 97.64%, the four-state reset
+simulation, all 16 chains of ``scan_shift.py`` (lengths 1,426, 1,427 for
+chains 7 and 14, 399 for chain 15), ``load_power.py`` (idle/full 14.7%,
+partial/full 38.8%), ``clock_report.tcl`` at SS, TT and FF, and
+``check_views.py`` (0 failures: at SS the models' outputs were at most
+3.56 ps early and 37.81 ps late against limits of 8 and 40, at FF 4.75
+and 18.14 ps against 8 and 20).
+
+The DRC markers come from the ECO route. Every one of the 23 lies within
+0.15 um of a wire of one of the 720 nets that the ECO routed, and
+``signoff run ... -D variant=base --only drc`` on the final block, on the
+same 98 windows, passed (``PASS drc 3 of 3 items passed``). At (77.15,
+102.47) the M2 stub of ECO net ``net14574`` stands 3 nm across and 18 nm
+down from the VIA12 pad of the held net ``lane[0].u_lane/u_convert/_2504_``,
+and the router's own check on the ECO block (``drt::check_drc`` on a box
+around it, where both are regular nets) finds it::
+
+    violation type: Corner Spacing
+        srcs: net:lane\[0\].u_lane/u_convert/_2504_ net:net14574
+        bbox = (77.1530, 102.4560) - (77.1560, 102.4740) on Layer M2
+
+In the scratch design the held nets are special nets, and the router's
+route there reported no violation: it leaves out its corner-spacing and
+end-of-line rules between a new wire and a held shape. On tiles of 20 um
+around the ECO's wires the router's check also found end-of-line and
+spacing violations beside the ECO's nets, and the sign-off ``routing``
+check's tile reports, read before it was stopped, held 72 violations that
+name an ECO net in its 21 um tiling, the same count in each of its
+tilings, against 0 to 8 others that change from one tiling to the next.
+A check of the whole die at once (``drt::check_drc`` without a box) reached
+24.5 GB beside the sign-off run and was stopped by the kernel for memory; one 20 um tile took 23 to 32 s, and a
+box of any size about 8 s more for loading.
+
+The hold miss lies in the ECO's own view. In a fresh session of the
+ECO's input (R24's final block with its extraction, ``flow.sdc`` sourced
+after it, as ``eco.tcl`` does), the path reads -1.58 ps before any edit,
+and still -1.58 ps after ``remove_fillers``, ``global_route
+-start_incremental``, the port-register and clock-pin steps and
+``repair_design``. The ECO's ``repair_timing -hold`` then found 108
+endpoints under 7 ps, not this one, and ended at +7.01 ps; a fresh session
+of the ECO's database (``5_4_eco.odb``) with the same extraction reads
+-1.58 ps on the path, and one of the routed ECO block with its own
+extraction -1.02 ps, equal to sign-off's -1.017 ps. The resizer times with
+its own estimates of every net rather than the extraction that was read,
+and in that view the path had more than 7 ps. Neither the path's data
+net nor any net of its launch or capture clock was among the 720 nets
+that the ECO routed.
+
+9. Changes after the sign-off of the ECO block
+----------------------------------------------
+
+- Commit cff2ab2: the ECO's detailed route runs in rounds. After the
+  wires of a round are written back, the router's own check runs on the
+  wired block itself (``eco_drc.tcl``), on the 20 um tiles that the
+  round's new wires touch (80 for R24's 720 nets), in four sessions side
+  by side. Every net of a violation that names a net of the round is
+  routed again in the next round (``eco_def.py drc``, ``eco_retry.tcl``),
+  where both nets of the pair are regular nets, at most three rounds in
+  all. ``5_6_eco_rounds.txt`` lists each round. On the check reports of
+  three of R24's tiles the step named 17 nets to route again from 59
+  violations, 13 of them beside the ECO's nets, and it stops on a report
+  line that it cannot parse.
+- The ECO's hold margin went to 12 ps in the same commit and back to 7 ps
+  in commit d983b8f: at 12 ps the ECO inserted 1,909 cells, swapped 64
+  and left 7,941 nets to route, and that run was stopped in its scratch
+  route. The margin was not the cause (section 8).
+- The sign-off record run, started at 21:17, was stopped at 23:32 during
+  its ``routing`` check: with about 22 GB of its own it had left too
+  little memory for the first run of the ECO's rounds, whose scratch route
+  the kernel stopped at 23:13:44 (``Out of memory: Killed process ...
+  anon-rss:20385488kB``).
+
+10. What is open
+----------------
 
 - The ECO block's whole sign-off with ``--record``, and the own checks on
   it. Since commit 860e362 every flow

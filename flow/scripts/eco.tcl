@@ -236,6 +236,83 @@ if {[sta::worst_slack -min] < $::env(ECO_HOLD_SLACK_MARGIN)} {
     -setup_margin 0
 }
 
+# The resizer times with its own estimates of every net, not with the
+# extraction. On R24's block it ended at +7.01 ps in that view, while a
+# fresh session of the same database with the extraction read -1.58 ps on a
+# path that it had not changed (lane 1's result_valid into high_part[76]/SI),
+# and sign-off -1.02 ps on the routed ECO block. So the extraction is read
+# again, which the unchanged nets take up, and each endpoint still below the
+# margin in that view gets a buffer ahead of its pin, as long as its setup
+# slack allows, for at most ECO_HOLD_PASSES passes.
+proc extraction_view {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
+  }
+}
+
+# The buffer is made in the database, which the timer follows: the endpoint
+# pin moves to a new net that the buffer drives, and the buffer stands at
+# the endpoint's cell, where the legaliser below finds it a site.
+# (insert_buffer crashed OpenROAD 26Q2 here with signal 11.)
+proc hold_buffers {hold_margin setup_floor cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no cell $cell"
+  }
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![$endpoint is_top_level_port]} {
+      lappend names [get_full_name $endpoint]
+    }
+  }
+  set inserted 0
+  set skipped 0
+  foreach name $names {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $setup_floor} {
+      incr skipped
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no database pin for $name"
+    }
+    set net [$iterm getNet]
+    set location [[$iterm getInst] getLocation]
+    incr ::hold_buffer_count
+    set buffer [odb::dbInst_create $block $master eco_hold_$::hold_buffer_count]
+    set new_net [odb::dbNet_create $block eco_hold_net_$::hold_buffer_count]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+  return [list $inserted $skipped]
+}
+set ::hold_buffer_count 0
+
+extraction_view
+record hold_after_repair_extracted_ps [format %.2f [sta::worst_slack -min]]
+set hold_inserted 0
+set hold_skipped 0
+for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES) &&
+                  [sta::worst_slack -min] < $::env(ECO_HOLD_SLACK_MARGIN)} {incr pass} {
+  lassign [hold_buffers $::env(ECO_HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SETUP_FLOOR) \
+             $::env(ECO_HOLD_BUFFER)] inserted skipped
+  incr hold_inserted $inserted
+  set hold_skipped $skipped
+  extraction_view
+  record hold_pass_${pass}_extracted_ps [format %.2f [sta::worst_slack -min]]
+}
+record hold_buffers_extracted_view $hold_inserted
+record hold_endpoints_left_for_setup $hold_skipped
+
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
@@ -346,6 +423,9 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
+# The after view: the extraction for the unchanged nets, and the new
+# global routes' estimates for the changed ones.
+extraction_view
 record cells_added $added
 record cells_removed $removed
 record cells_resized $resized
