@@ -60,7 +60,9 @@ check-floorplan: place
 # stage writes ORFS's timing reports, which nothing in CI reads. The
 # floorplan stage on R24's synthesis, run alone beside a sign-off run, took
 # 6 min 0 s, of which 4 min 23 s went to those reports and 34 s to its timing
-# repair; R24's synthesis report stage took 1 min 39 s.
+# repair; R24's synthesis report stage took 1 min 39 s. With the setting a
+# clean run of .ci/run at commit 441bc76 took 20 min 6 s (floorplan 89 s,
+# global placement 128 s), with the same databases as before it.
 CI_LOGS         := build/ci
 CI_FLOW_CORES   ?= 8
 CI_SIGNOFF_JOBS ?= 7

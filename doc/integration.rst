@@ -14,12 +14,16 @@ pass-through. Port formats and rules are given in the interface document.
 The block is a hard macro of 175.293 x 260.780 um with eight
 ``fakeregfile_128x64`` SRAMs. It runs ``clk`` at 0.889 ns and ``ring_clk``
 at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
-supply grid. Unless stated otherwise, every figure below is from run R10
-(commit bbe41d5, ``runs/r10_make_signoff.rst`` and ``runs/r10_views.rst``).
-The views under ``views/`` are those of R24's ECO block (``R24+ECO``,
-commit bb4efc0), and the power table of section 5 is run R15's (commit
-d970efd); neither block is signed off (section 12). Their pin positions and clock figures were not yet
-read into this document.
+supply grid. The views under ``views/`` are those of R24's ECO block
+(``R24+ECO``: R24's final block from commit bd24e6f with the ECO of commit
+bb4efc0), and the pins (section 2), clock insertion delays (section 3.1),
+static drop (section 4), scan chains (section 9) and model margins (section
+10) below are that block's, from the own checks of ``make signoff-checks``
+and the sign-off run on it at commit 8657e27
+(``runs/r24_make_signoff.rst``, section 8). Figures marked R10 are from run
+R10 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and
+``runs/r10_views.rst``), and the power table of section 5 is run R15's
+(commit d970efd). No block is signed off yet (section 12).
 
 2 Pins
 ======
@@ -27,8 +31,8 @@ read into this document.
 Every signal pin is a 0.24 um stub on the die edge, one track wide, and
 neighbouring pins on one layer stand two tracks apart. The east and west
 edges use M4 and M6, the north and south edges M5 and M7. The pin groups
-of R10's LEF (read by ``scripts/check_views.py``)
-are listed below, with their position along the edge measured from its
+of R24+ECO's LEF (read by ``scripts/check_views.py``; the same as R10's,
+since the pins are frozen) are listed below, with their position along the edge measured from its
 south or west end.
 
 ======  ===========================  =====  ==============  ===============
@@ -66,8 +70,8 @@ Neighbours that exchange data with the block should be balanced to the
 block's mean register arrival. The insertion delays of all registers, and
 of the port registers (those whose data reach or leave a pin) by edge, are
 listed below in ps, from
-the project's clock report (``make clock-report``, run by R10's ``make
-signoff`` on the final block with its extracted parasitics). Each figure is
+the project's clock report (``make clock-report``, run by ``make
+signoff-checks`` on R24+ECO with its extracted parasitics). Each figure is
 midway between the early and late arrival, so the constraints' on-chip
 variation derates cancel, and it is measured with the constraints' BUFx2
 driving the clock pin.
@@ -75,19 +79,19 @@ driving the clock pin.
 ====================  =========  ======================  ======================  ======================
 Clock, edge           Registers  SS mean (range)         TT mean (range)         FF mean (range)
 ====================  =========  ======================  ======================  ======================
-``clk``, all          21,392     494.2 (458.3 - 539.9)   349.6 (313.9 - 390.8)   268.0 (231.3 - 304.9)
-``clk``, west         1,106      492.9 (470.2 - 514.8)   349.1 (324.4 - 367.3)   268.0 (243.0 - 283.7)
-``clk``, east         903        496.8 (462.1 - 516.1)   352.2 (316.8 - 368.2)   270.6 (236.2 - 284.2)
-``clk``, north        15         497.2 (477.5 - 514.5)   353.5 (337.4 - 367.4)   272.4 (258.3 - 283.9)
-``clk``, south        15         493.3 (478.0 - 512.3)   350.4 (339.6 - 360.3)   269.9 (261.4 - 275.5)
-``ring_clk``, all     399        356.9 (341.3 - 384.8)   247.2 (240.6 - 270.4)   185.9 (179.4 - 208.8)
-``ring_clk``, north   49         343.0 (341.3 - 384.6)   243.6 (242.4 - 265.4)   187.1 (186.2 - 197.1)
-``ring_clk``, south   49         364.6 (359.4 - 379.9)   258.0 (251.2 - 270.4)   198.0 (184.0 - 208.8)
+``clk``, all          21,392     515.5 (474.9 - 548.6)   365.2 (334.1 - 387.1)   279.9 (245.3 - 298.2)
+``clk``, west         1,106      516.4 (493.0 - 537.1)   367.1 (350.1 - 379.3)   282.4 (261.6 - 293.3)
+``clk``, east         903        516.5 (488.3 - 537.9)   367.0 (344.1 - 381.4)   282.1 (255.7 - 292.3)
+``clk``, north        15         517.1 (484.4 - 532.3)   367.4 (344.4 - 378.0)   282.6 (264.8 - 291.6)
+``clk``, south        15         512.2 (499.3 - 540.5)   366.1 (352.9 - 385.8)   283.0 (270.0 - 297.8)
+``ring_clk``, all     399        332.5 (318.9 - 356.4)   232.4 (220.5 - 253.2)   175.9 (165.5 - 194.3)
+``ring_clk``, north   49         342.5 (333.1 - 344.2)   243.5 (227.9 - 245.2)   186.8 (167.6 - 188.6)
+``ring_clk``, south   49         343.8 (332.0 - 356.4)   242.0 (228.0 - 253.2)   184.4 (167.7 - 194.3)
 ====================  =========  ======================  ======================  ======================
 
-No ``clk`` port register lies more than 32.0 ps (SS), 32.8 ps (TT) or
-31.8 ps (FF) from the mean, against a limit of 5% of the period (44.45 ps).
-The Liberty models give the insertion delay from an ideal edge at the pin
+No ``clk`` port register lies more than 31.1 ps (SS), 21.1 ps (TT) or
+24.2 ps (FF) from the mean, against a limit of 5% of the period (44.45 ps).
+R10's Liberty models gave the insertion delay from an ideal edge at the pin
 instead: 362.5 to 484.9 ps (rise) for ``clk`` at SS and 201.0 to 296.3 ps
 at FF, and 262.5 to 311.1 ps and 152.6 to 187.6 ps for ``ring_clk``.
 
@@ -115,8 +119,11 @@ Ports               Edge    Clock         Mode        Input (ns)   Output (ns)
 every port                                ``shift``   3.0          3.0
 ==================  ======  ============  ==========  ===========  ===========
 
-At sign-off the block meets these budgets with +4.6 ps of setup slack at SS
-and +1.7 ps of hold slack at FF. The hold figure belongs to
+At R10's sign-off the block met these budgets with +4.6 ps of setup slack
+at SS and +1.7 ps of hold slack at FF. R24+ECO passed setup in both modes at
+every corner at sign-off, and the ECO raised the pass-through inputs' hold
+at FF to +7.42 ps in its view; its one hold miss is inside the block
+(section 12). The hold figure belongs to
 ``pt_in_data[417]`` into the pass-through's first stage, so the L1 side
 must hold ``pt_in_*`` until the clock edge at the block's mean arrival, as
 the 0 ns minimum requires.
@@ -154,19 +161,20 @@ the north edge, so the parent cannot join them by abutment. It must feed
 them from above, along their length.
 
 In a hierarchy the static drops of the levels add, so the parent's grid may
-use only what the chip's limit leaves after the block's share. R10's
-sign-off ``ir`` check found the drops listed below, with an ideal supply on
-each of the 15 pin straps of a net. The power is that of the sign-off
-``power`` check, 127.5 mW at TT in ``func`` on the full-load workload, with
-each SRAM at its Liberty power plus 3 mW. The supply is 0.70 V.
+use only what the chip's limit leaves after the block's share. The sign-off
+``ir`` check on R24+ECO found the drops listed below, with an ideal supply
+on each of the 15 pin straps of a net. The power is that of the sign-off
+``power`` check at TT in ``func`` on the full-load workload, with each SRAM
+at its Liberty power plus 3 mW; its total was not kept, because that run
+was stopped before its report (R10's was 127.5 mW). The supply is 0.70 V.
 
 =====  ==========  ==========  ===============================  ======
 Rail   Worst       Average     Worst at (x, y in um)            Limit
 =====  ==========  ==========  ===============================  ======
-VDD    15.6 mV,    2.75 mV     ``sram_clkbuf_5``                3%
-       2.23%                   (120.906, 51.57)
-VSS    20.3 mV,    2.87 mV     clock buffer of lane 1's filter  3%
-       2.90%                   (121.824, 51.84)
+VDD    14.3 mV,    2.75 mV     a filler cell's rail             3%
+       2.04%                   (120.798, 51.57)
+VSS    14.9 mV,    2.86 mV     ``sram_clkbuf_5``                3%
+       2.12%                   (120.906, 51.30)
 =====  ==========  ==========  ===============================  ======
 
 Both worst points lie just west of lane 1's row of SRAMs, which starts at
@@ -246,9 +254,9 @@ be shorter than that.
 
 The block has full scan and clock gating. In ``shift`` mode ``scan_en`` is
 1, each clock gate is forced open, and both clocks run at 10 ns (100 MHz).
-In ``func`` mode ``scan_en`` must be 0. The 16 chains of R10's final block
-are listed below (``make scan-shift`` in R10's own checks, every chain
-shifted without a mismatch). Chain k runs from ``scan_in[k]`` to
+In ``func`` mode ``scan_en`` must be 0. The 16 chains of R24+ECO are listed
+below (``make scan-shift`` in its own checks, every chain shifted without a
+mismatch; R10's were the same). Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``.
 
 =========================  ==============  ======
@@ -313,9 +321,10 @@ SS          8                     40
 FF          8                     20
 ==========  ====================  =================
 
-In R10 the models were at most 4.0 ps (SS) and 6.7 ps (FF) early on the
-latest arrival (``ring_out_valid``) and 38.2 ps (SS) and 18.0 ps (FF) late
-on the earliest (``scan_out[1]``). ``make check-views`` holds every output
+In R24+ECO's views the models were at most 3.56 ps (SS) and 4.75 ps (FF)
+early on the latest arrival (``scan_out[15]``) and 37.81 ps (SS,
+``scan_out[2]``) and 18.14 ps (FF, ``scan_out[1]``) late on the earliest
+(R10: 4.0 and 6.7 ps early, 38.2 and 18.0 ps late). ``make check-views`` holds every output
 to these margins and every listed input to the block within 0.5 ps. A
 parent that reads the netlist with the SPEF needs no margin.
 
@@ -335,8 +344,12 @@ and 50 min for sign-off, and R15 in 4 h 37 min, 3 h 37 min of it for the
 flow. Since run R19 the detailed route works on a gcell grid of 1.14 um,
 which kept R20's route at a peak of 33.1 GB resident with no swap (R15, on
 the stock grid: 44.4 GB), but took 3 h 30 min, and R20's flow 5 h 0 min
-(``runs/r20_make_signoff.rst``). On R10's block the views took 5 min 15 s
-and 3.0 GB on 2 threads, and ``make check-views`` 6 min 14 s and 2.6 GB.
+(``runs/r20_make_signoff.rst``). R24's flow took 4 h 49 min to the final
+block on a slower machine, with the route stage at 2 h 12 min and 24.7 GB;
+its ECO took 53 min (the scratch route 18 min 35 s at 22.4 GB), and the
+views of the ECO block 6 min 51 s (``runs/r24_make_signoff.rst``). On R10's
+block the views took 5 min 15 s and 3.0 GB on 2 threads, and ``make
+check-views`` 6 min 14 s and 2.6 GB.
 
 The views' header names the run and commit of the block, so a new block's
 views differ from the committed ones in that line at least, and sign-off's
@@ -356,18 +369,15 @@ the block's run and commit when the folder has no ``6_final.origin``.
 12 Status
 =========
 
-The block is not signed off. R15's ``make signoff`` ended in SIGNOFF FAIL,
-with setup 16.5 ps short at SS on four SRAM write data inputs, hold 4.2 ps
-short at FF on one pass-through input and up to 22.1 ps short in ``shift``
-on ``scan_in[15]``, two pins 6.8 ps over the slew limit and ``scan_in[15]``
-without a port buffer (``runs/r15_make_signoff.rst``). R20's block met
-every timing item of sign-off in both modes at every corner, and missed
-only the slew limit on two pins (326.5 ps against 320 at SS), but its
-sign-off had not ended when it was recorded (``runs/r20_make_signoff.rst``).
-R24's final block (``runs/r24_make_signoff.rst``) has no slew violation in
-the flow's final report and 5 hold violations, which the ECO stage
-repairs; from commit bb4efc0 sign-off judges that ECO block, and it has
-not yet been judged. The views under ``views/`` are that ECO block's.
-Every other figure in this document is R10's or R15's, as stated at its
-place, and will be replaced by those of the block that is signed off. The
-README's results table lists what has been measured and by which run.
+The block is not signed off. Sign-off judged R24+ECO at commit 8657e27
+(``runs/r24_make_signoff.rst``, section 8) and was stopped after 2 h 15 min,
+before its ``routing`` and ``timing`` checks reported. It failed hold by
+1.0 ps at FF on one endpoint inside the block (lane 1's ``result_valid``
+into ``high_part[76]/SI``) and DRC on 23 corner-spacing markers beside the
+ECO's wires, and passed 26 other checks. Both misses come from the ECO
+stage, and commits cff2ab2 and 441bc76 change it; the ECO block that they
+build (run R25, ``runs/r25_eco_rounds.rst``) has not been judged. R15's
+``make signoff`` ended in SIGNOFF FAIL (``runs/r15_make_signoff.rst``), and
+R20's block met every timing item but missed the slew limit on two pins
+(``runs/r20_make_signoff.rst``). The README's results table lists what has
+been measured and by which run.

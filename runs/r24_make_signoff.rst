@@ -1,5 +1,5 @@
 R24 Whole ``make signoff`` with the pass schedule, and the ECO block
-===================================================================
+====================================================================
 
 1. Run
 ------
@@ -116,15 +116,15 @@ on 14 threads under jemalloc; ORFS's own ``route`` target then found
 ``5_2_route.odb`` newer than the global route and went on from it to the
 fill cells. Each pass, from the script's and the router's lines:
 
-======  ==========================  ==========  ==========  =============
-Pass    Entry                       Violations  Elapsed     Router's peak
-                                    after it                so far (MB)
-======  ==========================  ==========  ==========  =============
-0       ``7 0 3 8 0 8 0.95 1 1``    35,310      55 min 22   23,502
-1       ``7 -2 8 8 32 16 0.95 0 0`` 274         62 min 43   24,251
-2       ``7 -5 8 8 32 16 0.95 0 0`` 1           13 min 46   24,251
-3       ``5 -1 8 16 64 32 0.95 0 0`` 0          0 min 46    24,251
-======  ==========================  ==========  ==========  =============
+======  ============================  ==========  ==========  =============
+Pass    Entry                         Violations  Elapsed     Router's peak
+                                      after it                so far (MB)
+======  ============================  ==========  ==========  =============
+0       ``7 0 3 8 0 8 0.95 1 1``      35,310      55 min 22   23,502
+1       ``7 -2 8 8 32 16 0.95 0 0``   274         62 min 43   24,251
+2       ``7 -5 8 8 32 16 0.95 0 0``   1           13 min 46   24,251
+3       ``5 -1 8 16 64 32 0.95 0 0``  0           0 min 46    24,251
+======  ============================  ==========  ==========  =============
 
 The passes ran from 17:17:32 to 19:30:12, 2 h 12 min 40 s, and the
 route stage from 17:08 to 19:31 (its log has no ``Elapsed time`` line,

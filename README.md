@@ -12,35 +12,39 @@ through the block in exactly two register stages.
 
 The block is not signed off, and release 1.0 has not been made.
 
-- Run R24 (`runs/r24_make_signoff.rst`), a `make signoff NUM_CORES=12 BLOCK_RUN=R24` from a
-  clean checkout of commit bd24e6f, built the final block with the new route schedule inside
-  the route stage: four passes (35,310, 274, 1 and 0 violations) in 2 h 12 min at a 24.7 GB
-  peak, with no antenna violation. Sign-off's `slack` and `electrical` checks alone on that
-  block passed setup in both modes at every corner (+11.42 ps) and every slew item, so R20's
-  slew miss is gone, but hold fails on one scan path into lane 1's result buffer, -23.6 ps at
-  FF and -8.9 ps at TT, on 7 endpoints at FF, in `func` and `shift`. The cause is the order
-  in `grt_post.tcl`: its last repair, a slew repair at a 35% margin, inserted 179 buffers
-  after the last timing repair (section 3 of the record).
-- From commit bb4efc0 sign-off judges the ECO block (variant `eco`), which `make signoff` now
-  builds from the final block. The ECO on R24's final block raised hold from -23.62 to
-  +7.01 ps in the flow's view (108 hold buffers, 5 threshold swaps, 110 cells added, 5
-  resized, none moved, 407 nets to route) and kept setup at +11.42 ps; the pass-through
-  inputs went from +6.62 to +7.42 ps at FF.
-- The ECO's detailed route connected its 720 nets (407 changed, 313 freed around the new
-  cells, every other net held) with no violation in 18 min 35 s at a 22.4 GB peak, and their
-  wires went back into the ECO block with no net left without wires and no antenna violation.
-  The ECO block's final report (extracted) has +11.63 ps of setup, +1.76 ps of hold and no
-  slew, capacitance, setup or hold violation. Sign-off has not judged it yet.
-- The last whole sign-off that reached its verdict is still run R15's (`runs/r15_make_signoff.rst`,
-  SIGNOFF FAIL with 27 checks passing, and a second `signoff run --record` with its misses on
-  pending rows that wrote `runs/signoff.csv`). R20 (`runs/r20_make_signoff.rst`) met every
-  timing item of sign-off on its final block and missed only the slew limit on two pins
-  (326.5 ps against 320 at SS), but its sign-off had not ended when it was recorded. R22 and
-  R23 (`runs/r22_r23_route.rst`) led to the route schedule that R24 used.
+- Sign-off judged the ECO block of run R24 (`R24+ECO`, the final block of `make signoff` at commit
+  bd24e6f with the ECO of commit bb4efc0), with `signoff run ... -D variant=eco --record` at
+  commit 8657e27 on R24's `build/` (section 8 of `runs/r24_make_signoff.rst`). That run was
+  stopped after 2 h 15 min, before its `routing` and `timing` checks had reported, so it wrote
+  no verdict and no `runs/signoff.csv`. Of the 29 checks that reported, it failed two, passed
+  26 and had nothing to judge in one (`antenna`: the kit has no antenna rules), and every own
+  check passed beside it:
+  - `slack`: hold -1.0 ps at FF on one endpoint, in `func` and `shift` (lane 1's `result_valid`
+    into `high_part[76]/SI`). Setup passed in both modes at every corner.
+  - `drc`: 23 corner-spacing markers (M2.S.6 8, M3.S.6 15) in the 98 of the die's 486 windows
+    that the deck ran on, every one beside a net that the ECO routed; R24's final block passes
+    the same windows.
+- Both misses are traced to the ECO stage:
+  - In the scratch design of the ECO's route the held nets are special nets, and the router
+    leaves out its corner-spacing and end-of-line rules between them and a new wire. From
+    commit cff2ab2 each round of the ECO's route ends with the router's own check of the wired
+    block, on the 20 um tiles that the round's wires touch, and both nets of each violation
+    there are routed again in the next round, at most three rounds.
+  - The resizer's hold repair times with its own estimates of every net. It ended at +7.01 ps,
+    while the same database read with R24's extraction has the missed path at -1.58 ps, a path
+    that the ECO did not change. From commit 441bc76 the ECO reads the extraction again after
+    the repair and buffers each endpoint still under its 7 ps margin in that view: on R24's
+    block one endpoint, -1.58 to +7.01 ps.
+- A new ECO block with both changes is being built on R24's final block (run R25,
+  `runs/r25_eco_rounds.rst`) and has not been judged.
+- R24's own figures stand: the route stage's pass schedule reached 0 violations in four passes
+  (2 h 12 min, 24.7 GB), and its final block passes setup and every slew item at sign-off.
+  R20's slew miss is gone.
 
 A whole `make signoff` took 4 h 37 min in R15; R24's flow to the final block took 4 h 49 min on
-a machine on which every stage ran 1.3 to 1.9 times as long as in R20, and the ECO, the views
-and one sign-off run with `--record` (about one hour in R20) come after it.
+a machine on which every stage ran 1.3 to 1.9 times as long as in R20, and the ECO (53 min), the
+views (7 min) and one sign-off run with `--record` come after it. The sign-off run on R24's ECO
+block had not ended after 2 h 15 min, against about one hour in R20.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
@@ -52,46 +56,50 @@ the tree (R15, section 2).
 ## Targets and results
 
 Each figure names the run that made it. Run records are in `runs/` and the run table in
-`runs/run_table.rst`. Rows that name R20 come from `make signoff` of commit 20dcf39 (run
-R20) on its final block with its extracted parasitics, from the sign-off checks and own checks
-that had ended when this README was written. Rows that name R24 come from `make signoff` of
-commit bd24e6f (run R24) and the ECO on its final block at commit bb4efc0. Those marked "final
-block" are sign-off's `slack` and `electrical` checks alone on R24's final block (`signoff run
-signoff/yuv_sampler.toml -D variant=base --only slack,electrical`, SIGNOFF FAIL on hold), the
-others the flow's own reports. The others are R15's (`make signoff` of commit d970efd), whose
-sign-off ran whole.
+`runs/run_table.rst`. Rows marked "R24+ECO sign-off" come from `signoff run
+signoff/yuv_sampler.toml -D variant=eco --record` at commit 8657e27 on the ECO block of run
+R24 (R24's final block from `make signoff` of commit bd24e6f, with the ECO of commit bb4efc0),
+a run that was stopped before its `routing` and `timing` checks reported (section 8 of
+`runs/r24_make_signoff.rst`). Rows marked "R24+ECO" come from the own checks of `make
+signoff-checks` on that block at the same commit, and rows marked "R24" from R24's flow. Rows
+that name R20 come from `make signoff` of commit 20dcf39, and the others from R15's (`make
+signoff` of commit d970efd), whose sign-off ran whole.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Probe rate, full load (`probe_rate_pct`) | at least 95 | 100 | R15, bench `workload_full` |
 | Isotropic quad (`iso_quad_cycles`) | at most 3.0 | 2.66 | R15, bench `iso_quads` |
-| Bench runs on RTL | all pass | 16 of 16 items | R15 |
+| Bench runs on RTL | all pass | 16 of 16 items | R24+ECO sign-off (R15: the same) |
 | Design faults caught (`[[fault]]`) | all | 7 of 7 | R15 |
-| Line and branch coverage | 90% | 100% and 100% | R15 |
-| Mutants caught | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R15 |
+| Line and branch coverage | 90% | pass, 3 of 3 items (R15: 100% and 100%) | R24+ECO sign-off; its percentages were not kept, since the run was stopped before its report |
+| Mutants caught | 85% and 70% | 30 of 30 and 20 of 20 (one more control mutant equivalent) | R24+ECO sign-off (R15: the same) |
 | Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes in R20) | R20 and R24 synthesis |
 | Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R15 |
-| Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner on R24's final block, +11.42 ps (R20: pass, R15: -16.5 ps at SS) | R24, final block |
-| Hold, sign-off, `func` | no violation | R24's final block: -23.6 ps at FF and -8.9 ps at TT on one scan path into lane 1's result buffer, 7 endpoints at FF; the ECO block (+7.01 ps in the flow's view) is not yet judged (open); R20: pass | R24, final block |
-| Hold, sign-off, `shift` | no violation | R24's final block: the same path, -23.6 ps at FF and -8.9 ps at TT (open, as above); R20: pass | R24, final block |
-| Data slew, sign-off | 320 ps | pass on R24's final block (R20: 326.5 ps on two pins, a hold buffer and its load) | R24, final block |
+| Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner (the ECO block's final report: +11.63 ps; R24's final block at sign-off: +11.42 ps) | R24+ECO sign-off |
+| Hold, sign-off, `func` | no violation | -1.0 ps at FF on one endpoint of 45,140, lane 1's `result_valid` into `high_part[76]/SI` (open; R24's final block: -23.6 ps on 7 endpoints) | R24+ECO sign-off |
+| Hold, sign-off, `shift` | no violation | -1.0 ps at FF, the same endpoint (open) | R24+ECO sign-off |
+| Data slew, sign-off | 320 ps | pass, `electrical` 13 of 13 items (R20: 326.5 ps on two pins) | R24+ECO sign-off |
 | Input buffers at the ports | every input | pass | R20 |
-| Static IR drop, sign-off | 3% | 2.21% (15.5 mV), worst rail | R15 |
-| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass (33.7 ps, 30.3 ps) | R15 |
-| DRC, LVS, routing, grid, macros, placement, corners | pass | pass | R15 |
-| Crossings, structure, equivalence, RTL, gate-level bench, power | pass | pass | R15 |
+| Static IR drop, sign-off | 3% | 2.12% (14.9 mV) on VSS at `sram_clkbuf_5`, 2.04% (14.3 mV) on VDD | R24+ECO sign-off |
+| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass, `clocks` 16 of 16 items (R15: 33.7 ps, 30.3 ps) | R24+ECO sign-off |
+| DRC | pass | 23 corner-spacing markers, M2.S.6 8 and M3.S.6 15, each beside a net that the ECO routed, in the 98 of 486 windows drawn (open; R24's final block passes the same windows) | R24+ECO sign-off |
+| LVS, grid, macros, placement, corners, frozen | pass | pass | R24+ECO sign-off |
+| Routing (`routing`) | pass | not judged: the run was stopped during the check; its tile reports held 72 router violations beside the ECO's nets (open) | R24+ECO sign-off |
+| Crossings, structure, equivalence, RTL, gate-level bench, power, SDC, exceptions | pass | pass | R24+ECO sign-off |
+| Full timing audit (`timing`) | pass | not judged: the run was stopped before it reported | R24+ECO sign-off |
 | Detailed routing | no violation | 0 after 4 passes of the schedule, 2 h 12 min (R20: 8 stock passes, 3 h 30 min) | R24 |
 | Detailed-route memory | under 40 GB | 24.7 GB resident, no swap, 14 threads, 1.14 um gcells (R20: 33.1 GB) | R24 |
 | ECO hold on the pass-through inputs, FF | at least +5 ps | +6.62 ps before and +7.42 ps after the ECO's edits on R24's final block in the flow's view (worst hold -23.62 to +7.01 ps); the ECO block is not yet judged by sign-off (open) | R24 |
-| Utilization (`check_floorplan.py`) | 50 to 70% | 58.4% routed, 16 of 16 chains | R20 |
-| SLVT share (`netlist_shares.py`) | at most 28% | 0.73% | R20 |
-| Gated flops (`netlist_shares.py`) | at least 90% | 97.64% | R20 |
-| Four-state reset simulation | no unknown output | pass | R20 |
-| Scan shift simulation, 16 chains | all pass | all pass | R20, `scripts/scan_shift.py` |
-| Idle over full standard-cell power | at most 15% | 14.5% | R15, extracted, TT |
-| Partial over full standard-cell power | at most 40% | 38.6% | R15, extracted, TT |
-| Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 30.2 ps at SS (clk) | R15 |
-| Views against the block (`check_views.py`) | pass | pass | R15's views, after the fix of commit 8ba2a42 |
+| Utilization (`check_floorplan.py`) | 50 to 70% | 58.5% routed, 16 of 16 chains | R24+ECO |
+| SLVT share (`netlist_shares.py`) | at most 28% | 0.74% | R24+ECO |
+| Gated flops (`netlist_shares.py`) | at least 90% | 97.64% | R24+ECO |
+| Four-state reset simulation | no unknown output | pass | R24+ECO |
+| Scan shift simulation, 16 chains | all pass | all pass | R24+ECO, `scripts/scan_shift.py` |
+| Idle over full standard-cell power | at most 15% | 14.7% | R24+ECO, `load_power.py`, extracted, TT |
+| Partial over full standard-cell power | at most 40% | 38.8% | R24+ECO, `load_power.py`, extracted, TT |
+| Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 31.1 ps at SS (clk, north edge) | R24+ECO |
+| Views against the block (`check_views.py`) | pass | pass; outputs at most 3.56 ps early and 37.81 ps late at SS (limits 8 and 40), 4.75 and 18.14 ps at FF (8 and 20) | R24+ECO views |
+| Views equal to the build (`rebuilt`) | pass | pass, 3 of 3 items | R24+ECO sign-off |
 
 In R15's `make signoff` the views check failed because `check_views.py` found no constant
 outputs once the shared settings had moved to `signoff/yuv_sampler.common.toml`. The script
@@ -105,13 +113,18 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- The ECO block of R24 has not been judged by sign-off, and only sign-off's `slack` and
-  `electrical` checks have run on R24's final block. The ECO block's views are committed under
-  `views/` (header `R24+ECO`, commit bb4efc0). The next step is `make signoff-checks
-  SIGNOFF_ARGS="--release --record"` on R24's `build/`, and `runs/signoff.csv` committed.
-  `runs/signoff.csv` is still R15's.
-- The slew miss of R20 is gone: sign-off's `electrical` check passes every slew item on R24's
-  final block, and its `signoff/pending` row is removed, since nothing fails under it.
+- Hold at sign-off: -1.0 ps at FF on one endpoint of R24's ECO block. The ECO's hold repair in
+  the extraction's view (commit 441bc76) is in the new ECO block of run R25, which sign-off has
+  not judged.
+- DRC at sign-off: 23 corner-spacing markers beside the ECO's wires on R24's ECO block, and 72
+  router violations beside them in the `routing` check's tile reports. The ECO route's rounds
+  with the router's own check (commit cff2ab2) are in R25's ECO block, not yet judged.
+- No whole sign-off run has ended on an ECO block, so `runs/signoff.csv` is still R15's, the
+  power table (`doc/power_loads.rst`) is R15's, and `signoff run --release` has not run. The
+  power table needs a sign-off run's `report.json` (`make power-table SIGNOFF_RUN=...`).
+- The sign-off run itself is long on this block: on R24's ECO block it had not ended after
+  2 h 15 min (about 1 h in R20), with `routing` the check still running, so the record run, a
+  release run and the power table do not fit one working session after an ECO.
 - `grt_post.tcl` ends with a slew repair and no timing repair after it. In R24 that left the
   flow's view of the global-route block at -17.50 ps of setup (on `scan_en` paths that
   sign-off's modes do not time at the `clk` period) and -11.31 ps of hold, and the final block
@@ -119,10 +132,10 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
   +20.09 and +10.00 ps back on R24's global route, in a study outside the flow (section 3 of
   `runs/r24_make_signoff.rst`); the flow keeps its order while R24's block is the one judged.
 - With the route schedule a whole `make signoff` takes about 4 h 49 min to the final block on
-  a machine as slow as R24's, plus the ECO, the views and the sign-off, so the record run
-  after the views are committed still does not fit the same working session.
-- The views, power table and integration notes of a signed-off block (hand-off) wait for that
-  block.
+  a machine as slow as R24's, plus the ECO, the views and the sign-off, so it does not fit one
+  working session.
+- CI took 20 min 6 s in a trial run beside an ECO run (under "Using the repository"); the
+  landing's own CI time is not yet known.
 - Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
@@ -142,11 +155,14 @@ Beside the flow run the model's tests, the bench, coverage and mutants
 (`signoff run --only lock,design,bench,coverage,mutants`) and the floorplan check's planted bad
 case. The flow takes 8 threads and `signoff` 7 jobs (`CI_FLOW_CORES`, `CI_SIGNOFF_JOBS`). Each
 part's log is printed whole when the part ends and kept in `build/ci/`, and `make ci` fails if
-any part fails or does not run. The CI of the landing at commit 43ba085 passed in 1,788 s
-(29.8 minutes). Two runs of `.ci/run` in a clone of commit c09c97f, with an empty `HOME` and beside
-a whole flow run (R22), took 34.5 minutes with the placement modes on and 26.6 with them off (the
-change above): global placement took 15 min 7 s and 6 min 10 s, and the bench chain 3.4 and 3.5
-minutes. How long CI takes alone, after this change, was not measured; the requirements aim at 20.
+any part fails or does not run. CI's flow variant also sets `SKIP_REPORT_METRICS`, so that no
+stage writes ORFS's timing reports, which nothing in CI reads. A run of `.ci/run` in a clean
+clone of commit 441bc76 with an empty `HOME`, beside an ECO run on 4 to 8 threads, took 20 min
+6 s: the flow 16.4 min (floorplan 89 s and global placement 128 s, against 258 s and 369 s in a
+trial at commit c09c97f without the setting), the bench chain 3.9 min and the early run
+3.6 min, with the same floorplan and placement databases as that trial (the stage logs' hashes
+32e1bdec and c9b5623c). The CI of the landing at commit bd24e6f took 1,584 s (26.4 min), and
+the requirements aim at 20.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
 building on the last, and `make eco` then runs the scripted ECO on the final block (variant
