@@ -386,13 +386,14 @@ that the ECO routed.
 10. What is open
 ----------------
 
-- The ECO block's whole sign-off with ``--record``, and the own checks on
-  it. Since commit 860e362 every flow
-  target first gives the checkout's files their last commit's time
-  (``make source-dates``), so a later checkout with this ``build/`` runs
-  ``make eco`` from the ECO's own stamp without redoing the flow, and
-  ``make views FINAL_BLOCK=build/flow/results/asap7/yuv_sampler/eco``
-  writes the views without any flow stage.
+- A whole sign-off of an ECO block: the run of section 8 was stopped
+  before ``routing`` and ``timing`` reported, so no verdict and no
+  ``runs/signoff.csv`` came from it. Its own checks all passed. ``make
+  source-dates`` was tried on a kept build for the first time in R25
+  (``runs/r25_eco_rounds.rst``): every flow stage through R24's final block
+  was found up to date, and only the ECO ran.
+- The hold miss and the DRC markers of the ECO block (section 8), which
+  R25 takes up.
 - ``grt_post.tcl``'s order (section 3): a timing repair after its last
   slew repair restored the flow's view on R24's global route, but the
   flow keeps the order of R24's run while R24's block is the one judged.

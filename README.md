@@ -35,8 +35,17 @@ The block is not signed off, and release 1.0 has not been made.
     that the ECO did not change. From commit 441bc76 the ECO reads the extraction again after
     the repair and buffers each endpoint still under its 7 ps margin in that view: on R24's
     block one endpoint, -1.58 to +7.01 ps.
-- A new ECO block with both changes is being built on R24's final block (run R25,
-  `runs/r25_eco_rounds.rst`) and has not been judged.
+- Run R25 (`runs/r25_eco_rounds.rst`) built the ECO block with both changes on R24's final
+  block. The extraction's view needed one buffer more than the resizer's (lane 1's
+  `high_part[76]/SI`, -1.58 to +7.01 ps), but the route rounds did not converge: the router's
+  check found 113, 70 and 65 violations beside the nets of rounds 1 to 3 (728, 169 and 87
+  nets), because each round routes against held special nets again. Sign-off has not judged
+  R25's block.
+- The next step is at the cause: a timing repair after `grt_post.tcl`'s last slew repair, which
+  gave R24's global-route block +20.09 ps of setup and +10.00 ps of hold back in a study, so
+  that the detailed route itself routes every repair and the ECO has nothing left to do. That
+  needs a whole `make signoff` (about 5.5 hours on this machine), and the ECO stage must pass a
+  block without edits through, which it does not yet do.
 - R24's own figures stand: the route stage's pass schedule reached 0 violations in four passes
   (2 h 12 min, 24.7 GB), and its final block passes setup and every slew item at sign-off.
   R20's slew miss is gone.
@@ -118,7 +127,8 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
   not judged.
 - DRC at sign-off: 23 corner-spacing markers beside the ECO's wires on R24's ECO block, and 72
   router violations beside them in the `routing` check's tile reports. The ECO route's rounds
-  with the router's own check (commit cff2ab2) are in R25's ECO block, not yet judged.
+  with the router's own check (commit cff2ab2) left 65 router violations beside the wires of
+  R25's last round, which sign-off has not judged.
 - No whole sign-off run has ended on an ECO block, so `runs/signoff.csv` is still R15's, the
   power table (`doc/power_loads.rst`) is R15's, and `signoff run --release` has not run. The
   power table needs a sign-off run's `report.json` (`make power-table SIGNOFF_RUN=...`).
