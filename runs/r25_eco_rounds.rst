@@ -116,7 +116,33 @@ after them found no violation::
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.
 
-4. Reading
+4. Final report and sign-off's slack check
+------------------------------------------
+
+The ECO block's final report (``6_finish.rpt`` of variant ``eco``,
+extracted)::
+
+    worst slack max 10.95
+    clk period_min = 878.05 fmax = 1138.88
+    max slew violation count 0
+    max cap violation count 0
+    setup violation count 0
+    hold violation count 0
+
+with the worst hold path at +3.33 ps (fast corner, into lane 0's luma
+SRAM). The stage ended at 02:14 (2 h 16 min), and ``6_final.origin`` reads
+``R24+ECO 441bc76``. ``signoff run signoff/yuv_sampler.toml -D variant=eco
+-j 12 --only slack`` on it, from 02:14 to 02:31::
+
+    PASS  slack        42 of 42 items passed, 837 s
+    figures: period_ns=0.889 setup_slack_ns=0.010948 hold_slack_ns=0.006164
+
+So sign-off reads +10.95 ps of setup and +6.16 ps of hold over every
+corner and both modes, where R24's ECO block read -1.0 ps of hold: the
+extraction's view in the ECO closed the hold miss. No other check has run
+on this block, and the views under ``views/`` are still R24's ECO block's.
+
+5. Reading
 ----------
 
 - Routing the ECO's nets against held special nets cannot give a clean
@@ -124,12 +150,13 @@ after them found no violation::
   spot. A round that frees more of the neighbourhood (every net with a
   shape near a violation, not only the two that it names) would bring the
   count down faster, but not to zero for certain.
-- The ECO is needed only because the final block misses hold after the
-  route. R24's study (section 3 of ``runs/r24_make_signoff.rst``) gave the
+- The ECO is needed because the final block misses hold after the route.
+  R24's study (section 3 of ``runs/r24_make_signoff.rst``) gave the
   global-route block +20.09 ps of setup and +10.00 ps of hold back with a
-  timing repair after ``grt_post.tcl``'s last slew repair. With that order
-  the detailed route itself, which ended at 0 violations in R24, would
-  route every repair, and the ECO would have nothing left to do. That is a
-  whole ``make signoff`` of about 5.5 hours, and the ECO stage must then
-  pass a block with no edit through without routing (``eco_route_export``
-  stops today when no net is left to route).
+  timing repair after ``grt_post.tcl``'s last slew repair, and -0.99 ps of
+  hold once a second slew repair and legalisation followed. With that order
+  the detailed route would route most repairs itself and leave the ECO a
+  few endpoints; it is a whole ``make signoff`` of about 5.5 hours, and the
+  ECO stage must then also pass a block with no edit through without
+  routing (``eco_route_export.tcl`` stops today when no net is left to
+  route).

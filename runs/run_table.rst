@@ -73,4 +73,5 @@ its ``slack`` check at FF, and the DRC column its corner-spacing markers in the 
 (``r24_make_signoff.rst``, section 8). (14) The ECO of commit 441bc76 on R24's final block,
 with hold in the extraction's view and the route in three rounds: the ECO block's final report
 (extracted), and its DRC column the violations that the router's own check found beside the
-wires of the last round (``r25_eco_rounds.rst``).
+wires of the last round; sign-off's ``slack`` check alone on that block read +10.95 ps of setup
+and +6.16 ps of hold (``r25_eco_rounds.rst``).

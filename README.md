@@ -39,13 +39,16 @@ The block is not signed off, and release 1.0 has not been made.
   block. The extraction's view needed one buffer more than the resizer's (lane 1's
   `high_part[76]/SI`, -1.58 to +7.01 ps), but the route rounds did not converge: the router's
   check found 113, 70 and 65 violations beside the nets of rounds 1 to 3 (728, 169 and 87
-  nets), because each round routes against held special nets again. Sign-off has not judged
-  R25's block.
-- The next step is at the cause: a timing repair after `grt_post.tcl`'s last slew repair, which
-  gave R24's global-route block +20.09 ps of setup and +10.00 ps of hold back in a study, so
-  that the detailed route itself routes every repair and the ECO has nothing left to do. That
-  needs a whole `make signoff` (about 5.5 hours on this machine), and the ECO stage must pass a
-  block without edits through, which it does not yet do.
+  nets), because each round routes against held special nets again. Sign-off's `slack` check
+  alone on R25's block passed all 42 items, with +10.95 ps of setup and +6.16 ps of hold; no
+  other check has run on it.
+- Two ways on are open. A timing repair after `grt_post.tcl`'s last slew repair gave R24's
+  global-route block +20.09 ps of setup and +10.00 ps of hold in a study, and -0.99 ps of hold
+  once a second slew repair and legalisation followed, so it would leave the ECO a few
+  endpoints rather than 108; that needs a whole `make signoff` of about 5.5 hours. The ECO's
+  later rounds could also free every net with a shape near a violation, not only the two that
+  it names, so that the router applies its rules to the whole neighbourhood. Neither is tried
+  yet.
 - R24's own figures stand: the route stage's pass schedule reached 0 violations in four passes
   (2 h 12 min, 24.7 GB), and its final block passes setup and every slew item at sign-off.
   R20's slew miss is gone.
@@ -85,8 +88,7 @@ signoff` of commit d970efd), whose sign-off ran whole.
 | Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes in R20) | R20 and R24 synthesis |
 | Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R15 |
 | Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner (the ECO block's final report: +11.63 ps; R24's final block at sign-off: +11.42 ps) | R24+ECO sign-off |
-| Hold, sign-off, `func` | no violation | -1.0 ps at FF on one endpoint of 45,140, lane 1's `result_valid` into `high_part[76]/SI` (open; R24's final block: -23.6 ps on 7 endpoints) | R24+ECO sign-off |
-| Hold, sign-off, `shift` | no violation | -1.0 ps at FF, the same endpoint (open) | R24+ECO sign-off |
+| Hold, sign-off, `func` and `shift` | no violation | pass, +6.16 ps worst over the corners and modes, `slack` 42 of 42 items, with `--only slack` on R25's ECO block (R24's ECO block: -1.0 ps at FF on one endpoint of 45,140, lane 1's `result_valid` into `high_part[76]/SI`; R24's final block: -23.6 ps on 7 endpoints) | R25, `signoff run --only slack` |
 | Data slew, sign-off | 320 ps | pass, `electrical` 13 of 13 items (R20: 326.5 ps on two pins) | R24+ECO sign-off |
 | Input buffers at the ports | every input | pass | R20 |
 | Static IR drop, sign-off | 3% | 2.12% (14.9 mV) on VSS at `sram_clkbuf_5`, 2.04% (14.3 mV) on VDD | R24+ECO sign-off |
@@ -122,9 +124,9 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- Hold at sign-off: -1.0 ps at FF on one endpoint of R24's ECO block. The ECO's hold repair in
-  the extraction's view (commit 441bc76) is in the new ECO block of run R25, which sign-off has
-  not judged.
+- Hold at sign-off: -1.0 ps at FF on one endpoint of R24's ECO block. With the ECO's hold repair
+  in the extraction's view (commit 441bc76), sign-off's `slack` check alone passed on R25's ECO
+  block (+6.16 ps); its other checks have not run.
 - DRC at sign-off: 23 corner-spacing markers beside the ECO's wires on R24's ECO block, and 72
   router violations beside them in the `routing` check's tile reports. The ECO route's rounds
   with the router's own check (commit cff2ab2) left 65 router violations beside the wires of
