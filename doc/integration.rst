@@ -375,8 +375,11 @@ before its ``routing`` and ``timing`` checks reported. It failed hold by
 1.0 ps at FF on one endpoint inside the block (lane 1's ``result_valid``
 into ``high_part[76]/SI``) and DRC on 23 corner-spacing markers beside the
 ECO's wires, and passed 26 other checks. Both misses come from the ECO
-stage, and commits cff2ab2 and 441bc76 change it; the ECO block that they
-build (run R25, ``runs/r25_eco_rounds.rst``) has not been judged. R15's
+stage, and commits cff2ab2 and 441bc76 change it. On the ECO block that
+they build (run R25, ``runs/r25_eco_rounds.rst``) sign-off's ``slack`` check
+alone passed (+10.95 ps setup, +6.16 ps hold), and the router's own check
+still found 65 violations beside the ECO's last wires; no other check has
+run on it. R15's
 ``make signoff`` ended in SIGNOFF FAIL (``runs/r15_make_signoff.rst``), and
 R20's block met every timing item but missed the slew limit on two pins
 (``runs/r20_make_signoff.rst``). The README's results table lists what has
