@@ -139,8 +139,17 @@ SRAM). The stage ended at 02:14 (2 h 16 min), and ``6_final.origin`` reads
 
 So sign-off reads +10.95 ps of setup and +6.16 ps of hold over every
 corner and both modes, where R24's ECO block read -1.0 ps of hold: the
-extraction's view in the ECO closed the hold miss. No other check has run
-on this block, and the views under ``views/`` are still R24's ECO block's.
+extraction's view in the ECO closed the hold miss. ``signoff run ... -D
+variant=eco -j 12 --only drc`` then ran from 02:32 to 02:47::
+
+    FAIL  drc          3 of 5 items passed, 895 s
+            fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (9.41, 57.11) in yuv_sampler, (16.91, 48.16) in yuv_sampler; stock blocks have none
+            fail rule/M3.S.6: 6 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (163.97, 143.08) in yuv_sampler, (165.01, 141.92) in yuv_sampler, (22.67, 70.30) in yuv_sampler and 3 more; stock blocks have none
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+
+8 markers in the same 98 windows where R24's ECO block had 23. No other
+check has run on this block, and the views under ``views/`` are still R24's
+ECO block's.
 
 5. Reading
 ----------

@@ -40,8 +40,9 @@ The block is not signed off, and release 1.0 has not been made.
   `high_part[76]/SI`, -1.58 to +7.01 ps), but the route rounds did not converge: the router's
   check found 113, 70 and 65 violations beside the nets of rounds 1 to 3 (728, 169 and 87
   nets), because each round routes against held special nets again. Sign-off's `slack` check
-  alone on R25's block passed all 42 items, with +10.95 ps of setup and +6.16 ps of hold; no
-  other check has run on it.
+  alone on R25's block passed all 42 items, with +10.95 ps of setup and +6.16 ps of hold, and
+  its `drc` check alone found 8 corner-spacing markers (M2.S.6 2, M3.S.6 6) in the same 98
+  windows where R24's ECO block had 23; no other check has run on it.
 - Two ways on are open. A timing repair after `grt_post.tcl`'s last slew repair gave R24's
   global-route block +20.09 ps of setup and +10.00 ps of hold in a study, and -0.99 ps of hold
   once a second slew repair and legalisation followed, so it would leave the ECO a few
@@ -93,7 +94,7 @@ signoff` of commit d970efd), whose sign-off ran whole.
 | Input buffers at the ports | every input | pass | R20 |
 | Static IR drop, sign-off | 3% | 2.12% (14.9 mV) on VSS at `sram_clkbuf_5`, 2.04% (14.3 mV) on VDD | R24+ECO sign-off |
 | Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass, `clocks` 16 of 16 items (R15: 33.7 ps, 30.3 ps) | R24+ECO sign-off |
-| DRC | pass | 23 corner-spacing markers, M2.S.6 8 and M3.S.6 15, each beside a net that the ECO routed, in the 98 of 486 windows drawn (open; R24's final block passes the same windows) | R24+ECO sign-off |
+| DRC | pass | R25: 8 corner-spacing markers (M2.S.6 2, M3.S.6 6) with `--only drc`; R24+ECO: 23 (M2.S.6 8, M3.S.6 15), each beside a net that the ECO routed, in the same 98 of 486 windows (open; R24's final block passes them) | R25 and R24+ECO sign-off |
 | LVS, grid, macros, placement, corners, frozen | pass | pass | R24+ECO sign-off |
 | Routing (`routing`) | pass | not judged: the run was stopped during the check; its tile reports held 72 router violations beside the ECO's nets (open) | R24+ECO sign-off |
 | Crossings, structure, equivalence, RTL, gate-level bench, power, SDC, exceptions | pass | pass | R24+ECO sign-off |
@@ -130,7 +131,7 @@ typical-only model with a 10% derate, so every slack is an estimate in that resp
 - DRC at sign-off: 23 corner-spacing markers beside the ECO's wires on R24's ECO block, and 72
   router violations beside them in the `routing` check's tile reports. The ECO route's rounds
   with the router's own check (commit cff2ab2) left 65 router violations beside the wires of
-  R25's last round, which sign-off has not judged.
+  R25's last round, and sign-off's `drc` check found 8 markers on R25's block.
 - No whole sign-off run has ended on an ECO block, so `runs/signoff.csv` is still R15's, the
   power table (`doc/power_loads.rst`) is R15's, and `signoff run --release` has not run. The
   power table needs a sign-off run's `report.json` (`make power-table SIGNOFF_RUN=...`).
