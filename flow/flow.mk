@@ -167,10 +167,15 @@ final: route
 # the ECO block (eco_def.py wires, eco_route.tcl). The router reroutes every
 # regular net that it reads, so routing the block itself would redo it all.
 #
-# The router leaves out its corner-spacing and end-of-line rules between a
-# new wire and a held special net, and R24's ECO block had 23 M2 and M3
-# corner-spacing markers at sign-off, each beside a net that the ECO routed.
-# So each round ends with the router's own check of the wired block itself
+# Against a held special net the router keeps its plain spacing but not the
+# corner spacing that M2 and M3 add on top of it: R24's ECO block had 23 M2
+# and M3 corner-spacing markers at sign-off, each beside a net that the ECO
+# routed, and in R25 the router's own check of the scratch design found none
+# of the 23 violations that it found in the same tile of the wired block.
+# So eco_def.py hold sets a 2 nm guard diagonally outside each convex corner
+# of the held shapes on M2 and M3 near the nets to route: kept at plain
+# spacing from the guard, a new wire keeps corner spacing from the corner.
+# Each round ends with the router's own check of the wired block itself
 # (eco_drc.tcl, on the tiles of ECO_DRC_TILE that the round's wires touch,
 # in ECO_DRC_JOBS sessions side by side), and every net of a violation
 # beside the round's wires is routed again in the next round (eco_def.py
@@ -188,7 +193,7 @@ ECO_DRC_TILE      ?= 20000
 ECO_DRC_JOBS      ?= 4
 ECO_ROUNDS_FILE   := $(ECO_RESULTS)/5_6_eco_rounds.txt
 
-.PHONY: eco-round
+.PHONY: eco-round eco-route
 
 eco: final
 	if [ ! -f $(ECO_STAMP) ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_STAMP) ]; then \
@@ -198,29 +203,39 @@ eco: final
 	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_input.sdc && \
 	    cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/5_4_eco_input.spef && \
 	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	    input=5_4_eco.odb; cells=$(ECO_RESULTS)/5_4_eco_cells.txt; round=1; \
-	    while :; do \
-	        $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUTE_INPUT=$$input \
-	            ECO_ROUTE_CELLS=$$cells || exit 1; \
-	        again=$$(grep -c . $(ECO_RESULTS)/5_6_eco_again_r$$round.txt); \
-	        echo "round $$round: routed $$(grep -c . $(ECO_RESULTS)/5_5_eco_nets_r$$round.txt) nets, $$again nets in violations beside them" >> $(ECO_ROUNDS_FILE); \
-	        if [ "$$again" -eq 0 ]; then break; fi; \
-	        if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
-	            echo "after round $$round: $$again nets still in violations, left for sign-off" >> $(ECO_ROUNDS_FILE); \
-	            break; \
-	        fi; \
-	        $(ORFS_ECO) ECO_RETRY_NETS=$(ECO_RESULTS)/5_6_eco_again_r$$round.txt \
-	            RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_retry.tcl RUN_LOG_NAME_STEM=5_6_eco_retry_r$$round run || exit 1; \
-	        input=5_6_eco_retry.odb; cells=$(ECO_RESULTS)/5_6_eco_no_cells.txt; : > $$cells; \
-	        round=$$((round + 1)); \
-	    done && \
-	    cat $(ECO_ROUNDS_FILE) && \
-	    $(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill run && \
-	    $(ORFS_ECO) do-6_report do-gds && \
-	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	    echo "$(word 1,$(file < $(BLOCK_ORIGIN)))+ECO $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)" > $(ECO_ORIGIN) && \
+	    $(MAKE) --no-print-directory eco-route && \
 	    touch $(ECO_STAMP); \
 	fi
+
+# The ECO's route rounds, fill, final report and GDS, from the edits'
+# database 5_4_eco.odb as it stands. make eco runs it after the edits; run
+# alone, it restarts the ECO from the saved edits when only the route's
+# scripts have changed (eco_def.py, eco_route*.tcl, eco_drc.tcl,
+# eco_retry.tcl, eco_fill.tcl), which leave the edits as they are.
+eco-route:
+	test -f $(ECO_RESULTS)/5_4_eco.odb || { echo "eco-route: no $(ECO_RESULTS)/5_4_eco.odb: run make eco"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_ROUNDS_FILE)
+	input=5_4_eco.odb; cells=$(ECO_RESULTS)/5_4_eco_cells.txt; round=1; \
+	while :; do \
+	    $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUTE_INPUT=$$input \
+	        ECO_ROUTE_CELLS=$$cells || exit 1; \
+	    again=$$(grep -c . $(ECO_RESULTS)/5_6_eco_again_r$$round.txt); \
+	    echo "round $$round: routed $$(grep -c . $(ECO_RESULTS)/5_5_eco_nets_r$$round.txt) nets, $$again nets in violations beside them" >> $(ECO_ROUNDS_FILE); \
+	    if [ "$$again" -eq 0 ]; then break; fi; \
+	    if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	        echo "after round $$round: $$again nets still in violations, left for sign-off" >> $(ECO_ROUNDS_FILE); \
+	        break; \
+	    fi; \
+	    $(ORFS_ECO) ECO_RETRY_NETS=$(ECO_RESULTS)/5_6_eco_again_r$$round.txt \
+	        RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_retry.tcl RUN_LOG_NAME_STEM=5_6_eco_retry_r$$round run || exit 1; \
+	    input=5_6_eco_retry.odb; cells=$(ECO_RESULTS)/5_6_eco_no_cells.txt; : > $$cells; \
+	    round=$$((round + 1)); \
+	done
+	cat $(ECO_ROUNDS_FILE)
+	$(ORFS_ECO) RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_fill.tcl RUN_LOG_NAME_STEM=5_7_eco_fill run
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	echo "$(word 1,$(file < $(BLOCK_ORIGIN)))+ECO $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)" > $(ECO_ORIGIN)
 
 # One round of the ECO's detailed route (see eco above): the export of
 # ECO_ROUTE_INPUT, the scratch design and its route, the wires written
