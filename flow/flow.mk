@@ -172,9 +172,8 @@ final: route
 # and M3 corner-spacing markers at sign-off, each beside a net that the ECO
 # routed, and in R25 the router's own check of the scratch design found none
 # of the 23 violations that it found in the same tile of the wired block.
-# So eco_def.py hold sets a 2 nm guard diagonally outside each convex corner
-# of the held shapes on M2 and M3 near the nets to route: kept at plain
-# spacing from the guard, a new wire keeps corner spacing from the corner.
+# Guards of 2 nm outside each held corner (run R26) made the scratch route
+# stall at 205 violations, and were taken out again.
 # Each round ends with the router's own check of the wired block itself
 # (eco_drc.tcl, on the tiles of ECO_DRC_TILE that the round's wires touch,
 # in ECO_DRC_JOBS sessions side by side), and every net of a violation

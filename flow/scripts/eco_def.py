@@ -15,9 +15,7 @@ then written back into the ECO block.
          lists them, and NETS.guide holds their global routes from ALL.guide.
          OUT.def is ECO.def with those nets' wires taken off and every other
          routed net moved to SPECIALNETS, each segment, patch and via as a
-         shape of its own. Each held convex corner on a layer of
-         CORNER_GUARD near the nets' global routes gets a guard there (see
-         below).
+         shape of its own.
   wires  ROUTED.def NETS.txt OUT.tcl
          OUT.tcl replaces the wires of the nets named in NETS.txt with those
          that the scratch design's route gave them, in the block that is
@@ -36,22 +34,6 @@ then written back into the ECO block.
          routed), so both nets of such a violation are routed again, as
          regular nets, in the next round. A violation that names no net of
          this round lies in wires that the round did not draw, and is left.
-
-Corner guards. The router keeps its plain spacing from a held special net's
-shapes, but not the corner spacing that M2 and M3 add on top of it (0.020 um
-from a convex corner, against 0.018 um of spacing): in R25 the router's own
-check of the wired block found 104, 57 and 56 corner-spacing violations
-between a new wire and a held net after the three rounds, and no other kind
-between two nets. So in the scratch design each convex corner of a held
-net's shapes (wires, patches and via enclosures, merged per net and layer)
-on M2 or M3 gets a square of CORNER_GUARD on a side, set diagonally outside
-the corner and joined to it. Kept 0.018 um from that square, a new wire's
-corner lies at least 0.020 um from the held corner, whether the router
-measures the diagonal as a straight line or along the axes; where the new
-wire runs beside the held one, the square stands inside the end-of-line and
-corner windows that the rules forbid anyway. The guards exist only in the
-scratch design: only the routed nets' wires go back into the block. Only
-corners within GUARD_REACH of a global-route box of a net to route get one.
 
 Every routing statement must have one of the forms that OpenROAD's DEF
 writer uses (a segment, a via or a patch at one point); anything else stops
@@ -195,99 +177,6 @@ def hold_shapes(statements, widths, name):
     return rects, vias
 
 
-# Side of the corner guard, per layer, in DEF units: the layer's corner
-# spacing less its spacing (asap7_tech_1x_201209.lef: CORNERSPACING
-# CONVEXCORNER 0.02 and SPACING 0.018 on M2 and M3). The other layers' corner
-# rules gave no violation between two nets in R25's checks.
-CORNER_GUARD = {"M2": 2, "M3": 2}
-# Held corners within this distance of a global-route box of a net to route
-# get a guard: a gcell (570) and more.
-GUARD_REACH = 600
-
-
-def via_shapes(tech_lef):
-    """Metal rectangles of each technology via, in DEF units about its origin."""
-    vias = {}
-    name = None
-    layer = None
-    with open(tech_lef) as handle:
-        for line in handle:
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "VIA" and len(words) >= 2:
-                name, layer = words[1], None
-                vias[name] = []
-            elif name is not None and words[0] == "END" and len(words) >= 2 and words[1] == name:
-                name = None
-            elif name is not None and words[0] == "LAYER":
-                layer = words[1]
-            elif name is not None and words[0] == "RECT":
-                if layer is None or len(words) != 5:
-                    fail(f"{tech_lef}: via {name}: unparsed line: {line.strip()}")
-                xl, yl, xh, yh = (round(float(word) * 1000) for word in words[1:])
-                vias[name].append((layer, xl, yl, xh, yh))
-    if not vias:
-        fail(f"{tech_lef} defines no via")
-    return vias
-
-
-def read_guide_boxes(path):
-    """The global-route boxes of a guide file, grown by GUARD_REACH, in buckets."""
-    buckets = {}
-    count = 0
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) != 5:
-                continue
-            xl, yl, xh, yh = (int(word) for word in words[:4])
-            box = (xl - GUARD_REACH, yl - GUARD_REACH, xh + GUARD_REACH, yh + GUARD_REACH)
-            count += 1
-            for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
-                for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
-                    buckets.setdefault((bx, by), []).append(box)
-    if not count:
-        fail(f"{path} holds no global-route box")
-    return buckets
-
-
-def corner_guards(rects, vias, via_defs, near):
-    """Guard squares at the convex corners of one held net's merged shapes."""
-    shapes = {}
-    for layer, xl, yl, xh, yh in rects:
-        if layer in CORNER_GUARD:
-            shapes.setdefault(layer, []).append((xl, yl, xh, yh))
-    for _, x, y, name in vias:
-        if name not in via_defs:
-            fail(f"via {name} is not in the technology LEF")
-        for layer, xl, yl, xh, yh in via_defs[name]:
-            if layer in CORNER_GUARD:
-                shapes.setdefault(layer, []).append((x + xl, y + yl, x + xh, y + yh))
-    guards = []
-    for layer, boxes in shapes.items():
-        size = CORNER_GUARD[layer]
-        corners = set()
-        for xl, yl, xh, yh in boxes:
-            corners.update(((xl, yl), (xl, yh), (xh, yl), (xh, yh)))
-        for x, y in sorted(corners):
-            if not near(x, y):
-                continue
-            # Which of the four unit squares about the point the shapes cover.
-            covered = [(qx, qy) for qx in (1, -1) for qy in (1, -1)
-                       if any((xl <= x - 1 if qx < 0 else xl <= x) and
-                              (xh >= x + 1 if qx > 0 else xh >= x) and
-                              (yl <= y - 1 if qy < 0 else yl <= y) and
-                              (yh >= y + 1 if qy > 0 else yh >= y)
-                              for xl, yl, xh, yh in boxes)]
-            if len(covered) != 1:
-                continue
-            qx, qy = covered[0]
-            x2, y2 = x - qx * size, y - qy * size
-            guards.append((layer, min(x, x2), min(y, y2), max(x, x2), max(y, y2)))
-    return guards
-
-
 # How far from a changed cell's outline an unchanged net's wire on M1 or M2
 # is taken up again: twice the M2 pitch.
 PIN_REACH = 72
@@ -365,7 +254,6 @@ def hold(def_path, changed_path, cells_path, all_guides, tech_lef, out_path, net
     kept, held = [], []
     seen = set()
     freed = set()
-    via_defs = via_shapes(tech_lef)
     for entry in entries(lines, marks["NETS"], marks["END NETS"]):
         name, header, statements = split_entry(entry)
         if plain(name) in changed:
@@ -383,40 +271,18 @@ def hold(def_path, changed_path, cells_path, all_guides, tech_lef, out_path, net
                 continue
             pins = " ".join(re.findall(r"\(\s*\S+\s+\S+\s*\)", header.split("+")[0]))
             use = re.search(r"\+\s*USE\s+(\w+)", header)
-            held.append((name, pins, use.group(1) if use else "SIGNAL", rects, vias))
+            out = [f"    - {name} {pins} + USE {use.group(1) if use else 'SIGNAL'}"]
+            first = True
+            for layer, x, y, via in vias:
+                out.append(f"      {'+ ROUTED' if first else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
+                first = False
+            for layer, x1, y1, x2, y2 in rects:
+                out.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+            out[-1] += " ;"
+            held.append(out)
     missing = changed - seen
     if missing:
         fail(f"{len(missing)} changed nets are not in the DEF, first {sorted(missing)[0]}")
-
-    names = changed | freed
-    filter_guides(all_guides, names, nets_guide)
-    guide_buckets = read_guide_boxes(nets_guide)
-
-    def near(x, y):
-        for box in guide_buckets.get((x // BUCKET, y // BUCKET), ()):
-            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
-                return True
-        return False
-
-    guarded, guard_count = 0, 0
-    held_entries = []
-    for name, pins, use, rects, vias in held:
-        out = [f"    - {name} {pins} + USE {use}"]
-        first = True
-        for layer, x, y, via in vias:
-            out.append(f"      {'+ ROUTED' if first else 'NEW'} {layer} 0 ( {x} {y} ) {via}")
-            first = False
-        for layer, x1, y1, x2, y2 in rects:
-            out.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
-        guards = corner_guards(rects, vias, via_defs, near)
-        for layer, x1, y1, x2, y2 in guards:
-            out.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
-        if guards:
-            guarded += 1
-            guard_count += len(guards)
-        out[-1] += " ;"
-        held_entries.append(out)
-    held = held_entries
 
     special_count = re.match(r"SPECIALNETS\s+(\d+)", lines[marks["SPECIALNETS"]])
     specials = int(special_count.group(1)) + len(held)
@@ -432,12 +298,13 @@ def hold(def_path, changed_path, cells_path, all_guides, tech_lef, out_path, net
     out += lines[marks["END NETS"]:]
     with open(out_path, "w") as handle:
         handle.write("\n".join(out))
+    names = changed | freed
     with open(nets_path, "w") as handle:
         handle.write("\n".join(sorted(names)) + "\n")
+    filter_guides(all_guides, names, nets_guide)
     print(f"eco_def: {len(held)} nets held as special nets, {len(kept)} regular nets left; "
           f"to route: {len(changed)} changed nets and {len(freed)} whose wires lie within "
-          f"{PIN_REACH} of a changed cell on M1 or M2; {guard_count} corner guards on "
-          f"{guarded} held nets")
+          f"{PIN_REACH} of a changed cell on M1 or M2")
 
 
 def tcl_name(name):
