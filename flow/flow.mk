@@ -172,25 +172,29 @@ final: route
 # and M3 corner-spacing markers at sign-off, each beside a net that the ECO
 # routed, and in R25 the router's own check of the scratch design found none
 # of the 23 violations that it found in the same tile of the wired block.
-# Guards of 2 nm outside each held corner (run R26) made the scratch route
-# stall at 205 violations, and were taken out again.
-# Each round ends with the router's own check of the wired block itself
+# So each round ends with the router's own check of the wired block itself
 # (eco_drc.tcl, on the tiles of ECO_DRC_TILE that the round's wires touch,
-# in ECO_DRC_JOBS sessions side by side), and every net of a violation
-# beside the round's wires is routed again in the next round (eco_def.py
-# drc, eco_retry.tcl), at most ECO_ROUTE_ROUNDS rounds in all. A violation
-# left after the last round stays in the block for sign-off to judge, and
-# 5_6_eco_rounds.txt lists what each round routed and found.
+# in ECO_DRC_JOBS sessions side by side). Each net of the round that a
+# violation names is routed again in the next round (eco_def.py drc,
+# eco_retry.tcl), and the held net beside it keeps its wires and gets a
+# guard at the violated corner in every later scratch design (the sites in
+# 5_6_eco_sites.txt; see eco_def.py). R25 routed both nets of a violation
+# again, and its rounds left 113, 70 and 65 violations; guards at every held
+# corner near the new wires (R26) stalled the scratch route. At most
+# ECO_ROUTE_ROUNDS rounds run; a violation left after the last stays in the
+# block for sign-off to judge, and 5_6_eco_rounds.txt lists what each round
+# routed and found.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/eco
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 ECO_STAMP   := $(ECO_RESULTS)/5_4_eco.done
 ECO_ORIGIN  := $(ECO_RESULTS)/6_final.origin
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_ROUTE_THREADS ?= 8
-ECO_ROUTE_ROUNDS  ?= 3
+ECO_ROUTE_ROUNDS  ?= 5
 ECO_DRC_TILE      ?= 20000
 ECO_DRC_JOBS      ?= 4
 ECO_ROUNDS_FILE   := $(ECO_RESULTS)/5_6_eco_rounds.txt
+ECO_SITES         := $(ECO_RESULTS)/5_6_eco_sites.txt
 
 .PHONY: eco-round eco-route
 
@@ -214,12 +218,13 @@ eco: final
 eco-route:
 	test -f $(ECO_RESULTS)/5_4_eco.odb || { echo "eco-route: no $(ECO_RESULTS)/5_4_eco.odb: run make eco"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_ROUNDS_FILE)
+	: > $(ECO_SITES)
 	input=5_4_eco.odb; cells=$(ECO_RESULTS)/5_4_eco_cells.txt; round=1; \
 	while :; do \
 	    $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUTE_INPUT=$$input \
 	        ECO_ROUTE_CELLS=$$cells || exit 1; \
 	    again=$$(grep -c . $(ECO_RESULTS)/5_6_eco_again_r$$round.txt); \
-	    echo "round $$round: routed $$(grep -c . $(ECO_RESULTS)/5_5_eco_nets_r$$round.txt) nets, $$again nets in violations beside them" >> $(ECO_ROUNDS_FILE); \
+	    echo "round $$round: routed $$(grep -c . $(ECO_RESULTS)/5_5_eco_nets_r$$round.txt) nets, $$again nets to route again, $$(grep -c . $(ECO_SITES)) guard sites on held nets so far" >> $(ECO_ROUNDS_FILE); \
 	    if [ "$$again" -eq 0 ]; then break; fi; \
 	    if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
 	        echo "after round $$round: $$again nets still in violations, left for sign-off" >> $(ECO_ROUNDS_FILE); \
@@ -251,7 +256,7 @@ eco-round:
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py hold $(ECO_RESULTS)/5_5_eco.def \
 	    $(ECO_RESULTS)/5_5_eco_changed.txt $(ECO_ROUTE_CELLS) \
 	    $(ECO_RESULTS)/5_5_eco_all.guide $(ECO_TECH_LEF) $(ECO_RESULTS)/5_5_eco_scratch.def \
-	    $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets.guide
+	    $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets.guide $(ECO_SITES)
 	cp $(ECO_RESULTS)/5_5_eco_nets.txt $(ECO_RESULTS)/5_5_eco_nets_r$(ECO_ROUND).txt
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS_ECO) NUM_CORES=$(ECO_ROUTE_THREADS) \
 	    RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route_scratch.tcl RUN_LOG_NAME_STEM=5_5_eco_scratch_r$(ECO_ROUND) run
@@ -275,7 +280,7 @@ eco-round:
 	exit $$status
 	test $$(ls $(ECO_DRC_DIR)/tile_*.rpt | wc -l) -eq $$(grep -c . $(ECO_RESULTS)/5_6_eco_tiles_r$(ECO_ROUND).txt)
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/eco_def.py drc $(ECO_RESULTS)/5_5_eco_nets.txt \
-	    $(ECO_RESULTS)/5_6_eco_again_r$(ECO_ROUND).txt $(ECO_DRC_DIR)/tile_*.rpt
+	    $(ECO_RESULTS)/5_6_eco_again_r$(ECO_ROUND).txt $(ECO_SITES) $(ECO_DRC_DIR)/tile_*.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

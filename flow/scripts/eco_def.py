@@ -7,7 +7,7 @@ is a special net: its wires stand there as fixed shapes, and the router
 connects only the changed nets around them. The changed nets' new wires are
 then written back into the ECO block.
 
-  hold   ECO.def CHANGED.txt CELLS.txt ALL.guide TECH.lef OUT.def NETS.txt NETS.guide
+  hold   ECO.def CHANGED.txt CELLS.txt ALL.guide TECH.lef OUT.def NETS.txt NETS.guide SITES.txt
          The nets to route are those named in CHANGED.txt (the ECO left them
          without wires) and every routed net with a wire or via on M1 or M2
          within PIN_REACH of an outline in CELLS.txt (the cells that the ECO
@@ -15,7 +15,9 @@ then written back into the ECO block.
          lists them, and NETS.guide holds their global routes from ALL.guide.
          OUT.def is ECO.def with those nets' wires taken off and every other
          routed net moved to SPECIALNETS, each segment, patch and via as a
-         shape of its own.
+         shape of its own. A held net named in SITES.txt gets a corner guard
+         (below) at each convex corner of its shapes that lies in one of its
+         sites there.
   wires  ROUTED.def NETS.txt OUT.tcl
          OUT.tcl replaces the wires of the nets named in NETS.txt with those
          that the scratch design's route gave them, in the block that is
@@ -24,16 +26,32 @@ then written back into the ECO block.
          The tiles of SIZE x SIZE (DEF units) that the new wires of the nets
          in NETS.txt touch, one box a line, for the router's own design-rule
          check of the block once the wires are back (eco_drc.tcl).
-  drc    NETS.txt OUT.txt REPORT...
-         The nets to route again: every net named in a violation of the
-         router's check reports that also names a net of NETS.txt (the nets
-         that this round routed). In the scratch design the held nets are
-         special nets, and the router leaves out its corner and end-of-line
-         rules between a held shape and a new wire (R24+ECO: 23 M2 and M3
-         corner-spacing markers at sign-off, each beside a net that the ECO
-         routed), so both nets of such a violation are routed again, as
-         regular nets, in the next round. A violation that names no net of
-         this round lies in wires that the round did not draw, and is left.
+  drc    NETS.txt OUT.txt SITES.txt REPORT...
+         The nets to route again, from the router's check reports of the
+         wired block: each net of NETS.txt (the nets that this round routed)
+         that a violation names. A violation that names no net of this round
+         lies in wires that the round did not draw, and is left. Where the
+         other net of a violation was held, on a layer of CORNER_GUARD, the
+         held net keeps its wires, and the violation's box is added to
+         SITES.txt under its name, so that the next rounds' scratch designs
+         guard its corner there. On another layer the held net is routed
+         again as well, as a regular net.
+
+Corner guards. In the scratch design the router keeps its plain spacing
+(0.018 um on M2 and M3) from a held special net's shapes, but not the corner
+spacing of 0.020 um that M2 and M3 add between convex corners: R24+ECO had
+23 M2 and M3 corner-spacing markers at sign-off, each beside a net that the
+ECO routed, and the router's check of R25's scratch design found none of the
+23 violations that its check of the wired block found in the same tile. A
+guard is a square of CORNER_GUARD on a side, set diagonally outside a held
+convex corner and joined to it; kept at plain spacing from it, a new wire's
+corner lies at least 0.020 um from the held corner. Guards at every held
+corner near the new wires (run R26) also barred wires that pass a held line
+end on the next track, which the rules allow on M3, and that route stalled at
+205 violations; so a guard stands only where the router's check found a
+violation in an earlier round, and only the rerouted net of that violation
+is routed again. Guards exist only in the scratch design: only the routed
+nets' wires go back into the block.
 
 Every routing statement must have one of the forms that OpenROAD's DEF
 writer uses (a segment, a via or a patch at one point); anything else stops
@@ -177,6 +195,93 @@ def hold_shapes(statements, widths, name):
     return rects, vias
 
 
+# Side of the corner guard, per layer, in DEF units: the layer's corner
+# spacing less its spacing (asap7_tech_1x_201209.lef: CORNERSPACING
+# CONVEXCORNER 0.02 and SPACING 0.018 on M2 and M3). The other layers' corner
+# rules gave no violation between two nets in R25's checks.
+CORNER_GUARD = {"M2": 2, "M3": 2}
+# A held corner within this distance of a site's box gets the guard.
+GUARD_SLACK = 2
+def via_shapes(tech_lef):
+    """Metal rectangles of each technology via, in DEF units about its origin."""
+    vias = {}
+    name = None
+    layer = None
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "VIA" and len(words) >= 2:
+                name, layer = words[1], None
+                vias[name] = []
+            elif name is not None and words[0] == "END" and len(words) >= 2 and words[1] == name:
+                name = None
+            elif name is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif name is not None and words[0] == "RECT":
+                if layer is None or len(words) != 5:
+                    fail(f"{tech_lef}: via {name}: unparsed line: {line.strip()}")
+                xl, yl, xh, yh = (round(float(word) * 1000) for word in words[1:])
+                vias[name].append((layer, xl, yl, xh, yh))
+    if not vias:
+        fail(f"{tech_lef} defines no via")
+    return vias
+
+
+def read_sites(path):
+    """Guard sites of held nets: net name -> [(layer, xl, yl, xh, yh)], grown by GUARD_SLACK."""
+    sites = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 6 or words[1] not in CORNER_GUARD:
+                fail(f"{path}: unexpected line: {line.strip()}")
+            xl, yl, xh, yh = (int(word) for word in words[2:])
+            sites.setdefault(words[0], []).append(
+                (words[1], xl - GUARD_SLACK, yl - GUARD_SLACK, xh + GUARD_SLACK, yh + GUARD_SLACK))
+    return sites
+
+
+def corner_guards(rects, vias, via_defs, near):
+    """near(layer, x, y) tells whether a corner is to be guarded."""
+    """Guard squares at the convex corners of one held net's merged shapes."""
+    shapes = {}
+    for layer, xl, yl, xh, yh in rects:
+        if layer in CORNER_GUARD:
+            shapes.setdefault(layer, []).append((xl, yl, xh, yh))
+    for _, x, y, name in vias:
+        if name not in via_defs:
+            fail(f"via {name} is not in the technology LEF")
+        for layer, xl, yl, xh, yh in via_defs[name]:
+            if layer in CORNER_GUARD:
+                shapes.setdefault(layer, []).append((x + xl, y + yl, x + xh, y + yh))
+    guards = []
+    for layer, boxes in shapes.items():
+        size = CORNER_GUARD[layer]
+        corners = set()
+        for xl, yl, xh, yh in boxes:
+            corners.update(((xl, yl), (xl, yh), (xh, yl), (xh, yh)))
+        for x, y in sorted(corners):
+            if not near(layer, x, y):
+                continue
+            # Which of the four unit squares about the point the shapes cover.
+            covered = [(qx, qy) for qx in (1, -1) for qy in (1, -1)
+                       if any((xl <= x - 1 if qx < 0 else xl <= x) and
+                              (xh >= x + 1 if qx > 0 else xh >= x) and
+                              (yl <= y - 1 if qy < 0 else yl <= y) and
+                              (yh >= y + 1 if qy > 0 else yh >= y)
+                              for xl, yl, xh, yh in boxes)]
+            if len(covered) != 1:
+                continue
+            qx, qy = covered[0]
+            x2, y2 = x - qx * size, y - qy * size
+            guards.append((layer, min(x, x2), min(y, y2), max(x, x2), max(y, y2)))
+    return guards
+
+
 # How far from a changed cell's outline an unchanged net's wire on M1 or M2
 # is taken up again: twice the M2 pitch.
 PIN_REACH = 72
@@ -243,8 +348,11 @@ def filter_guides(all_guides, names, out_path):
 
 
 def hold(def_path, changed_path, cells_path, all_guides, tech_lef, out_path, nets_path,
-         nets_guide):
+         nets_guide, sites_path):
     changed = read_changed(changed_path)
+    sites = read_sites(sites_path)
+    via_defs = via_shapes(tech_lef)
+    guard_count, guarded = 0, 0
     buckets = read_outlines(cells_path)
     widths = layer_widths(tech_lef)
     with open(def_path) as handle:
@@ -278,6 +386,16 @@ def hold(def_path, changed_path, cells_path, all_guides, tech_lef, out_path, net
                 first = False
             for layer, x1, y1, x2, y2 in rects:
                 out.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+            boxes = sites.get(plain(name))
+            if boxes:
+                def near(layer, x, y, boxes=boxes):
+                    return any(site[0] == layer and site[1] <= x <= site[3] and
+                               site[2] <= y <= site[4] for site in boxes)
+                guards = corner_guards(rects, vias, via_defs, near)
+                for layer, x1, y1, x2, y2 in guards:
+                    out.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+                guard_count += len(guards)
+                guarded += 1
             out[-1] += " ;"
             held.append(out)
     missing = changed - seen
@@ -304,7 +422,8 @@ def hold(def_path, changed_path, cells_path, all_guides, tech_lef, out_path, net
     filter_guides(all_guides, names, nets_guide)
     print(f"eco_def: {len(held)} nets held as special nets, {len(kept)} regular nets left; "
           f"to route: {len(changed)} changed nets and {len(freed)} whose wires lie within "
-          f"{PIN_REACH} of a changed cell on M1 or M2")
+          f"{PIN_REACH} of a changed cell on M1 or M2; {guard_count} corner guards on "
+          f"{guarded} of the {len(sites)} held nets with guard sites")
 
 
 def tcl_name(name):
@@ -419,19 +538,24 @@ VIOLATION = re.compile(r"^violation type:\s*(.*)$")
 SOURCES = re.compile(r"^\s*srcs:\s*(.*)$")
 
 
-def drc(nets_path, out_path, *reports):
+BOX = re.compile(r"^\s*bbox\s*=\s*\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*-\s*"
+                 r"\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*on Layer\s+(\S+)\s*$")
+
+
+def drc(nets_path, out_path, sites_path, *reports):
     routed = read_changed(nets_path)
     if not reports:
         fail("no check report given")
     again = set()
+    new_sites = []
     counted, kept = 0, 0
     for path in reports:
-        kind = None
+        kind, nets = None, None
         with open(path) as handle:
             for line in handle:
                 match = VIOLATION.match(line)
                 if match:
-                    kind = match.group(1).strip()
+                    kind, nets = match.group(1).strip(), None
                     counted += 1
                     continue
                 match = SOURCES.match(line)
@@ -439,32 +563,49 @@ def drc(nets_path, out_path, *reports):
                     if kind is None:
                         fail(f"{path}: sources without a violation type: {line.strip()}")
                     nets = [plain(word[4:]) for word in match.group(1).split() if word.startswith("net:")]
-                    if any(net in routed for net in nets):
-                        kept += 1
-                        again.update(nets)
-                    kind = None
                     continue
-                if line.strip() and not line.strip().startswith("bbox"):
+                match = BOX.match(line)
+                if match:
+                    if kind is None or nets is None:
+                        fail(f"{path}: a box without a violation and its sources: {line.strip()}")
+                    layer = match.group(5)
+                    ours = [net for net in nets if net in routed]
+                    if ours:
+                        kept += 1
+                        again.update(ours)
+                        for net in nets:
+                            if net in routed:
+                                continue
+                            if layer in CORNER_GUARD:
+                                xl, yl, xh, yh = (round(float(match.group(i)) * 1000) for i in range(1, 5))
+                                new_sites.append(f"{net} {layer} {xl} {yl} {xh} {yh}")
+                            else:
+                                again.add(net)
+                    kind, nets = None, None
+                    continue
+                if line.strip():
                     fail(f"{path}: unparsed line: {line.strip()}")
     with open(out_path, "w") as handle:
         handle.write("".join(net + "\n" for net in sorted(again)))
+    with open(sites_path, "a") as handle:
+        handle.write("".join(site + "\n" for site in new_sites))
     print(f"eco_def: {counted} violations in {len(reports)} reports, {kept} beside the nets of "
-          f"this round; {len(again)} nets to route again")
+          f"this round; {len(again)} nets to route again, {len(new_sites)} guard sites on held nets")
 
 
 def main():
-    if len(sys.argv) == 10 and sys.argv[1] == "hold":
+    if len(sys.argv) == 11 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "wires":
         wires(*sys.argv[2:])
     elif len(sys.argv) == 7 and sys.argv[1] == "tiles":
         tiles(*sys.argv[2:])
-    elif len(sys.argv) >= 5 and sys.argv[1] == "drc":
+    elif len(sys.argv) >= 6 and sys.argv[1] == "drc":
         drc(*sys.argv[2:])
     else:
         fail("usage: eco_def.py hold ECO.def CHANGED.txt CELLS.txt ALL.guide TECH.lef OUT.def "
-             "NETS.txt NETS.guide | wires ROUTED.def NETS.txt OUT.tcl | "
-             "tiles ROUTED.def NETS.txt SIZE OUT.txt TECH.lef | drc NETS.txt OUT.txt REPORT...")
+             "NETS.txt NETS.guide SITES.txt | wires ROUTED.def NETS.txt OUT.tcl | "
+             "tiles ROUTED.def NETS.txt SIZE OUT.txt TECH.lef | drc NETS.txt OUT.txt SITES.txt REPORT...")
 
 
 if __name__ == "__main__":
