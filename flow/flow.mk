@@ -215,11 +215,20 @@ eco: final
 # alone, it restarts the ECO from the saved edits when only the route's
 # scripts have changed (eco_def.py, eco_route*.tcl, eco_drc.tcl,
 # eco_retry.tcl, eco_fill.tcl), which leave the edits as they are.
+# ECO_FIRST_ROUND = N (N > 1) resumes the rounds at round N, from the block
+# whose violating nets lost their wires after round N-1 (5_6_eco_retry.odb)
+# and the guard sites found so far, when a round stopped on its own.
+ECO_FIRST_ROUND ?= 1
+
 eco-route:
 	test -f $(ECO_RESULTS)/5_4_eco.odb || { echo "eco-route: no $(ECO_RESULTS)/5_4_eco.odb: run make eco"; exit 1; }
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_ROUNDS_FILE)
-	: > $(ECO_SITES)
-	input=5_4_eco.odb; cells=$(ECO_RESULTS)/5_4_eco_cells.txt; round=1; \
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	if [ $(ECO_FIRST_ROUND) -eq 1 ]; then rm -f $(ECO_ROUNDS_FILE); : > $(ECO_SITES); \
+	else test -f $(ECO_RESULTS)/5_6_eco_retry.odb -a -f $(ECO_SITES); \
+	    echo "resumed at round $(ECO_FIRST_ROUND)" >> $(ECO_ROUNDS_FILE); fi
+	round=$(ECO_FIRST_ROUND); \
+	if [ $$round -eq 1 ]; then input=5_4_eco.odb; cells=$(ECO_RESULTS)/5_4_eco_cells.txt; \
+	else input=5_6_eco_retry.odb; cells=$(ECO_RESULTS)/5_6_eco_no_cells.txt; : > $$cells; fi; \
 	while :; do \
 	    $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUTE_INPUT=$$input \
 	        ECO_ROUTE_CELLS=$$cells || exit 1; \

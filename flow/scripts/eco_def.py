@@ -31,11 +31,13 @@ then written back into the ECO block.
          wired block: each net of NETS.txt (the nets that this round routed)
          that a violation names. A violation that names no net of this round
          lies in wires that the round did not draw, and is left. Where the
-         other net of a violation was held, on a layer of CORNER_GUARD, the
-         held net keeps its wires, and the violation's box is added to
-         SITES.txt under its name, so that the next rounds' scratch designs
-         guard its corner there. On another layer the held net is routed
-         again as well, as a regular net.
+         other net of a corner-spacing violation on a layer of CORNER_GUARD
+         was held, the held net keeps its wires, and the violation's box is
+         added to SITES.txt under its name, so that the next rounds' scratch
+         designs guard its corner there. The held net of any other violation
+         is routed again as well, as a regular net: in R27's second round a
+         guard left a rerouted net no way to its pin but across a held wire
+         (a short), which only moving the held net can mend.
 
 Corner guards. In the scratch design the router keeps its plain spacing
 (0.018 um on M2 and M3) from a held special net's shapes, but not the corner
@@ -576,7 +578,7 @@ def drc(nets_path, out_path, sites_path, *reports):
                         for net in nets:
                             if net in routed:
                                 continue
-                            if layer in CORNER_GUARD:
+                            if layer in CORNER_GUARD and kind == "Corner Spacing":
                                 xl, yl, xh, yh = (round(float(match.group(i)) * 1000) for i in range(1, 5))
                                 new_sites.append(f"{net} {layer} {xl} {yl} {xh} {yh}")
                             else:
