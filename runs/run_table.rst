@@ -43,6 +43,8 @@ R24    bd24e6f  make signoff (11)   +11.4   0        -21.9            0       21
 R24    bb4efc0  ECO (12)            +11.6   0        1.8              0       21,791
 R24    8657e27  sign-off, ECO (13)  pass    0        -1.0             23      21,791
 R25    441bc76  ECO, rounds (14)    +11.0   0        3.3              65      21,791
+R25    d4df2d0  sign-off, ECO (15)  +10.9   0        6.2              56      21,791
+R26    e519d17  ECO route (16)                                        205     21,791
 =====  =======  ==================  ======  =======  =====  ========  ======  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -74,4 +76,10 @@ its ``slack`` check at FF, and the DRC column its corner-spacing markers in the 
 with hold in the extraction's view and the route in three rounds: the ECO block's final report
 (extracted), and its DRC column the violations that the router's own check found beside the
 wires of the last round; sign-off's ``slack`` check alone on that block read +10.95 ps of setup
-and +6.16 ps of hold (``r25_eco_rounds.rst``).
+and +6.16 ps of hold (``r25_eco_rounds.rst``). (15) The whole sign-off of R25's ECO block with
+``--record`` at commit d4df2d0, which ended in SIGNOFF OPEN (29 checks passed; ``routing`` and
+``drc`` open on the ECO route's corner spacing): its setup at SS and hold at FF, and its DRC
+column the ``routing`` check's router markers (the deck's ``drc`` check found 8 in the windows
+drawn) (``r25_signoff.rst``). (16) The ECO route from R25's edits with a guard at every held
+corner near the new wires, stopped in its first round's scratch route; its DRC column is the
+router's count in the scratch design after the ninth and later passes (``r26_eco_guards.rst``).
