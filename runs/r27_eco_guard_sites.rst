@@ -64,4 +64,17 @@ stopped the stage, so the make ended there. From 5867e96 that count only
 goes into the log, since the wired block's check judges the wires, and
 the held net of such a violation is routed again as well.
 
-RESULTS
+Round 2's check found 32 violations beside its 66 nets, against R25's 70
+beside 169 (R25's round 2 had routed both nets of each violation)::
+
+    eco_def: 1332 violations in 58 reports, 32 beside the nets of this round; 20 nets to route again, 22 guard sites on held nets
+
+Of the 32, 22 were corner spacing with a held net (6 on M2, 16 on M3), one
+the short above, and 9 the markers on two rerouted nets' own wires that
+every round of R25 and R27 has found in the same places (``net15136`` on M4
+at (33.005, 151.632) um and ``clknet_leaf_13_clk_regs`` on M2 at (40.883,
+183.510) um). Sign-off's ``routing`` check, which leaves out markers at its
+tiles' edges, did not report those 9 on R25's block (``runs/r25_signoff.rst``),
+so they keep the rounds from ending early but are not counted as misses here.
+
+Rounds 3 to 5 were running when this record was last written.
