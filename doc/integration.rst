@@ -14,16 +14,18 @@ pass-through. Port formats and rules are given in the interface document.
 The block is a hard macro of 175.293 x 260.780 um with eight
 ``fakeregfile_128x64`` SRAMs. It runs ``clk`` at 0.889 ns and ``ring_clk``
 at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
-supply grid. The views under ``views/`` are those of R24's ECO block
-(``R24+ECO``: R24's final block from commit bd24e6f with the ECO of commit
-bb4efc0), and the pins (section 2), clock insertion delays (section 3.1),
-static drop (section 4), scan chains (section 9) and model margins (section
-10) below are that block's, from the own checks of ``make signoff-checks``
-and the sign-off run on it at commit 8657e27
-(``runs/r24_make_signoff.rst``, section 8). Figures marked R10 are from run
-R10 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and
-``runs/r10_views.rst``), and the power table of section 5 is run R15's
-(commit d970efd). No block is signed off yet (section 12).
+supply grid. The views under ``views/`` are those of R25's ECO block
+(``R24+ECO`` at commit 441bc76: R24's final block from commit bd24e6f with
+the ECO of commit 441bc76), which a whole sign-off run judged at commit
+d4df2d0 (``runs/r25_signoff.rst``). The static drop (section 4) and the
+power table (section 5) are from that run. The pins (section 2), clock
+insertion delays (section 3.1), scan chains (section 9) and model margins
+(section 10) are from the own checks of ``make signoff-checks`` on R24's
+ECO block (commit bb4efc0's ECO on the same final block, which differs
+from R25's by one hold buffer and the route of the changed nets) at commit
+8657e27 (``runs/r24_make_signoff.rst``, section 8). Figures marked R10 are
+from run R10 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and
+``runs/r10_views.rst``). No block is signed off yet (section 12).
 
 2 Pins
 ======
@@ -31,7 +33,7 @@ R10 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and
 Every signal pin is a 0.24 um stub on the die edge, one track wide, and
 neighbouring pins on one layer stand two tracks apart. The east and west
 edges use M4 and M6, the north and south edges M5 and M7. The pin groups
-of R24+ECO's LEF (read by ``scripts/check_views.py``; the same as R10's,
+of R24+ECO's LEF (read by ``scripts/check_views.py``; R25's differs only in its first line, and both equal R10's,
 since the pins are frozen) are listed below, with their position along the edge measured from its
 south or west end.
 
@@ -120,10 +122,10 @@ every port                                ``shift``   3.0          3.0
 ==================  ======  ============  ==========  ===========  ===========
 
 At R10's sign-off the block met these budgets with +4.6 ps of setup slack
-at SS and +1.7 ps of hold slack at FF. R24+ECO passed setup in both modes at
-every corner at sign-off, and the ECO raised the pass-through inputs' hold
-at FF to +7.42 ps in its view; its one hold miss is inside the block
-(section 12). The hold figure belongs to
+at SS and +1.7 ps of hold slack at FF. R25's ECO block passed setup and
+hold in both modes at every corner at sign-off (+10.95 ps at SS, +6.16 ps
+at FF), and the ECO raised the pass-through inputs' hold at FF to +7.42 ps
+in its view. The hold figure belongs to
 ``pt_in_data[417]`` into the pass-through's first stage, so the L1 side
 must hold ``pt_in_*`` until the clock edge at the block's mean arrival, as
 the 0 ns minimum requires.
@@ -162,11 +164,11 @@ them from above, along their length.
 
 In a hierarchy the static drops of the levels add, so the parent's grid may
 use only what the chip's limit leaves after the block's share. The sign-off
-``ir`` check on R24+ECO found the drops listed below, with an ideal supply
-on each of the 15 pin straps of a net. The power is that of the sign-off
-``power`` check at TT in ``func`` on the full-load workload, with each SRAM
-at its Liberty power plus 3 mW; its total was not kept, because that run
-was stopped before its report (R10's was 127.5 mW). The supply is 0.70 V.
+``ir`` check on R25's ECO block found the drops listed below, with an ideal
+supply on each of the 15 pin straps of a net. The power is that of the
+sign-off ``power`` check at TT in ``func`` on the full-load workload, with
+each SRAM at its Liberty power plus 3 mW: 127.3 mW in all, 73.6 mW of it
+the SRAMs' estimate. The supply is 0.70 V.
 
 =====  ==========  ==========  ===============================  ======
 Rail   Worst       Average     Worst at (x, y in um)            Limit
@@ -279,7 +281,7 @@ The views below are written by ``make views`` from the final block into
 ``build/views/``. The LEF and the two Liberty models are also committed
 under ``views/``, and sign-off's ``rebuilt`` check holds them equal to the
 build. Their first line names the run and commit of the block (R24+ECO,
-bb4efc0).
+441bc76).
 
 ===========================  ==================================================
 File                         Content
@@ -369,17 +371,15 @@ the block's run and commit when the folder has no ``6_final.origin``.
 12 Status
 =========
 
-The block is not signed off. Sign-off judged R24+ECO at commit 8657e27
-(``runs/r24_make_signoff.rst``, section 8) and was stopped after 2 h 15 min,
-before its ``routing`` and ``timing`` checks reported. It failed hold by
-1.0 ps at FF on one endpoint inside the block (lane 1's ``result_valid``
-into ``high_part[76]/SI``) and DRC on 23 corner-spacing markers beside the
-ECO's wires, and passed 26 other checks. Both misses come from the ECO
-stage, and commits cff2ab2 and 441bc76 change it. On the ECO block that
-they build (run R25, ``runs/r25_eco_rounds.rst``) sign-off's ``slack`` check
-alone passed (+10.95 ps setup, +6.16 ps hold), and the router's own check
-still found 65 violations beside the ECO's last wires; no other check has
-run on it. R15's
+The block is not signed off. A whole sign-off run with ``--record`` judged
+R25's ECO block at commit d4df2d0 (``runs/r25_signoff.rst``) and ended in
+SIGNOFF OPEN: 29 checks passed, and ``routing`` (56 router markers) and
+``drc`` (8 deck markers in the windows drawn) are open, all corner spacing
+on M2 and M3 between a wire that the ECO routed and a net that it held.
+The cause is the ECO's route: in its scratch design the router keeps its
+plain spacing from the held nets but not their corner spacing. Run R27
+(``runs/r27_eco_guard_sites.rst``) keeps the held net of each such
+violation in place and guards its corner in later rounds. R15's
 ``make signoff`` ended in SIGNOFF FAIL (``runs/r15_make_signoff.rst``), and
 R20's block met every timing item but missed the slew limit on two pins
 (``runs/r20_make_signoff.rst``). The README's results table lists what has

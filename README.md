@@ -12,52 +12,36 @@ through the block in exactly two register stages.
 
 The block is not signed off, and release 1.0 has not been made.
 
-- Sign-off judged the ECO block of run R24 (`R24+ECO`, the final block of `make signoff` at commit
-  bd24e6f with the ECO of commit bb4efc0), with `signoff run ... -D variant=eco --record` at
-  commit 8657e27 on R24's `build/` (section 8 of `runs/r24_make_signoff.rst`). That run was
-  stopped after 2 h 15 min, before its `routing` and `timing` checks had reported, so it wrote
-  no verdict and no `runs/signoff.csv`. Of the 29 checks that reported, it failed two, passed
-  26 and had nothing to judge in one (`antenna`: the kit has no antenna rules), and every own
-  check passed beside it:
-  - `slack`: hold -1.0 ps at FF on one endpoint, in `func` and `shift` (lane 1's `result_valid`
-    into `high_part[76]/SI`). Setup passed in both modes at every corner.
-  - `drc`: 23 corner-spacing markers (M2.S.6 8, M3.S.6 15) in the 98 of the die's 486 windows
-    that the deck ran on, every one beside a net that the ECO routed; R24's final block passes
-    the same windows.
-- Both misses are traced to the ECO stage:
-  - In the scratch design of the ECO's route the held nets are special nets, and the router
-    leaves out its corner-spacing and end-of-line rules between them and a new wire. From
-    commit cff2ab2 each round of the ECO's route ends with the router's own check of the wired
-    block, on the 20 um tiles that the round's wires touch, and both nets of each violation
-    there are routed again in the next round, at most three rounds.
-  - The resizer's hold repair times with its own estimates of every net. It ended at +7.01 ps,
-    while the same database read with R24's extraction has the missed path at -1.58 ps, a path
-    that the ECO did not change. From commit 441bc76 the ECO reads the extraction again after
-    the repair and buffers each endpoint still under its 7 ps margin in that view: on R24's
-    block one endpoint, -1.58 to +7.01 ps.
-- Run R25 (`runs/r25_eco_rounds.rst`) built the ECO block with both changes on R24's final
-  block. The extraction's view needed one buffer more than the resizer's (lane 1's
-  `high_part[76]/SI`, -1.58 to +7.01 ps), but the route rounds did not converge: the router's
-  check found 113, 70 and 65 violations beside the nets of rounds 1 to 3 (728, 169 and 87
-  nets), because each round routes against held special nets again. Sign-off's `slack` check
-  alone on R25's block passed all 42 items, with +10.95 ps of setup and +6.16 ps of hold, and
-  its `drc` check alone found 8 corner-spacing markers (M2.S.6 2, M3.S.6 6) in the same 98
-  windows where R24's ECO block had 23; no other check has run on it.
-- Two ways on are open. A timing repair after `grt_post.tcl`'s last slew repair gave R24's
-  global-route block +20.09 ps of setup and +10.00 ps of hold in a study, and -0.99 ps of hold
-  once a second slew repair and legalisation followed, so it would leave the ECO a few
-  endpoints rather than 108; that needs a whole `make signoff` of about 5.5 hours. The ECO's
-  later rounds could also free every net with a shape near a violation, not only the two that
-  it names, so that the router applies its rules to the whole neighbourhood. Neither is tried
-  yet.
+- Sign-off ran whole on the ECO block of run R25 (`R24+ECO 441bc76`: the final block of `make
+  signoff` at commit bd24e6f, with the ECO of commit 441bc76), with `signoff run ... -D
+  variant=eco -j 8 --record` at commit d4df2d0, in 2 h 8 min (`runs/r25_signoff.rst`). It ended
+  in SIGNOFF OPEN: 29 checks passed, `antenna`, `levels` and `record` had nothing to judge, and
+  two checks are open on rows of `signoff/pending`:
+  - `routing`: 56 router markers, all corner spacing (M2 11, M3 45), each between a wire that
+    the ECO routed and a net that it held;
+  - `drc`: 8 corner-to-corner markers of the deck (M2.S.6 2, M3.S.6 6) in the 98 of the die's
+    486 windows that it drew, each beside a wire that the ECO routed.
+  `runs/signoff.csv` comes from this run. Setup (+10.95 ps at SS), hold (+6.16 ps at FF), slew,
+  clocks, IR drop (2.12%), power, LVS, the logic checks, the bench and the faults all pass.
+- The cause of both open checks is the ECO's detailed route. It routes the changed nets in a
+  scratch design where every other net is a special net, and there the router keeps its plain
+  spacing (18 nm) from the held shapes but not the corner spacing of M2 and M3 (20 nm): its own
+  check of the scratch design found none of the violations that its check of the wired block
+  found in the same tile. R25's rounds routed both nets of each violation again and did not
+  converge (113, 70, 65 violations beside the rerouted nets). A 2 nm guard at every held corner
+  near the new wires (run R26, `runs/r26_eco_guards.rst`) also barred legal wires past held line
+  ends, and that route stalled at 205 violations.
+- Run R27 (`runs/r27_eco_guard_sites.rst`, from commit d2af243) keeps each held net of a
+  corner-spacing violation in place, guards its corner there in every later round, and routes
+  only the rerouted net again. On R25's edits its rounds went from 113 to 32 violations beside
+  the rerouted nets after round 2. Its later rounds had not ended when this README was written.
 - R24's own figures stand: the route stage's pass schedule reached 0 violations in four passes
   (2 h 12 min, 24.7 GB), and its final block passes setup and every slew item at sign-off.
-  R20's slew miss is gone.
 
 A whole `make signoff` took 4 h 37 min in R15; R24's flow to the final block took 4 h 49 min on
-a machine on which every stage ran 1.3 to 1.9 times as long as in R20, and the ECO (53 min), the
-views (7 min) and one sign-off run with `--record` come after it. The sign-off run on R24's ECO
-block had not ended after 2 h 15 min, against about one hour in R20.
+a machine on which every stage ran 1.3 to 1.9 times as long as in R20. The ECO (2 h 16 min in
+R25), the views (7 min) and one sign-off run with `--record` (2 h 8 min on R25's block) come
+after it.
 
 The outline is frozen at a die of 175.293 x 260.780 um (45,713 um2), which the locked limits
 hold as a goal, and the planned size is about 145,000 cells, corrected at freeze from the first
@@ -69,40 +53,40 @@ the tree (R15, section 2).
 ## Targets and results
 
 Each figure names the run that made it. Run records are in `runs/` and the run table in
-`runs/run_table.rst`. Rows marked "R24+ECO sign-off" come from `signoff run
-signoff/yuv_sampler.toml -D variant=eco --record` at commit 8657e27 on the ECO block of run
-R24 (R24's final block from `make signoff` of commit bd24e6f, with the ECO of commit bb4efc0),
-a run that was stopped before its `routing` and `timing` checks reported (section 8 of
-`runs/r24_make_signoff.rst`). Rows marked "R24+ECO" come from the own checks of `make
-signoff-checks` on that block at the same commit, and rows marked "R24" from R24's flow. Rows
-that name R20 come from `make signoff` of commit 20dcf39, and the others from R15's (`make
-signoff` of commit d970efd), whose sign-off ran whole.
+`runs/run_table.rst`. Rows marked "R25 sign-off" come from `signoff run
+signoff/yuv_sampler.toml -D variant=eco -j 8 --record` at commit d4df2d0 on the ECO block of run
+R25 (R24's final block from `make signoff` of commit bd24e6f, with the ECO of commit 441bc76),
+which ran whole (`runs/r25_signoff.rst`). Rows marked "R24+ECO" come from the own checks of
+`make signoff-checks` at commit 8657e27 on R24's ECO block (bb4efc0's ECO on the same final
+block, which differs from R25's by one hold buffer and the route of its changed nets), and rows
+marked "R24" from R24's flow. Rows that name R20 come from `make signoff` of commit 20dcf39,
+and the others from R15's (`make signoff` of commit d970efd).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Probe rate, full load (`probe_rate_pct`) | at least 95 | 100 | R15, bench `workload_full` |
-| Isotropic quad (`iso_quad_cycles`) | at most 3.0 | 2.66 | R15, bench `iso_quads` |
-| Bench runs on RTL | all pass | 16 of 16 items | R24+ECO sign-off (R15: the same) |
-| Design faults caught (`[[fault]]`) | all | 7 of 7 | R15 |
-| Line and branch coverage | 90% | pass, 3 of 3 items (R15: 100% and 100%) | R24+ECO sign-off; its percentages were not kept, since the run was stopped before its report |
-| Mutants caught | 85% and 70% | 30 of 30 and 20 of 20 (one more control mutant equivalent) | R24+ECO sign-off (R15: the same) |
-| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,700 (`size` passes in R20) | R20 and R24 synthesis |
-| Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R15 |
-| Setup, sign-off (SS, TT, FF) | no violation | pass in `func` and `shift` at every corner (the ECO block's final report: +11.63 ps; R24's final block at sign-off: +11.42 ps) | R24+ECO sign-off |
-| Hold, sign-off, `func` and `shift` | no violation | pass, +6.16 ps worst over the corners and modes, `slack` 42 of 42 items, with `--only slack` on R25's ECO block (R24's ECO block: -1.0 ps at FF on one endpoint of 45,140, lane 1's `result_valid` into `high_part[76]/SI`; R24's final block: -23.6 ps on 7 endpoints) | R25, `signoff run --only slack` |
-| Data slew, sign-off | 320 ps | pass, `electrical` 13 of 13 items (R20: 326.5 ps on two pins) | R24+ECO sign-off |
-| Input buffers at the ports | every input | pass | R20 |
-| Static IR drop, sign-off | 3% | 2.12% (14.9 mV) on VSS at `sram_clkbuf_5`, 2.04% (14.3 mV) on VDD | R24+ECO sign-off |
-| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | pass, `clocks` 16 of 16 items (R15: 33.7 ps, 30.3 ps) | R24+ECO sign-off |
-| DRC | pass | R25: 8 corner-spacing markers (M2.S.6 2, M3.S.6 6) with `--only drc`; R24+ECO: 23 (M2.S.6 8, M3.S.6 15), each beside a net that the ECO routed, in the same 98 of 486 windows (open; R24's final block passes them) | R25 and R24+ECO sign-off |
-| LVS, grid, macros, placement, corners, frozen | pass | pass | R24+ECO sign-off |
-| Routing (`routing`) | pass | not judged: the run was stopped during the check; its tile reports held 72 router violations beside the ECO's nets (open) | R24+ECO sign-off |
-| Crossings, structure, equivalence, RTL, gate-level bench, power, SDC, exceptions | pass | pass | R24+ECO sign-off |
-| Full timing audit (`timing`) | pass | not judged: the run was stopped before it reported | R24+ECO sign-off |
+| Probe rate, full load (`probe_rate_pct`) | at least 95 | 100 | R25 sign-off, bench `workload_full` (R15: the same) |
+| Isotropic quad (`iso_quad_cycles`) | at most 3.0 | 2.66 | R25 sign-off, bench `iso_quads` |
+| Bench runs on RTL | all pass | 16 of 16 items | R25 sign-off |
+| Design faults caught (`[[fault]]`) | all | 7 of 7 | R25 sign-off |
+| Line and branch coverage | 90% | 100% and 100% | R25 sign-off |
+| Mutants caught | 85% and 70% | 100% and 100% | R25 sign-off |
+| Standard cells (`cells`) | about 145,000, the plan corrected at freeze (first estimate 51,000); sign-off allows 1.5 times | 147,692 synthesised, `size` 2 of 2 items | R25 sign-off |
+| Die area (`die_area_um2`) | at most 45,713 um2, the frozen outline | 45,713 um2 (175.293 x 260.780 um) | R25 sign-off |
+| Setup, sign-off (SS, TT, FF) | no violation | +10.95 ps at SS (`func`, texel return slots into lane 1's Cb RAM write data) | R25 sign-off |
+| Hold, sign-off, `func` and `shift` | no violation | +6.16 ps at FF (lane 0's luma read pointer into its RAM's address), +8.99 ps at SS, +13.67 ps at TT; `slack` 42 of 42 items (R24's final block: -23.6 ps on 7 endpoints) | R25 sign-off |
+| Data slew, sign-off | 320 ps | pass, `electrical` 13 of 13 items (R20: 326.5 ps on two pins) | R25 sign-off |
+| Input buffers at the ports | every input | pass | R25 sign-off |
+| Static IR drop, sign-off | 3% | 2.12% (14.9 mV) on VSS at `sram_clkbuf_5`, 2.04% (14.3 mV) on VDD | R25 sign-off |
+| Clock pins and port registers, sign-off | 60 ps slew at TT, 44.45 ps from the mean | 34.2 ps slew, 31.0 ps from the mean at SS (2,033 port registers); `clocks` 16 of 16 items | R25 sign-off |
+| DRC (`drc`) | pass | 8 corner-to-corner markers (M2.S.6 2, M3.S.6 6) in 98 of 486 windows, each beside a wire that the ECO routed (open, pending row; R24's final block passes the same windows) | R25 sign-off |
+| Routing (`routing`) | pass | 56 router markers, corner spacing on M2 (11) and M3 (45) between a wire that the ECO routed and a held net (open, pending row) | R25 sign-off |
+| LVS, grid, macros, placement, corners, frozen, parasitics | pass | pass | R25 sign-off |
+| Crossings, structure, equivalence, RTL, gate-level bench, power, SDC, exceptions, constraints, goals | pass | pass | R25 sign-off |
 | Detailed routing | no violation | 0 after 4 passes of the schedule, 2 h 12 min (R20: 8 stock passes, 3 h 30 min) | R24 |
 | Detailed-route memory | under 40 GB | 24.7 GB resident, no swap, 14 threads, 1.14 um gcells (R20: 33.1 GB) | R24 |
-| ECO hold on the pass-through inputs, FF | at least +5 ps | +6.62 ps before and +7.42 ps after the ECO's edits on R24's final block in the flow's view (worst hold -23.62 to +7.01 ps); the ECO block is not yet judged by sign-off (open) | R24 |
-| Utilization (`check_floorplan.py`) | 50 to 70% | 58.5% routed, 16 of 16 chains | R24+ECO |
+| ECO hold on the pass-through inputs, FF | at least +5 ps | +6.62 ps before and +7.42 ps after the ECO's edits in the flow's view; sign-off's worst hold over every endpoint is +6.16 ps | R24, R25 sign-off |
+| ECO changes (`frozen`) | unchanged cells stay | 111 cells added, 5 resized, 0 moved, 0 removed, 806 nets rerouted | R25 sign-off |
+| Utilization (`check_floorplan.py`) | 50 to 70% | 58.5% routed, 16 of 16 chains (sign-off: 58.52%) | R24+ECO, R25 sign-off |
 | SLVT share (`netlist_shares.py`) | at most 28% | 0.74% | R24+ECO |
 | Gated flops (`netlist_shares.py`) | at least 90% | 97.64% | R24+ECO |
 | Four-state reset simulation | no unknown output | pass | R24+ECO |
@@ -111,44 +95,37 @@ signoff` of commit d970efd), whose sign-off ran whole.
 | Partial over full standard-cell power | at most 40% | 38.8% | R24+ECO, `load_power.py`, extracted, TT |
 | Port registers from the mean arrival (`clock_report.tcl`) | 44.45 ps | 31.1 ps at SS (clk, north edge) | R24+ECO |
 | Views against the block (`check_views.py`) | pass | pass; outputs at most 3.56 ps early and 37.81 ps late at SS (limits 8 and 40), 4.75 and 18.14 ps at FF (8 and 20) | R24+ECO views |
-| Views equal to the build (`rebuilt`) | pass | pass, 3 of 3 items | R24+ECO sign-off |
+| Views equal to the build (`rebuilt`) | pass | pass, 3 of 3 items, R25's views | R25 sign-off |
 
-In R15's `make signoff` the views check failed because `check_views.py` found no constant
-outputs once the shared settings had moved to `signoff/yuv_sampler.common.toml`. The script
-now follows the configuration's include list, and it passes on R15's views. The power of the
-three loads, split by clock tree, registers, logic, leakage and SRAMs, is in
-`doc/power_loads.rst` (`make power-table POWER_RUN=R15`). The SRAM timing rests on a
-typical-only model with a 10% derate, so every slack is an estimate in that respect.
+The SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate
+in that respect. The power of the three loads, split by clock tree, registers, logic, leakage
+and SRAMs, is in `doc/power_loads.rst` (`make power-table`). That table is still run R15's; R25's sign-off run gives the power check's total of 127.3 mW at TT.
 
 ## Open items
 
+- `routing` and `drc` at sign-off: the ECO route's corner spacing against held nets (above),
+  on rows of `signoff/pending`. Run R27's rounds are the fix under trial.
+- `signoff run --release` has not run: nothing may be open for it, so it waits for a block on
+  which `routing` and `drc` pass.
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
   chain still drives `scan_out`, so `signoff/yuv_sampler.toml` gives the scan ports a budget of
   0.3 ns in that mode. This is the project's own entry, not a specification limit.
-- Hold at sign-off: -1.0 ps at FF on one endpoint of R24's ECO block. With the ECO's hold repair
-  in the extraction's view (commit 441bc76), sign-off's `slack` check alone passed on R25's ECO
-  block (+6.16 ps); its other checks have not run.
-- DRC at sign-off: 23 corner-spacing markers beside the ECO's wires on R24's ECO block, and 72
-  router violations beside them in the `routing` check's tile reports. The ECO route's rounds
-  with the router's own check (commit cff2ab2) left 65 router violations beside the wires of
-  R25's last round, and sign-off's `drc` check found 8 markers on R25's block.
-- No whole sign-off run has ended on an ECO block, so `runs/signoff.csv` is still R15's, the
-  power table (`doc/power_loads.rst`) is R15's, and `signoff run --release` has not run. The
-  power table needs a sign-off run's `report.json` (`make power-table SIGNOFF_RUN=...`).
-- The sign-off run itself is long on this block: on R24's ECO block it had not ended after
-  2 h 15 min (about 1 h in R20), with `routing` the check still running, so the record run, a
-  release run and the power table do not fit one working session after an ECO.
+- The own checks listed as R24+ECO ran on R24's ECO block, not on R25's; they read the same
+  cells and wires but for one hold buffer and the route of the changed nets.
+- The ECO's own tile check of the wired block reports two markers in every round on two
+  rerouted nets' own wires (`net15136` on M4, `clknet_leaf_13_clk_regs` on M2), which sign-off's
+  `routing` check did not report on R25's block; the ECO's rounds therefore never end early.
 - `grt_post.tcl` ends with a slew repair and no timing repair after it. In R24 that left the
   flow's view of the global-route block at -17.50 ps of setup (on `scan_en` paths that
   sign-off's modes do not time at the `clk` period) and -11.31 ps of hold, and the final block
-  with 5 hold violations, which the ECO repairs. A timing repair after the slew repair gave
-  +20.09 and +10.00 ps back on R24's global route, in a study outside the flow (section 3 of
-  `runs/r24_make_signoff.rst`); the flow keeps its order while R24's block is the one judged.
-- With the route schedule a whole `make signoff` takes about 4 h 49 min to the final block on
-  a machine as slow as R24's, plus the ECO, the views and the sign-off, so it does not fit one
-  working session.
-- CI took 20 min 6 s in a trial run beside an ECO run (under "Using the repository"); the
-  landing's own CI time is not yet known.
+  with 7 hold misses at sign-off, which the ECO repairs with 108 buffers. A timing repair after
+  the slew repair gave +20.09 and +10.00 ps back on R24's global route, in a study outside the
+  flow (section 3 of `runs/r24_make_signoff.rst`); the flow keeps its order while R24's block is
+  the one judged.
+- A whole `make signoff` takes about 4 h 49 min to the final block on a machine as slow as
+  R24's, plus the ECO (about 2 h), the views and the sign-off (about 2 h), so it does not fit
+  one working session.
+- CI: the landing at commit 238ed90 took 1,175 s (19.6 min); the requirements aim at 20.
 - Release 1.0 waits for a block that is signed off.
 
 ## Using the repository
@@ -174,7 +151,7 @@ clone of commit 441bc76 with an empty `HOME`, beside an ECO run on 4 to 8 thread
 6 s: the flow 16.4 min (floorplan 89 s and global placement 128 s, against 258 s and 369 s in a
 trial at commit c09c97f without the setting), the bench chain 3.9 min and the early run
 3.6 min, with the same floorplan and placement databases as that trial (the stage logs' hashes
-32e1bdec and c9b5623c). The CI of the landing at commit bd24e6f took 1,584 s (26.4 min), and
+32e1bdec and c9b5623c). The CI of the landing at commit 238ed90 took 1,175 s (19.6 min), and
 the requirements aim at 20.
 
 The flow's stages are `make synth`, `floorplan`, `place`, `cts`, `route` and `final`, each
@@ -185,7 +162,13 @@ places new and resized cells with every unchanged cell locked; the detailed rout
 only the nets that the edits left without wires, with every other routed net held as fixed
 special-net shapes in a scratch DEF (`flow/scripts/eco_def.py hold`, `eco_route_scratch.tcl`),
 and writes their new wires back into the block (`eco_def.py wires`, `eco_route.tcl`), because
-the router reroutes every regular net that it reads. The ECO block is the one that sign-off
+the router reroutes every regular net that it reads. The route runs in rounds
+(`ECO_ROUTE_ROUNDS`, 5): each ends with the router's own check of the wired block on the tiles
+that its wires touch (`eco_drc.tcl`), each rerouted net in a violation is routed again in the
+next round, and the held net beside a corner-spacing violation keeps its wires and gets a 2 nm
+guard at that corner in the later rounds' scratch designs (`eco_def.py drc`). `make eco-route`
+reruns the rounds, fill, report and GDS from the saved edits (`5_4_eco.odb`), and
+`ECO_FIRST_ROUND=N` resumes them at round N. The ECO block is the one that sign-off
 judges. `signoff/yuv_sampler.toml` names it by its `variant` (`eco` by default; `-D
 variant=base` judges the final block), and its `[frozen]` table holds it to the final block:
 pins and outline kept, logic changed only by buffers, sizes and threshold swaps. The make
