@@ -99,7 +99,10 @@ and the others from R15's (`make signoff` of commit d970efd).
 
 The SRAM timing rests on a typical-only model with a 10% derate, so every slack is an estimate
 in that respect. The power of the three loads, split by clock tree, registers, logic, leakage
-and SRAMs, is in `doc/power_loads.rst` (`make power-table`). That table is still run R15's; R25's sign-off run gives the power check's total of 127.3 mW at TT.
+and SRAMs, is in `doc/power_loads.rst` (`make power-table`). It is run R25's (`make power-table POWER_RUN=R25
+SIGNOFF_RUN=build/signoff/record` on R25's `build/`): at TT, standard cells 54.14 mW at full
+load, 21.00 mW (38.8%) at partial load and 7.93 mW (14.7%) at idle, against the limits of 40%
+and 15%; with the SRAMs' estimate, 127.70, 94.49 and 81.38 mW.
 
 ## Open items
 
