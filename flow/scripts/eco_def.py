@@ -37,7 +37,10 @@ then written back into the ECO block.
          designs guard its corner there. The held net of any other violation
          is routed again as well, as a regular net: in R27's second round a
          guard left a rerouted net no way to its pin but across a held wire
-         (a short), which only moving the held net can mend.
+         (a short), which only moving the held net can mend. So is a held
+         net whose guard site of an earlier round is violated again, as
+         three were after R27's third round: the rerouted net had no other
+         way to its pin.
 
 Corner guards. In the scratch design the router keeps its plain spacing
 (0.018 um on M2 and M3) from a held special net's shapes, but not the corner
@@ -544,10 +547,18 @@ BOX = re.compile(r"^\s*bbox\s*=\s*\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*-\s*"
                  r"\(\s*(-?[\d.]+),\s*(-?[\d.]+)\)\s*on Layer\s+(\S+)\s*$")
 
 
+def at_site(sites, net, layer, xl, yl, xh, yh):
+    """Whether a violation's box meets a guard site of that held net."""
+    return any(site[0] == layer and xl <= site[3] and xh >= site[1] and
+               yl <= site[4] and yh >= site[2] for site in sites.get(net, ()))
+
+
 def drc(nets_path, out_path, sites_path, *reports):
     routed = read_changed(nets_path)
     if not reports:
         fail("no check report given")
+    old_sites = read_sites(sites_path)
+    escalated = 0
     again = set()
     new_sites = []
     counted, kept = 0, 0
@@ -578,10 +589,13 @@ def drc(nets_path, out_path, sites_path, *reports):
                         for net in nets:
                             if net in routed:
                                 continue
-                            if layer in CORNER_GUARD and kind == "Corner Spacing":
-                                xl, yl, xh, yh = (round(float(match.group(i)) * 1000) for i in range(1, 5))
+                            xl, yl, xh, yh = (round(float(match.group(i)) * 1000) for i in range(1, 5))
+                            if (layer in CORNER_GUARD and kind == "Corner Spacing" and
+                                    not at_site(old_sites, net, layer, xl, yl, xh, yh)):
                                 new_sites.append(f"{net} {layer} {xl} {yl} {xh} {yh}")
                             else:
+                                if at_site(old_sites, net, layer, xl, yl, xh, yh):
+                                    escalated += 1
                                 again.add(net)
                     kind, nets = None, None
                     continue
@@ -592,7 +606,8 @@ def drc(nets_path, out_path, sites_path, *reports):
     with open(sites_path, "a") as handle:
         handle.write("".join(site + "\n" for site in new_sites))
     print(f"eco_def: {counted} violations in {len(reports)} reports, {kept} beside the nets of "
-          f"this round; {len(again)} nets to route again, {len(new_sites)} guard sites on held nets")
+          f"this round; {len(again)} nets to route again, {len(new_sites)} guard sites on held nets, "
+          f"{escalated} violations at a guard site of an earlier round")
 
 
 def main():
