@@ -77,4 +77,68 @@ at (33.005, 151.632) um and ``clknet_leaf_13_clk_regs`` on M2 at (40.883,
 tiles' edges, did not report those 9 on R25's block (``runs/r25_signoff.rst``),
 so they keep the rounds from ending early but are not counted as misses here.
 
-Rounds 3 to 5 were running when this record was last written.
+Round 3 routed the 20 nets with 126 guards on 114 held nets. Its scratch
+route went 264, 34, 17, 8, 8 and then 6 for its remaining passes, at three
+places on M2 where a rerouted net stood 1 nm inside the plain spacing of a
+guard (``net14651`` at ``_0164_``'s guard, ``net14694`` at ``_0230_``'s and
+``_1742_`` at ``_1666_``'s). The check of the wired block::
+
+    eco_def: 733 violations in 30 reports, 19 beside the nets of this round; 11 nets to route again, 10 guard sites on held nets
+
+Of the 19, 10 were corner spacing with a held net (4 on M2, 6 on M3) and 9
+the markers on ``net15136`` and ``clknet_leaf_13_clk_regs``. Three of the 10
+lay at a guard site of round 1, the three places above: the rerouted net had
+no other way to its pin. So the corner-spacing violations beside the
+rerouted nets went 104, 22 and 10 over three rounds, against R25's 104, 57
+and 56.
+
+4. Rule changed after round 3
+-----------------------------
+
+Round 4 had started when the run was stopped at 07:46. At commit d751521
+a held net whose guard site of an earlier round is violated again is routed
+again as well. Round 3's check was read again with that rule, the lines
+that it had added to ``5_6_eco_sites.txt`` taken off first::
+
+    eco_def: 733 violations in 30 reports, 19 beside the nets of this round; 14 nets to route again, 7 guard sites on held nets, 3 violations at a guard site of an earlier round
+
+``eco_retry.tcl`` took the wires of the 14 nets off round 3's wired block
+again, and the rounds were resumed at round 4 with ``make eco-route
+ECO_FIRST_ROUND=4`` at d751521. A fresh ``make eco`` at d751521 would not
+repeat R27's rounds 2 and 3 exactly, since the rule would have applied to
+their checks as well.
+
+Round 4 routed the 14 nets with 127 guards on 115 held nets. Its scratch
+route kept 2 violations, ``net14651`` 1 nm inside the plain spacing of the
+guard at ``_0161_``'s corner of round 1, to the end of its 64 passes. The
+check of the wired block::
+
+    eco_def: 486 violations in 20 reports, 11 beside the nets of this round; 5 nets to route again, 1 guard sites on held nets, 1 violations at a guard site of an earlier round
+
+Of the 11, 2 were corner spacing with a held net: ``net14651`` against
+``_0161_`` on M2 at (10.101, 52.776) um, at round 1's guard site (so
+``_0161_`` is routed again in round 5), and ``lane[0].u_lane/u_staging/net11399``
+against ``net27062`` on M3 at (166.482, 142.462) um, a new site. The other 9
+are the markers on ``net15136`` and ``clknet_leaf_13_clk_regs``.
+
+5. Where it stands
+------------------
+
+The corner-spacing violations beside the rerouted nets went 104, 22, 10
+and 2 over four rounds (R25: 104, 57, 56). Round 5 was stopped in its
+export at 08:23, to land this work; ``5_6_eco_retry.odb`` (round 4's wired
+block with the wires of its 5 nets taken off) and ``5_6_eco_sites.txt``
+(134 sites) stand in R27's build folder, from which ``make eco-route
+ECO_FIRST_ROUND=5`` resumes. No ECO block came from R27 yet, so sign-off has
+not judged it; the fill, final report and GDS come after the last round.
+
+Open:
+
+- The 9 markers on two rerouted nets' own wires are in every round's check,
+  so the rounds never end early and always run to ``ECO_ROUTE_ROUNDS``.
+  Sign-off's ``routing`` check did not report them on R25's block. Why the
+  router's tile check finds them was not found.
+- A round whose scratch route keeps a violation at a guard runs all 64 of
+  its passes (about 15 extra minutes).
+- With the rule of d751521 from round 1 on, a fresh ``make eco`` would take
+  another path through rounds 2 and 3 than R27 did; it has not been run.

@@ -45,6 +45,7 @@ R24    8657e27  sign-off, ECO (13)  pass    0        -1.0             23      21
 R25    441bc76  ECO, rounds (14)    +11.0   0        3.3              65      21,791
 R25    d4df2d0  sign-off, ECO (15)  +10.9   0        6.2              56      21,791
 R26    e519d17  ECO route (16)                                        205     21,791
+R27    d751521  ECO route (17)                                        2       21,791
 =====  =======  ==================  ======  =======  =====  ========  ======  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -83,3 +84,7 @@ column the ``routing`` check's router markers (the deck's ``drc`` check found 8 
 drawn) (``r25_signoff.rst``). (16) The ECO route from R25's edits with a guard at every held
 corner near the new wires, stopped in its first round's scratch route; its DRC column is the
 router's count in the scratch design after the ninth and later passes (``r26_eco_guards.rst``).
+(17) The ECO route from R25's edits with guards only at violated corners, from commit d2af243 and
+resumed at 5867e96 and d751521, stopped before its fifth round: its DRC column is the corner-spacing
+violations beside the rerouted nets in the router's own check after round 4, with no ECO block
+built yet (``r27_eco_guard_sites.rst``).

@@ -33,8 +33,12 @@ The block is not signed off, and release 1.0 has not been made.
   ends, and that route stalled at 205 violations.
 - Run R27 (`runs/r27_eco_guard_sites.rst`, from commit d2af243) keeps each held net of a
   corner-spacing violation in place, guards its corner there in every later round, and routes
-  only the rerouted net again. On R25's edits its rounds went from 113 to 32 violations beside
-  the rerouted nets after round 2. Its later rounds had not ended when this README was written.
+  only the rerouted net again; where a guarded corner is violated again, because the rerouted
+  net had no other way to its pin, the held net is routed again too (from commit d751521). On
+  R25's edits the corner-spacing violations beside the rerouted nets went 104, 22, 10 and 2
+  over four rounds (R25: 104, 57, 56). Round 5 was stopped before its route to land this work,
+  so no ECO block has come from R27 yet, and sign-off has not judged one; `make eco-route
+  ECO_FIRST_ROUND=5` resumes it from R27's build folder.
 - R24's own figures stand: the route stage's pass schedule reached 0 violations in four passes
   (2 h 12 min, 24.7 GB), and its final block passes setup and every slew item at sign-off.
 
@@ -107,7 +111,8 @@ and 15%; with the SRAMs' estimate, 127.70, 94.49 and 81.38 mW.
 ## Open items
 
 - `routing` and `drc` at sign-off: the ECO route's corner spacing against held nets (above),
-  on rows of `signoff/pending`. Run R27's rounds are the fix under trial.
+  on rows of `signoff/pending`. Run R27's rounds are the fix under trial: 2 violations were left
+  after its fourth round, and its fifth round, fill, final report and GDS have not run.
 - `signoff run --release` has not run: nothing may be open for it, so it waits for a block on
   which `routing` and `drc` pass.
 - The specification budgets the scan ports only in `shift`. In `func` the last flop of each
