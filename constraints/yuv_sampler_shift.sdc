@@ -108,6 +108,7 @@ set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset/*/R
 
 set request_first_stage     [get_pins u_config/u_commit/u_request_sync/meta*/D]
 set acknowledge_first_stage [get_pins u_config/u_node/u_acknowledge_sync/meta*/D]
+set armed_first_stage       [get_pins u_config/u_node/u_armed_sync/meta*/D]
 set pending_inputs          [get_pins u_config/u_commit/pending*/D]
 
 # The commit request enters the core through a two-flop synchronizer. Its
@@ -120,6 +121,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to $request_first_stage
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_first_stage
 # Same reason: the capture edge has no fixed phase to the launch edge.
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_first_stage
+
+# The armed flag returns through a two-flop synchronizer in the ring domain.
+# It rises at least one core period before the acknowledge can rise, and must
+# reach its synchronizer first, so its wire is bounded by half a core period.
+set_max_delay 444 -ignore_clock_latency -from [get_clocks clk] -to $armed_first_stage
+# Same reason: the capture edge has no fixed phase to the launch edge.
+set_false_path -hold -from [get_clocks clk] -to $armed_first_stage
 
 # The shadow stays unchanged from the request until the acknowledge is seen
 # in the ring domain, and the pending set loads only after the synchronized

@@ -13,6 +13,7 @@ module config_commit
   input  logic    commit_request,
   input  config_t shadow,
   output logic    commit_acknowledge,
+  output logic    commit_armed,
 
   input  logic    pipe_busy,
   output config_t active,
@@ -33,16 +34,43 @@ module config_commit
     .q     (request_sync)
   );
 
+  // The ring side may hold a request that no commit raised: its flops come
+  // up at random, and the ring reset may come long after the core reset. So
+  // after a core reset the core copies only a request that rises after it
+  // has seen the request low. A request that is already high when the
+  // synchronizer's output becomes valid, two cycles after the reset, is
+  // acknowledged without a copy (discarded); commit_armed is low meanwhile,
+  // which tells the ring side to set dropped.
+  logic [1:0] sampled;
+  logic       discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sampled <= 2'b00;
+    end else begin
+      sampled <= {sampled[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_armed <= 1'b0;
+    end else if (sampled[1] & !request_sync) begin
+      commit_armed <= 1'b1;
+    end
+  end
+
   // A commit that arrives while an earlier set still waits for the drain
   // overwrites that set. No pixel is accepted while a set waits, so nothing
   // is converted with the overwritten set, and the handshake never waits for
   // the drain.
-  assign copy = request_sync & !commit_acknowledge;
+  assign copy    = commit_armed & request_sync & !commit_acknowledge;
+  assign discard = !commit_armed & sampled[1] & request_sync & !commit_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_acknowledge <= 1'b0;
-    end else if (copy) begin
+    end else if (copy | discard) begin
       commit_acknowledge <= 1'b1;
     end else if (!request_sync) begin
       commit_acknowledge <= 1'b0;

@@ -25,6 +25,7 @@ module config_ring
   config_t shadow;
   logic    commit_request;
   logic    commit_acknowledge;
+  logic    commit_armed;
 
   // --------------------------------------------------------------------------
   // Ring domain
@@ -40,7 +41,8 @@ module config_ring
     .ring_out_data      (ring_out_data),
     .shadow             (shadow),
     .commit_request     (commit_request),
-    .commit_acknowledge (commit_acknowledge)
+    .commit_acknowledge (commit_acknowledge),
+    .commit_armed       (commit_armed)
   );
 
   // --------------------------------------------------------------------------
@@ -54,6 +56,7 @@ module config_ring
     .commit_request     (commit_request),
     .shadow             (shadow),
     .commit_acknowledge (commit_acknowledge),
+    .commit_armed       (commit_armed),
     .pipe_busy          (pipe_busy),
     .active             (active),
     .config_hold        (config_hold)

@@ -5,7 +5,9 @@
 
 module result_buffer
   import yuv_pkg::*;
-(
+#(
+  parameter int ENTRIES = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -25,8 +27,11 @@ module result_buffer
 
   // The head entry sits in its own register so that the beat assembly sees
   // flops, and pop only reaches enables and counters. The array behind it
-  // holds the other RESULT_ENTRIES - 1 entries.
-  localparam int ARRAY_ENTRIES = RESULT_ENTRIES - 1;
+  // holds the other ENTRIES - 1 entries.
+  localparam int ARRAY_ENTRIES = ENTRIES - 1;
+  localparam int RW            = $clog2(ENTRIES + 1);
+  localparam int PW            = $clog2(ARRAY_ENTRIES);
+  localparam int CW            = $clog2(ARRAY_ENTRIES + 1);
 
   // --------------------------------------------------------------------------
   // Reservations
@@ -35,15 +40,15 @@ module result_buffer
   // A lane reserves an entry when it starts the first probe of a pixel, and
   // the entry is released when the pixel leaves the head register, so
   // writes never find the buffer full.
-  logic [4:0] reserved;
+  logic [RW-1:0] reserved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved <= 5'd0;
+      reserved <= '0;
     end else if (reserve & !pop) begin
-      reserved <= reserved + 5'd1;
+      reserved <= reserved + RW'(1);
     end else if (pop & !reserve) begin
-      reserved <= reserved - 5'd1;
+      reserved <= reserved - RW'(1);
     end
   end
 
@@ -54,28 +59,28 @@ module result_buffer
     end else if (pop) begin
       space <= 1'b1;
     end else if (reserve) begin
-      space <= reserved < 5'(RESULT_ENTRIES - 1);
+      space <= reserved < RW'(ENTRIES - 1);
     end else begin
-      space <= reserved < 5'(RESULT_ENTRIES);
+      space <= reserved < RW'(ENTRIES);
     end
   end
 
-  assign reserved_any = reserved != 5'd0;
+  assign reserved_any = reserved != '0;
 
   // --------------------------------------------------------------------------
   // Array control
   // --------------------------------------------------------------------------
 
-  logic [3:0]               write_pointer;
+  logic [PW-1:0]            write_pointer;
   logic [ARRAY_ENTRIES-1:0] read_select;
-  logic [3:0]               array_count;
+  logic [CW-1:0]            array_count;
   logic                     array_empty;
   logic                     head_bypass;
   logic                     array_write;
   logic                     head_free;
   logic                     head_refill;
 
-  assign array_empty = array_count == 4'd0;
+  assign array_empty = array_count == '0;
   assign head_bypass = write & !head_valid & array_empty;
   assign array_write = write & !head_bypass;
   assign head_free   = !head_valid | pop;
@@ -85,28 +90,28 @@ module result_buffer
   // latest signal in the block.
   logic       refill_on_pop;
   logic       refill_on_hold;
-  logic [3:0] count_on_refill;
-  logic [3:0] count_on_hold;
+  logic [CW-1:0] count_on_refill;
+  logic [CW-1:0] count_on_hold;
 
   assign refill_on_pop   = !array_empty;
   assign refill_on_hold  = !head_valid & !array_empty;
-  assign count_on_refill = array_write ? array_count : array_count - 4'd1;
-  assign count_on_hold   = array_write ? array_count + 4'd1 : array_count;
+  assign count_on_refill = array_write ? array_count : array_count - CW'(1);
+  assign count_on_hold   = array_write ? array_count + CW'(1) : array_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-    end else if (array_write & (write_pointer == 4'(ARRAY_ENTRIES - 1))) begin
-      write_pointer <= 4'd0;
+      write_pointer <= '0;
+    end else if (array_write & (write_pointer == PW'(ARRAY_ENTRIES - 1))) begin
+      write_pointer <= '0;
     end else if (array_write) begin
-      write_pointer <= write_pointer + 4'd1;
+      write_pointer <= write_pointer + PW'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select  <= ARRAY_ENTRIES'(1);
-      array_count  <= 4'd0;
+      array_count  <= '0;
       head_valid   <= 1'b0;
     end else if (pop) begin
       if (refill_on_pop) begin
@@ -137,7 +142,7 @@ module result_buffer
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (array_write & (write_pointer == 4'(index))),
+      .enable      (array_write & (write_pointer == PW'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -52,7 +52,9 @@ module result_port
   logic [LANES-1:0]       reserved_any;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    result_buffer u_buffer (
+    result_buffer #(
+      .ENTRIES (result_entries(LANES))
+    ) u_buffer (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),

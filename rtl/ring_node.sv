@@ -17,7 +17,8 @@ module ring_node
 
   output config_t     shadow,
   output logic        commit_request,
-  input  logic        commit_acknowledge
+  input  logic        commit_acknowledge,
+  input  logic        commit_armed
 );
 
   // --------------------------------------------------------------------------
@@ -74,6 +75,8 @@ module ring_node
   // --------------------------------------------------------------------------
 
   logic acknowledge_sync;
+  logic armed_sync;
+  logic discarded;
   logic handshake_busy;
   logic write_strobe;
   logic commit_strobe;
@@ -86,7 +89,20 @@ module ring_node
     .q     (acknowledge_sync)
   );
 
+  // commit_armed is low from a core reset until the core has seen the
+  // request low after it. A request acknowledged meanwhile was discarded
+  // without a copy, which sets dropped. commit_armed stays steady from
+  // before the acknowledge rises until after the request falls, so the two
+  // synchronizers agree at the edge that ends the request.
+  sync_2ff u_armed_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (commit_armed),
+    .q     (armed_sync)
+  );
+
   assign handshake_busy = commit_request | acknowledge_sync;
+  assign discarded      = commit_request & acknowledge_sync & !armed_sync;
 
   assign write_strobe  = ring_rst_n & take & is_register & !handshake_busy;
   assign commit_strobe = ring_rst_n & take & is_commit & !handshake_busy;
@@ -104,10 +120,10 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       dropped <= 1'b0;
+    end else if ((take & (is_register | is_commit) & handshake_busy) | discarded) begin
+      dropped <= 1'b1;
     end else if (take & is_status) begin
       dropped <= 1'b0;
-    end else if (take & (is_register | is_commit) & handshake_busy) begin
-      dropped <= 1'b1;
     end
   end
 

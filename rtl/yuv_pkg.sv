@@ -11,9 +11,15 @@ package yuv_pkg;
 
   localparam int LANES_MAX      = 3;
   localparam int FIFO_DEPTH     = 128;
-  localparam int RESULT_ENTRIES = 16;
   localparam int POS_WIDTH      = 24;
   localparam int ACC_WIDTH      = 26;
+
+  // Result buffer entries of each lane (specification 10.4): an entry is held
+  // about 21 cycles, and one lane alone starts a pixel every cycle, while two
+  // or three lanes start one every 1.5 cycles at most.
+  function automatic int result_entries(input int lanes);
+    return (lanes == 1) ? 24 : 16;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Configuration

@@ -130,6 +130,11 @@ from   = ["u_config.u_commit.commit_acknowledge"]
 reason = "commit acknowledge, a level of the four-phase handshake, into u_acknowledge_sync in the ring domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_commit.commit_armed"]
+reason = "commit armed, low from a core reset until the core has seen the request low, into u_armed_sync in the ring domain"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_config.u_node.alpha", "u_config.u_node.aniso_limit", "u_config.u_node.c_offset",
           "u_config.u_node.g_coefficient[*].value", "u_config.u_node.lod_bias", "u_config.u_node.lod_max",

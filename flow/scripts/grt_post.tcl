@@ -38,6 +38,16 @@ append_env_var last_repair_args CAP_MARGIN -cap_margin 1
 lappend last_repair_args -slew_margin $::env(GRT_POST_SLEW_MARGIN)
 append_env_var last_repair_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 log_cmd repair_design {*}$last_repair_args
+# The slew repair resizes and buffers without regard to timing, so timing is
+# repaired once more with the stage's margins, and the slew of the buffers
+# that this adds is repaired to the same margin. On R24's global route this
+# order gave +20.09 ps of setup and +10.00 ps of hold in the flow's view
+# before legalisation, where the slew repair as the last step left -17.50 ps
+# and -11.31 ps (runs/r24_make_signoff.rst, section 3).
+estimate_parasitics -global_routing
+repair_timing_helper
+estimate_parasitics -global_routing
+log_cmd repair_design {*}$last_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_post.rpt
 estimate_parasitics -global_routing
