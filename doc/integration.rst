@@ -215,11 +215,18 @@ The block is brought up in the order below.
    dropped. ``pix_req_ready`` rises once the committed configuration has
    become active.
 
+A commit sent before both resets are released may be discarded, and it then
+sets ``dropped``. The host either reads ``dropped`` after such a commit or
+simply commits after both resets. In every order of the resets,
+``pix_req_ready`` stays 0 after power-up until a commit sent after them has
+become active.
+
 Every later core reset must be followed by a commit. The active and pending
 configurations are cleared while the shadow is kept, so a single commit
 packet is enough, and ``pix_req_ready`` stays 0 until the copy it makes has
-become active. A commit that arrives while ``rst_n`` is low waits and is
-copied once the reset ends. A ring reset alone keeps the active
+become active. A commit that the node takes while ``rst_n`` is low is
+discarded and sets ``dropped`` (interface document, section 7.4), so the
+commit must follow the core reset. A ring reset alone keeps the active
 configuration, but a ring reset during the commit handshake can lose the
 copy, so the host then repeats the commit. Neither reset stops the
 pass-through or the ring forwarding stage, so a reset of the block does not

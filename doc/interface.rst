@@ -71,10 +71,11 @@ Bits        Field           Meaning
 [255:212]   reserved        ignored
 ==========  ==============  ============================================
 
-``pix_req_ready`` is registered, and a 2-entry skid buffer absorbs the beat
-that arrives in the cycle after it falls. The block does not require
-``pix_req_valid`` to stay high until the transfer. ``pix_req_ready`` is 0
-during a core reset, from power-up or a core reset until a configuration
+``pix_req_ready`` is registered, and a 2-entry skid buffer holds the beats
+already taken when the front end stops. No beat is taken while
+``pix_req_ready`` is 0. The block does not require ``pix_req_valid`` to stay
+high until the transfer. ``pix_req_ready`` is 0 during a core reset, from
+power-up or a core reset until a configuration
 copied after it has become active, while a committed configuration waits to
 become active, and while the front end is held.
 
@@ -133,8 +134,9 @@ Bits       Field       Meaning
 =========  ==========  ===========================================================
 
 Slots are filled from slot 0 upward, and an unused slot is all zeros. A beat
-carries at most one slot of each (lane, plane) stream. Within a stream,
-requests leave in probe order. The quad's coordinates can lie outside the
+with ``tex_req_valid`` 1 carries at least one valid slot. A beat carries at
+most one slot of each (lane, plane) stream. Within a stream, requests leave
+in probe order. The quad's coordinates can lie outside the
 level, and the testbench's L1 model clamps them to the level (specification,
 section 7.9).
 
@@ -246,8 +248,7 @@ The ring has no flow control and may carry a packet every ring cycle.
 ----------------
 
 A packet with hop count 0 writes the register at its address, as listed
-below. Packets to other addresses are taken and ignored, and data bits
-outside the listed fields are ignored.
+below. Data bits outside the listed fields are ignored.
 
 ===========  ===================  ==============================================
 Address      Register             Fields
@@ -261,6 +262,8 @@ Address      Register             Fields
 0xFE         status read          returns and clears ``dropped``
 0xFF         commit               starts the commit handshake
 ===========  ===================  ==============================================
+
+Packets to other addresses are taken and ignored, and never set ``dropped``.
 
 The coefficients map the offset-corrected Y', Cb' and Cr' to color as
 R = c0 Y' + c1 Cb' + c2 Cr', G = c3 Y' + c4 Cb' + c5 Cr' and
@@ -308,7 +311,8 @@ Bits       Value
 
 ``dropped`` is a sticky flag, cleared by a ring reset and by a status read. It
 is set when a register write or a commit arrives while the commit handshake is
-busy, and that write or commit is discarded.
+busy, and that write or commit is discarded. It is also set when a commit is
+discarded after a core reset (section 7.4).
 
 7.4 Commit
 ----------
@@ -323,10 +327,17 @@ long the drain lasts. The host must leave 12 ring cycles after a commit
 before its next write or commit to the node. A status read may follow at
 once.
 
+A commit that the node takes while ``rst_n`` is low, or a handshake that a
+core reset interrupted before the node saw the core's acknowledge, ends
+without a copy and sets ``dropped``, within 12 ring cycles of ``rst_n``
+rising. A commit that the node takes less than one ring cycle after ``rst_n``
+rises is either copied or ends in the same way.
+
 After power-up and after a core reset the active configuration is all zeros
 and not valid, and the shadow is kept. ``pix_req_ready`` stays 0 until a
-configuration copied after the reset has become active, so the host must
-commit again and no pixel is processed with the zero configuration.
+commit sent after the reset (after both resets at power-up, released in
+either order) has become active, so the host must commit again and no pixel
+is processed with the zero configuration.
 
 8 Reset Behaviour
 =================
@@ -365,7 +376,8 @@ reset.
 
 The host must not send a packet with hop count 0 to the node while
 ``ring_rst_n`` is low or in the 3 ring cycles after it rises. Such a packet's
-effect is not specified.
+effect is not specified. A write or commit that reaches ``ring_in`` in the
+last ring cycle before ``ring_rst_n`` falls is lost.
 
 9 Concurrent Requests
 =====================
@@ -409,24 +421,26 @@ below. Where the order is free, the table says so.
      - Discarded, and ``dropped`` is set.
    * - A status read while the handshake is busy
      - Answered normally. The node takes one packet per ring cycle, so a
-       status read cannot meet a discarded write in the same cycle.
+       status read cannot meet a discarded write in the same cycle. A status
+       read in the ring cycle in which a request discarded after a core reset
+       ends returns the old ``dropped`` value and leaves ``dropped`` set.
    * - Two writes to one register before a commit
      - The later write wins.
    * - A write after a completed handshake, while its pending set waits
      - Written to the shadow, and made active by the next commit.
    * - A core reset during the commit handshake
      - The core's ``ack``, pending set and active set are cleared. If the
-       ring still holds ``req``, the core repeats the copy after the reset,
-       otherwise the handshake ends idle. ``pix_req_ready`` stays 0 until a
-       copy made after the reset has become active, and the host commits
-       again after the core reset.
+       node has not yet seen ``ack``, the request ends without a copy and
+       sets ``dropped`` (section 7.4), otherwise the handshake ends idle.
+       ``pix_req_ready`` stays 0 until a copy made after the reset has
+       become active, and the host commits again after the core reset.
    * - A ring reset during the commit handshake
      - ``req`` is cleared. If the core has already seen ``req``, its copy is
        made and becomes active, otherwise no copy is made, so the host must
        repeat the commit to be certain of it. The shadow registers have no
        reset, so a copy made while the ring reset acts takes the committed
-       shadow, never a cleared one. The ring side can stay busy for
-       a few cycles after the reset while the core's ``ack`` falls.
+       shadow, never a cleared one. The ring side is idle by the first ring
+       cycle in which the host may send to the node again.
    * - A core reset while load returns stream through the pass-through
      - Each beat passes with its two-cycle latency.
    * - A ring reset while packets for other nodes pass

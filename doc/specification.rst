@@ -185,15 +185,15 @@ While a domain is in reset, none of its ports accepts or offers a transfer.
 are 0 from the first ``clk`` edge after ``rst_n`` falls until the reset ends.
 
 A core reset alone clears every pixel, probe and result in flight, the commit
-acknowledge, the pending set and the active configuration (all zeros). It
-sets the credits owed to each stream to 128. It keeps the shadow registers
-and ``dropped``, and the pass-through keeps streaming. ``rst_n`` is also the
-reset of the shader's and the L1's sides of the ports, so after it the L1
-holds no credits and no outstanding returns for the block and the shader
-holds no outstanding pixels. ``pix_req_ready`` stays 0 after a core reset
-and after power-up until a configuration copied after the reset has become
-active, so the host must commit again and no pixel is converted with the
-cleared set.
+acknowledge and ``armed`` (section 6), the pending set and the active
+configuration (all zeros). It sets the credits owed to each stream to 128. It
+keeps the shadow registers and ``dropped``, and the pass-through keeps
+streaming. ``rst_n`` is also the reset of the shader's and the L1's sides of
+the ports, so after it the L1 holds no credits and no outstanding returns for
+the block and the shader holds no outstanding pixels. ``pix_req_ready`` stays
+0 after a core reset and after power-up until a configuration copied after the
+reset has become active, so the host must commit again and no pixel is
+converted with the cleared set.
 
 A ring reset alone clears the commit request and ``dropped``, and keeps the
 shadow registers, the pending set and the active configuration. The shadow
@@ -205,8 +205,8 @@ forwarding stage keeps forwarding packets for other nodes.
 ===================================
 
 Ring writes land in shadow registers in the ring domain. A commit packet
-starts a four-phase handshake on two level signals, each synchronized by a
-``sync_2ff`` in the receiving domain:
+starts a four-phase handshake on two level signals, ``req`` from the ring node
+and ``ack`` from the core:
 
 1. The ring node raises ``req`` if the handshake is idle (``req`` and the
    synchronized ``ack`` are both 0).
@@ -215,12 +215,41 @@ starts a four-phase handshake on two level signals, each synchronized by a
 3. The ring node lowers ``req`` when it sees ``ack``.
 4. The core lowers ``ack`` when it sees ``req`` low.
 
-The ring side is busy while ``req`` or its synchronized ``ack`` is 1. Each
-reset drives only its own domain's line low, so a reset of either side in
-mid-handshake ends in the idle state or in a repeat of the same copy. Writes
+The ring side is busy while ``req`` or its synchronized ``ack`` is 1. Writes
 are dropped while the ring side is busy, so the shadow is stable during the
-copy. The copy's data paths are bounded by ``set_max_delay`` of one core
-period with ``-ignore_clock_latency``.
+copy.
+
+After a core reset the core copies a request only once it has seen ``req``
+low. A third level, ``armed``, is 0 from the core reset until then. A request
+that is already 1 when the core's request synchronizer becomes valid (two core
+cycles after ``core_rst_n`` rises) is acknowledged without a copy, and the
+ring node sets ``dropped`` when ``req`` falls while its synchronized ``armed``
+is 0. A ``req`` flop that comes up 1 at power-up, before the ring reset, thus
+never activates an unwritten shadow.
+
+Each reset drives only its own domain's lines low. A ring reset in
+mid-handshake ends it idle, with or without the copy. A core reset before the
+ring node has seen ``ack`` ends it without a copy and with ``dropped`` set, and
+a later core reset ends it idle.
+
+The crossings of the handshake are listed below. Each level signal passes a
+``sync_2ff`` in the receiving domain. Every crossing is bounded by
+``set_max_delay`` with ``-ignore_clock_latency`` and has no hold check.
+
+====================================  ============  ======================  =========
+Signal                                Direction     Receiver                Max delay
+====================================  ============  ======================  =========
+``req`` (``commit_request``)          ring to core  ``u_request_sync``      889 ps
+``ack`` (``commit_acknowledge``)      core to ring  ``u_acknowledge_sync``  4 ns
+``armed`` (``commit_armed``)          core to ring  ``u_armed_sync``        444 ps
+shadow                                ring to core  pending set             889 ps
+====================================  ============  ======================  =========
+
+One core period on ``req`` and on the shadow leaves the request synchronizer
+its settling time and lets every shadow bit settle before the pending set
+loads. ``armed`` rises at least one core period before ``ack`` can rise, and
+half a core period on its wire makes it reach its synchronizer first, so the
+ring node sees ``armed`` no later than the ``ack`` of a copied request.
 
 The pending set moves to the active registers when every unit reports that
 it holds no pixel, probe or result. The units' busy flags are ORed and
@@ -240,23 +269,33 @@ node. A register write or a commit that arrives while the ring side is busy
 is dropped and sets the sticky ``dropped`` flag, which the status read
 returns and clears.
 
+A request that waits through a core reset is acknowledged at the sixth core
+edge after ``rst_n`` rises at the latest, 5.3 ns later and before ring edge 3.
+Up to three of these edges release ``core_rst_n``, two make the request
+synchronizer valid and one registers ``ack``. ``ack`` is then seen at ring
+edge 5, ``req`` falls with ``dropped`` set at edge 6 and the low ``ack`` is
+seen at edge 9, within the same bound of 12. The request synchronizer first
+samples ``req`` at the third core edge after the rise (the fourth when
+``core_rst_n`` is released late), at most 3.6 ns later, so a request raised
+one ring cycle or more after the rise is copied.
+
 A second commit that arrives after the first handshake, while the first
 pending set still waits for its drain, is acknowledged within the same bound,
 and its copy overwrites the waiting set. ``pix_req_ready`` stays 0 from the
 first copy until the last set has moved, so no pixel is converted with the
-overwritten set, and the bound never depends on the shader or the L1. During
-a core reset the request waits, and the copy is made once the reset ends.
+overwritten set, and the bound never depends on the shader or the L1.
 
 7 Arithmetic
 ============
 
-The arithmetic is bit-exact. The reference model ``model/yuv_model.py`` is
-the executable form of this section and decides wherever the text is
-unclear. All values are integers. ``>>>`` is an arithmetic shift (floor),
-``>>`` is applied only to non-negative values, ``wrap24`` wraps to 24-bit
-two's complement and ``clamp(x, lo, hi)`` limits x to [lo, hi]. Positions
-and steps are S13.10 in 24 bits, filtered values and converted colors are
-U10.2 in 12 bits (4096 is 1.0), and coefficients are S3.10 in 14 bits.
+The arithmetic is bit-exact. The reference model ``model/yuv_model.py`` is the
+executable form of this section and decides wherever the text is unclear. All
+values are integers. ``>>>`` is an arithmetic shift (floor), ``>>`` is applied
+only to non-negative values and ``wrap24`` wraps to 24-bit two's complement.
+``clamp(x, lo, hi)`` is ``min(max(x, lo), hi)``, so hi wins when lo > hi.
+Positions and steps are S13.10 in 24 bits, filtered values and converted
+colors are U10.2 in 12 bits (4096 is 1.0), and coefficients are S3.10 in 14
+bits.
 
 7.1 FP32 to fixed point
 -----------------------
@@ -618,22 +657,40 @@ the lane starts it, and the L1 holds at most one credit per free entry. At one
 probe per cycle a lane keeps its full rate while this loop is at most 128
 cycles. The loop is the L1's latency plus about 6 cycles in the block (slot
 queue, texel request register, return register, FIFO write, the
-read-after-write cycle and the read). A lane therefore keeps full rate with an
-L1 latency of up to about 120 cycles, and beyond that its rate falls to 128
-divided by the loop. Against the 100-cycle L1 model of the ``iso_quads`` run this
-leaves about 20 cycles of margin. The chroma and context FIFOs run the same
-loop at the same or a lower rate.
+read-after-write cycle and the read). The L1's latency is counted from the
+``clk`` edge that transfers a request to the edge at which its return slot is
+taken. A lane therefore keeps full rate with an L1 latency of up to about 120
+cycles, and beyond that its rate falls to 128 divided by the loop. Against the
+100-cycle L1 model of the ``iso_quads`` run this leaves about 20 cycles of
+margin. The chroma and context FIFOs run the same loop at the same or a lower
+rate.
 
 10.4 Result buffer
 ------------------
 
 A result entry is reserved when the lane starts a pixel's first probe and
 freed when the pixel leaves in a result beat. Reserving at admission instead
-would hold each entry for the whole L1 loop. The isotropic workload gives each
-lane two pixels every three cycles, so 16 entries cover a hold time of 24
-cycles. After the result register and the 2-entry skid buffer, the lane
-pipeline from probe start to ``result_valid`` may be up to about 20 cycles
-deep before the isotropic rate drops.
+would hold each entry for the whole L1 loop. An isotropic pixel holds its
+entry for about 21 cycles, from the start of its probe until it leaves the
+buffer, so a lane needs 21 entries for each pixel that it starts per cycle. A
+single lane starts one pixel per cycle, its own probe rate. With two or three
+lanes the texel ports limit the block to 1.5 isotropic pixels per cycle (three
+slots per cycle, two per pixel). The entries per lane (``result_entries()`` in
+``yuv_pkg``) follow as listed below.
+
+===========  ==========================  ==============  =======
+``LANES``    Pixel starts per lane       Entries needed  Entries
+             per cycle                   (21 x rate)
+===========  ==========================  ==============  =======
+1            1                           21              24
+2            0.75                        15.75           16
+3            0.5                         10.5            16
+===========  ==========================  ==============  =======
+
+At ``LANES`` = 2 the 16 entries allow 16 / 21 = 0.76 pixels per cycle per
+lane, just above the ports' rate, and the limit of 3.0 cycles per quad (2/3
+of a pixel per cycle per lane) needs only 14. The pointer and count widths of
+the buffer follow from its number of entries.
 
 10.5 Outline
 ------------
@@ -677,14 +734,14 @@ the bus crosses the band in straight wires and takes about 48% of the band's
 The testbench measures the two figures below at ``LANES`` = 2, over the
 steady-state window of its run. An isotropic quad is two request beats.
 
-====================  ========================================  ======  ================
-Figure                Definition                                Limit   Measured
-====================  ========================================  ======  ================
-``probe_rate_pct``    luma probes retired per lane per cycle    >= 95   not yet measured
+====================  ========================================  ======
+Figure                Definition                                Limit
+====================  ========================================  ======
+``probe_rate_pct``    luma probes retired per lane per cycle    >= 95
                       at full load, in percent
-``iso_quad_cycles``   cycles per 2x2 quad of isotropic          <= 3.0  not yet measured
+``iso_quad_cycles``   cycles per 2x2 quad of isotropic          <= 3.0
                       bilinear pixels
-====================  ========================================  ======  ================
+====================  ========================================  ======
 
 A 4:1 pixel at LOD 0 makes 4 luma probes and 2 chroma probes, because its
 chroma minor axis is clamped to one texel. At full rate the two lanes need 2

@@ -14,9 +14,9 @@ package yuv_pkg;
   localparam int POS_WIDTH      = 24;
   localparam int ACC_WIDTH      = 26;
 
-  // Result buffer entries of each lane (specification 10.4): an entry is held
-  // about 21 cycles, and one lane alone starts a pixel every cycle, while two
-  // or three lanes start one every 1.5 cycles at most.
+  // Result entries of each lane. An entry is held about 21 cycles. One lane
+  // alone starts a pixel every cycle, while with two or three lanes the
+  // texel ports pass 1.5 isotropic pixels per cycle in all.
   function automatic int result_entries(input int lanes);
     return (lanes == 1) ? 24 : 16;
   endfunction
