@@ -8,7 +8,7 @@ CONFIG  := signoff/yuv_sampler.toml
 PYTHON  ?= python3
 
 .PHONY: model-test vectors bench mutants coverage early check-floorplan signoff clean-signoff \
-        check-utilization check-shares four-state
+        check-utilization check-shares four-state one-lane-bench
 
 # ----------------------------------------------------------------------------
 # Reference model and bench
@@ -29,6 +29,11 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
 
+# The sign-off bench holds the block at two lanes, so the one-lane rate runs
+# from a build of the same bench of its own.
+one-lane-bench:
+	scripts/one_lane_bench.sh --out build/checks/one_lane
+
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
@@ -47,7 +52,7 @@ check-floorplan: place
 
 # Two chains run side by side: the flow through global placement followed by
 # the early sign-off run and the floorplan check on its database, and the
-# model's tests, the bench with coverage and mutants, and the floorplan
+# model's tests, the bench with coverage and mutants, the one-lane bench and the floorplan
 # check's bad case. Each part logs to build/ci and is printed whole when it
 # ends. ci fails if any part failed or did not run.
 # CI's flow is a variant of its own (ci), whose global placement is neither
@@ -70,15 +75,15 @@ CI_VARIANT      := ci
 CI_FLOW_ARGS    := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
 CI_PLACED_ODB   := $(FLOW_WORK)/results/asap7/yuv_sampler/$(CI_VARIANT)/3_3_place_gp.odb
 CI_PART         := scripts/ci_part.sh $(CI_LOGS)
-CI_PARTS        := model bench floorplan-bad flow early floorplan
+CI_PARTS        := model bench one-lane floorplan-bad flow early floorplan
 
-.PHONY: ci ci-placed ci-model ci-bench ci-floorplan-bad ci-early ci-floorplan
+.PHONY: ci ci-placed ci-model ci-bench ci-one-lane ci-floorplan-bad ci-early ci-floorplan
 
 ci:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory -k ci-model ci-bench ci-floorplan-bad & checks=$$!; \
+	$(MAKE) --no-print-directory -k ci-model ci-bench ci-one-lane ci-floorplan-bad & checks=$$!; \
 	$(MAKE) --no-print-directory ci-placed || status=1; \
 	wait $$checks || status=1; \
 	echo "ci: part, exit status, minutes"; \
@@ -102,6 +107,9 @@ ci-model:
 ci-bench:
 	$(CI_PART) bench signoff run $(CONFIG) -j $(CI_SIGNOFF_JOBS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+ci-one-lane:
+	$(CI_PART) one-lane $(MAKE) --no-print-directory one-lane-bench
 
 ci-floorplan-bad:
 	$(CI_PART) floorplan-bad $(MAKE) --no-print-directory check-floorplan-bad

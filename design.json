@@ -88,7 +88,7 @@
       "+test=pass_through",
       "+test=levels_depths",
       "+test=reset_alone,core_reset_config",
-      "+test=reset_min",
+      "+test=reset_core_first,reset_ring_first,reset_overlap,reset_min +verilator+rand+reset+2 +verilator+seed+13",
       "+test=commit_in_flight,commit_overwrite",
       "+test=commit_race,ring_reset_commit",
       "+test=credit_overrun"

@@ -28,8 +28,9 @@ since the commit crossing was changed.
      - A result entry reserved at admission is held about 135 cycles, so an
        isotropic quad needs 90 entries per lane for 3.0 cycles (34 with 8).
      - high
-     - Reserve at the start of a pixel's first probe, 16 entries per lane.
-     - ``iso_quads``
+     - Reserve at the start of a pixel's first probe, 16 entries per lane
+       (24 at ``LANES`` = 1).
+     - ``iso_quads``, ``iso_quads_one_lane``
    * - R2
      - Probes 5 and 6 of lane 0 luma return in one beat. The FIFO has one
        write port, so a quad is lost and later entries pair wrongly.
@@ -48,8 +49,9 @@ since the commit crossing was changed.
        the core copy an uncommitted shadow, and a ring reset alone forces a copy.
      - high
      - Four-phase level handshake, each reset clears only its own line, copy
-       into a pending set.
-     - ``reset_min``, ``reset_alone``
+       into a pending set. After a core reset a request is copied only once
+       the core has seen it low.
+     - ``reset_min``, ``reset_core_first``, ``reset_alone``
    * - R5
      - A core reset with 70 returns outstanding and 38 credits held leaves the
        L1 166 credits for 128 entries and 70 stale quads.

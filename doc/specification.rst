@@ -762,34 +762,41 @@ section 7.9 and asserts the return rules (credits, one slot per stream per
 beat, order per stream). Its runs are listed below.
 
 A run can hold more than one part, each starting from its own power-up.
+The bench is built with ``LANES`` = 2. A build with ``LANES`` = 1
+(``scripts/one_lane_bench.sh``) runs ``iso_quads_one_lane``, isotropic quads
+with a 1-cycle L1, which must take 4.0 cycles per quad within 3%.
 
-========================================  ==========================================================
-Run                                       Content
-========================================  ==========================================================
-``workload_full``                         full load, prints ``probe_rate_pct``, activity for full power
-``iso_quads``                             isotropic quads with a 100-cycle L1, prints ``iso_quad_cycles``
-``partial_load``                          partial load, activity for partial power
-``idle``                                  clocks running and no requests, activity for idle power
-``random_traffic``                        random back-pressure on ``res_ready`` and ``tex_req_ready``
-``pass_through``                          pass-through streaming, two-cycle latency on each beat
-``levels_depths``                         8-bit and 10-bit surfaces, 16 probes x 2 levels, LOD clamps
-``reset_alone,core_reset_config``         each reset alone in mid-traffic, then a commit and a
-                                          pixel offered at once, then no beat accepted for 600
-                                          cycles after power-up or a core reset without a commit
-``reset_min``                             minimum-length resets, alone and together, from a random
-                                          state and in each phase of the commit handshake
-``commit_in_flight,commit_overwrite``     commit with pixels in flight and ``res_ready`` low, then
-                                          three commits 12 ring cycles apart while the first
-                                          waits and the first set written again without a
-                                          commit, nothing dropped and later pixels on the last
-                                          committed set
-``commit_race,ring_reset_commit``         single beats offered at steps across the commit
-                                          crossing, then a minimum ring reset stepped across a
-                                          second commit's handshake, which must leave the first or
-                                          the second set active, never a cleared or mixed one
-``credit_overrun``                        one slot per stream sent without a credit into full
-                                          FIFOs, which must be discarded, then a core reset
-========================================  ==========================================================
+==============================================================  ==========================================================
+Run                                                             Content
+==============================================================  ==========================================================
+``workload_full``                                               full load, prints ``probe_rate_pct``, activity for full power
+``iso_quads``                                                   isotropic quads with a 100-cycle L1, prints ``iso_quad_cycles``
+``partial_load``                                                partial load, activity for partial power
+``idle``                                                        clocks running and no requests, activity for idle power
+``random_traffic``                                              random back-pressure on ``res_ready`` and ``tex_req_ready``
+``pass_through``                                                pass-through streaming, two-cycle latency on each beat
+``levels_depths``                                               8-bit and 10-bit surfaces, 16 probes x 2 levels, LOD clamps
+``reset_alone,core_reset_config``                               each reset alone in mid-traffic, then a commit and a
+                                                                pixel offered at once, then no beat accepted for 600
+                                                                cycles after power-up or a core reset without a commit
+``reset_core_first,reset_ring_first,reset_overlap,reset_min``   from a random power-up state with the ring node's
+                                                                request at 1, the core reset 600 cycles before the ring
+                                                                reset, after it and overlapping it, with no commit and
+                                                                with a commit taken during the core reset, then
+                                                                minimum-length resets, alone and together, in each
+                                                                phase of the commit handshake
+``commit_in_flight,commit_overwrite``                           commit with pixels in flight and ``res_ready`` low, then
+                                                                three commits 12 ring cycles apart while the first
+                                                                waits and the first set written again without a
+                                                                commit, nothing dropped and later pixels on the last
+                                                                committed set
+``commit_race,ring_reset_commit``                               single beats offered at steps across the commit
+                                                                crossing, then a minimum ring reset stepped across a
+                                                                second commit's handshake, which must leave the first or
+                                                                the second set active, never a cleared or mixed one
+``credit_overrun``                                              one slot per stream sent without a credit into full
+                                                                FIFOs, which must be discarded, then a core reset
+==============================================================  ==========================================================
 
 The sign-off command checks the testbench, equivalence, clock-domain
 crossings, timing, the physical checks and static IR drop. The project's own
@@ -811,6 +818,7 @@ The power ratios of R06 use parasitics estimated from placement on the
 globally routed database, with the clock tree, so they are repeated on the
 routed block with extracted parasitics.
 The four-state simulation (Icarus) checks that no control output is unknown
-after reset. ``pt_out_valid`` and ``ring_out_valid`` have no reset and become
+after reset, once with both resets together and once with the core reset 600
+cycles before the ring reset. ``pt_out_valid`` and ``ring_out_valid`` have no reset and become
 known two cycles after their inputs, so the simulation drives ``pt_in_valid``
 and ``ring_in_valid`` to 0 from the start.

@@ -87,11 +87,17 @@ fi
 # Simulate
 # ----------------------------------------------------------------------------
 
-timeout 600 vvp -n "$out/reset_check.vvp" "${plusargs[@]}" > "$out/run.log" 2>&1
-status=$?
-grep "^RESET CHECK" "$out/run.log"
-[ $status -eq 0 ] || fail "vvp exited with $status (log in $out/run.log)"
-grep -q "^RESET CHECK window" "$out/run.log" || fail "the check window never opened"
-grep -q "^RESET CHECK FAIL" "$out/run.log" && fail "control outputs are unknown after reset"
-[ "$(grep -c '^RESET CHECK PASS' "$out/run.log")" -eq 1 ] || fail "no verdict in $out/run.log"
+# Both resets together, then the core reset 600 clk cycles before the ring's
+for order in together core_first; do
+  log=$out/run_$order.log
+  extra=()
+  [ $order = core_first ] && extra=("+core_first")
+  timeout 600 vvp -n "$out/reset_check.vvp" "${plusargs[@]}" "${extra[@]}" > "$log" 2>&1
+  status=$?
+  grep "^RESET CHECK" "$log"
+  [ $status -eq 0 ] || fail "vvp exited with $status (log in $log)"
+  grep -q "^RESET CHECK window" "$log" || fail "the check window never opened ($order)"
+  grep -q "^RESET CHECK FAIL" "$log" && fail "control outputs are unknown after reset ($order)"
+  [ "$(grep -c '^RESET CHECK PASS' "$log")" -eq 1 ] || fail "no verdict in $log"
+done
 echo "PASS four-state reset"

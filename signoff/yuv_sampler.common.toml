@@ -186,3 +186,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/commit_waits_for_drain.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_before_armed.patch"
+fails = "bench"
+
+# The design's bench holds the block at two lanes, where the fault changes
+# nothing, so the one-lane build of the same bench catches it.
+[[fault]]
+patch   = "tests/faults/one_lane_result_entries.patch"
+command = "scripts/one_lane_bench.sh"
+says    = "FAIL one-lane bench"

@@ -9,7 +9,12 @@ package bench_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
+  // A build with BENCH_LANES defined runs the block at that lane count
+`ifdef BENCH_LANES
+  localparam int LANES        = `BENCH_LANES;
+`else
   localparam int LANES        = 2;
+`endif
   localparam int STREAMS      = 2 * LANES;
   localparam int FIFO_CREDITS = 128;
   localparam int MAX_CONFIGS  = 8;

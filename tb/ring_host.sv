@@ -25,10 +25,10 @@ module ring_host
   // State
   // --------------------------------------------------------------------------
 
-  // Queue entry: [49] packet (0: idle cycle), [48] expected dropped bit,
-  // [47:0] packet
-  logic [49:0] send_queue   [$];
-  logic [48:0] expect_queue [$];
+  // Queue entry: [50] either dropped value, [49] packet (0: idle cycle),
+  // [48] expected dropped bit, [47:0] packet
+  logic [50:0] send_queue   [$];
+  logic [49:0] expect_queue [$];
   longint      edges         = 0;
   real         commit_time   = 0.0;
   int          commits       = 0;
@@ -73,7 +73,12 @@ module ring_host
   endfunction
 
   function automatic void status(input bit dropped);
-    send_queue.push_back({1'b1, dropped, 8'h00, ADDR_STATUS, 32'h0});
+    send_queue.push_back({2'b01, dropped, 8'h00, ADDR_STATUS, 32'h0});
+  endfunction
+
+  // A status read whose dropped bit may be either value
+  function automatic void status_either();
+    send_queue.push_back({2'b11, 1'b0, 8'h00, ADDR_STATUS, 32'h0});
   endfunction
 
   function automatic void idle(input int cycles);
@@ -116,8 +121,9 @@ module ring_host
   // --------------------------------------------------------------------------
 
   always @(posedge ring_clk) begin
-    logic [49:0] entry;
-    logic [48:0] outcome;
+    logic [50:0] entry;
+    logic [49:0] outcome;
+    logic [47:0] expected;
     logic        valid;
     logic [47:0] packet;
     bit          release_cycle;
@@ -126,15 +132,19 @@ module ring_host
 
     // Ring output, two ring cycles behind the input
     if (edges >= 3) begin
-      outcome = expect_queue.pop_front();
+      outcome  = expect_queue.pop_front();
+      expected = outcome[47:0];
+      if (outcome[49]) begin
+        expected[0] = ring_out_data[0];
+      end
       if (ring_out_valid !== outcome[48]) begin
         fail($sformatf("ring_out_valid is %b, expected %b (packet %h)", ring_out_valid,
                        outcome[48], outcome[47:0]));
       end else if (outcome[48] && outcome[47:32] == {8'hFF, ADDR_STATUS}
-                   && ring_out_data[47:1] === outcome[47:1] && ring_out_data[0] !== outcome[0]) begin
-        fail($sformatf("status read returned dropped %b, expected %b", ring_out_data[0], outcome[0]));
-      end else if (outcome[48] && ring_out_data !== outcome[47:0]) begin
-        fail($sformatf("ring_out_data is %h, expected %h", ring_out_data, outcome[47:0]));
+                   && ring_out_data[47:1] === expected[47:1] && ring_out_data[0] !== expected[0]) begin
+        fail($sformatf("status read returned dropped %b, expected %b", ring_out_data[0], expected[0]));
+      end else if (outcome[48] && ring_out_data !== expected) begin
+        fail($sformatf("ring_out_data is %h, expected %h", ring_out_data, expected));
       end else if (outcome[48]) begin
         if (outcome[47:40] == 8'hFF && outcome[39:32] == ADDR_STATUS && outcome[31:1] == '0) begin
           replies++;
@@ -150,12 +160,12 @@ module ring_host
     reset_sampled = ring_rst_n;
     entry         = '0;
     if (release_cycle) begin
-      entry = {2'b10, random_forward()};
+      entry = {3'b010, random_forward()};
     end else if (send_queue.size() != 0) begin
       entry = send_queue.pop_front();
     end
     if (!entry[49] && forward_percent > 0 && chance(forward_percent)) begin
-      entry = {2'b10, random_forward()};
+      entry = {3'b010, random_forward()};
     end
 
     valid  = entry[49];
@@ -178,7 +188,7 @@ module ring_host
     end else if (packet[47:40] != 8'h00) begin
       outcome = {1'b1, packet[47:40] - 8'd1, packet[39:0]};
     end else if (packet[39:32] == ADDR_STATUS) begin
-      outcome = {1'b1, 8'hFF, ADDR_STATUS, 31'h0, entry[48]};
+      outcome = {entry[50], 1'b1, 8'hFF, ADDR_STATUS, 31'h0, entry[48]};
     end else begin
       outcome = '0;
     end

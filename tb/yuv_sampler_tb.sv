@@ -26,6 +26,9 @@ module yuv_sampler_tb;
   string vector_name = "";
   int    part_errors = 0;
   int    core_resets_since_group = 0;
+  bit    bar_ready     = 1'b0;
+  bit    ready_barred  = 1'b0;
+  int    barred_cycles = 0;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -57,7 +60,11 @@ module yuv_sampler_tb;
   logic [15:0]        scan_in = '0;
   logic [15:0]        scan_out;
 
+`ifdef BENCH_LANES
+  yuv_sampler #(.LANES(LANES)) dut (
+`else
   yuv_sampler dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -93,9 +100,20 @@ module yuv_sampler_tb;
   // Port models
   // --------------------------------------------------------------------------
 
+  // The shader and the L1 stay in reset until the core's first reset, since
+  // before it the core's outputs hold their power-up values
+  logic core_reset_seen = 1'b0;
+  logic port_rst_n;
+
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+  end
+
+  assign port_rst_n = rst_n && core_reset_seen;
+
   shader_model u_shader (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (port_rst_n),
     .pix_req_valid (pix_req_valid),
     .pix_req_data  (pix_req_data),
     .pix_req_ready (pix_req_ready),
@@ -106,7 +124,7 @@ module yuv_sampler_tb;
 
   l1_model u_l1 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (port_rst_n),
     .tex_req_valid  (tex_req_valid),
     .tex_req_data   (tex_req_data),
     .tex_req_ready  (tex_req_ready),
@@ -277,6 +295,18 @@ module yuv_sampler_tb;
       fail($sformatf("%s has no end record", path));
       $finish;
     end
+
+    // The vectors deal the pixels to two lanes. A single lane takes every
+    // pixel in order, so each of its streams keeps the order of the file.
+    if (LANES == 1) begin
+      foreach (request_list[i]) begin
+        request_list[i][41:40] = 2'b00;
+      end
+      foreach (group_lane[g]) begin
+        group_lane[g] = 0;
+      end
+    end
+
     $display("%s: %0d groups, %0d pixel beats, %0d result beats, %0d texel requests",
              path, group_config.size(), beat_list.size(), result_list.size(), request_list.size());
   endtask
@@ -502,17 +532,20 @@ module yuv_sampler_tb;
   endtask
 
   // Two result beats make one 2x2 quad
-  task automatic report_quad_cycles();
+  function automatic real quad_cycles();
     int first;
     int last;
 
     result_window(first, last);
     if (last - first < 16) begin
       fail($sformatf("only %0d result beats, too few for a quad rate", u_shader.result_cycle.size()));
-      return;
+      return 0.0;
     end
-    $display("FIGURE iso_quad_cycles %0.2f",
-             2.0 * real'(u_shader.result_cycle[last] - u_shader.result_cycle[first]) / real'(last - first));
+    return 2.0 * real'(u_shader.result_cycle[last] - u_shader.result_cycle[first]) / real'(last - first);
+  endfunction
+
+  task automatic report_quad_cycles();
+    $display("FIGURE iso_quad_cycles %0.2f", quad_cycles());
   endtask
 
   // --------------------------------------------------------------------------
@@ -589,12 +622,19 @@ module yuv_sampler_tb;
     u_ring.forwarded           = 0;
     u_ring.replies             = 0;
     ring_traffic               = 1'b0;
+    bar_ready                  = 1'b0;
+    ready_barred               = 1'b0;
+    barred_cycles              = 0;
   endfunction
 
   task automatic start_part(input string name);
     test_name   = name;
     part        = name;
-    vector_name = name == "credit_overrun" ? "iso_quads" : name;
+    case (name)
+      "credit_overrun", "iso_quads_one_lane":                  vector_name = "iso_quads";
+      "reset_core_first", "reset_ring_first", "reset_overlap": vector_name = "core_reset_config";
+      default:                                                 vector_name = name;
+    endcase
     part_errors = errors;
     restore_controls();
     load_vectors();
@@ -618,6 +658,30 @@ module yuv_sampler_tb;
     start_group(0);
     wait_group();
     report_quad_cycles();
+  endtask
+
+  // One lane retires one probe per cycle, so an isotropic quad takes four
+  // cycles when the L1 answers at once
+  task automatic run_iso_quads_one_lane();
+    real cycles;
+
+    if (LANES != 1) begin
+      fail($sformatf("iso_quads_one_lane needs a bench built with BENCH_LANES=1, not %0d lanes", LANES));
+      return;
+    end
+    u_l1.latency_min = 1;
+    u_l1.latency_max = 1;
+    power_on(16, 6);
+    configure(0);
+    start_group(0);
+    wait_group();
+    cycles = quad_cycles();
+    $display("%s: %0.2f cycles per isotropic quad, %0d result beats in %0d cycles",
+             test_name, cycles, u_shader.results_seen,
+             u_shader.result_cycle[$] - u_shader.result_cycle[0]);
+    if (cycles < 4.0 * 0.97 || cycles > 4.0 * 1.03) begin
+      fail($sformatf("%0.2f cycles per isotropic quad with one lane, expected 4.00 within 3%%", cycles));
+    end
   endtask
 
   task automatic run_partial_load();
@@ -729,11 +793,33 @@ module yuv_sampler_tb;
     wait_group();
   endtask
 
+  // The dropped bit after a core reset of core_cycles that starts offset ns
+  // after the host drives a commit onto ring_in: 1 when the request ends
+  // without a copy, 0 when it is copied, 2 when either may happen. The node
+  // raises req two ring edges after the host, and its synchronizer can first
+  // sample ack at the next ring edge.
+  function automatic int dropped_after_core_reset(input real offset, input int core_cycles);
+    real request_rise;
+    real release_time;
+
+    request_rise = 2.0 * RING_PERIOD;
+    release_time = offset + real'(core_cycles) * clk_period;
+    if (request_rise >= release_time) begin
+      return 2;
+    end else if (offset < request_rise + RING_PERIOD - clk_period) begin
+      return 1;
+    end else if (offset > request_rise + 2.0 * RING_PERIOD + 0.5) begin
+      return 0;
+    end
+    return 2;
+  endfunction
+
   // Resets at their minimum length, stepped over the commit handshake. The
   // configurations alternate, so every step ends with the new one checked.
   task automatic run_reset_min();
     int  group;
     real commit_time;
+    real offset;
     bit  core;
     bit  ring;
 
@@ -758,12 +844,18 @@ module yuv_sampler_tb;
           @(negedge ring_clk);
         end while (u_ring.commit_time == commit_time);
         commit_time = u_ring.commit_time;
-        pulse_resets(commit_time + 2.0 * real'(step + 1) + 0.3, core, ring, 4, 4);
+        offset      = 2.0 * real'(step + 1) + 0.3;
+        pulse_resets(commit_time + offset, core, ring, 4, 4);
 
-        // Let the handshake settle, then commit again
+        // Let the handshake settle, then commit again. A ring reset clears
+        // dropped, and a core reset alone may have discarded the request.
         repeat (16) @(negedge ring_clk);
         ring_wait();
-        u_ring.status(1'b0);
+        case (ring ? 0 : dropped_after_core_reset(offset, 4))
+          0:       u_ring.status(1'b0);
+          1:       u_ring.status(1'b1);
+          default: u_ring.status_either();
+        endcase
         u_ring.commit();
         u_ring.status(1'b0);
         ring_wait();
@@ -1177,6 +1269,157 @@ module yuv_sampler_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset orders
+  // --------------------------------------------------------------------------
+
+  // With bar_ready set, pix_req_ready must be 0 from the first clk edge of
+  // the next core reset until the host commits after both resets
+  always @(posedge clk) begin
+    if (bar_ready && !rst_n) begin
+      ready_barred = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (ready_barred && pix_req_ready !== 1'b0) begin
+      if (barred_cycles == 0) begin
+        fail($sformatf("pix_req_ready is %b after the resets and before any commit that followed them",
+                       pix_req_ready));
+      end
+      barred_cycles++;
+    end
+  end
+
+  task automatic reset_level(input bit core, input bit level);
+    wait_until(clear_time($realtime));
+    if (core) begin
+      rst_n = level;
+      core_resets_since_group += !level;
+    end else begin
+      ring_rst_n = level;
+    end
+  endtask
+
+  // The node takes a commit while rst_n is low. With ring_inside, a ring
+  // reset falls and rises within the core reset before the commit.
+  task automatic commit_in_core_reset(input bit ring_inside);
+    int commits;
+
+    reset_level(1'b1, 1'b0);
+    if (ring_inside) begin
+      @(negedge ring_clk);
+      pulse_resets($realtime, 1'b0, 1'b1, 0, 4);
+      repeat (4) @(negedge ring_clk);
+    end
+    @(negedge ring_clk);
+    commits = u_ring.commits;
+    u_ring.commit();
+    do begin
+      @(negedge ring_clk);
+    end while (u_ring.commits == commits);
+    repeat (4) @(negedge ring_clk);
+    reset_level(1'b1, 1'b1);
+
+    // The request ends without a copy within 12 ring cycles
+    repeat (13) @(negedge ring_clk);
+    u_ring.status(1'b1);
+    ring_wait();
+  endtask
+
+  // The first commit after both resets lifts the bar once it leaves ring_in
+  task automatic commit_after_resets(input int index);
+    int commits;
+
+    @(negedge ring_clk);
+    write_config(index);
+    commits = u_ring.commits;
+    u_ring.commit();
+    u_ring.status(1'b0);
+    do begin
+      @(negedge ring_clk);
+    end while (u_ring.commits == commits);
+    bar_ready    = 1'b0;
+    ready_barred = 1'b0;
+    ring_wait();
+    active_config = index;
+  endtask
+
+  // The core reset first and the ring reset 600 cycles later, without a
+  // packet, then the same order with a commit inside the core reset. The run
+  // that starts with this part gives a random power-up whose seed sets the
+  // ring node's req flop to 1.
+  task automatic run_reset_core_first();
+    u_l1.latency_min = 20;
+    u_l1.latency_max = 40;
+    bar_ready        = 1'b1;
+
+    // No packet
+    pulse_resets($realtime + 0.1, 1'b1, 1'b0, 4, 0);
+    repeat (600) @(negedge clk);
+    pulse_resets($realtime + 0.1, 1'b0, 1'b1, 0, 4);
+    repeat (600) @(negedge clk);
+
+    // Commit inside the core reset
+    commit_in_core_reset(1'b0);
+    repeat (600) @(negedge clk);
+    pulse_resets($realtime + 0.1, 1'b0, 1'b1, 0, 4);
+    repeat (4) @(negedge ring_clk);
+    u_ring.status(1'b0);
+    repeat (600) @(negedge clk);
+
+    // Commit after both resets
+    commit_after_resets(group_config[1]);
+    start_group(1);
+    wait_group();
+  endtask
+
+  // The ring reset first and the core reset 600 cycles later, without a
+  // packet, then the same order with a commit inside the core reset
+  task automatic run_reset_ring_first();
+    u_l1.latency_min = 20;
+    u_l1.latency_max = 40;
+    bar_ready        = 1'b1;
+
+    // No packet
+    pulse_resets($realtime + 0.1, 1'b0, 1'b1, 0, 4);
+    repeat (600) @(negedge clk);
+    pulse_resets($realtime + 0.1, 1'b1, 1'b0, 4, 0);
+    repeat (600) @(negedge clk);
+
+    // Commit inside the core reset
+    pulse_resets($realtime + 0.1, 1'b0, 1'b1, 0, 4);
+    repeat (600) @(negedge clk);
+    commit_in_core_reset(1'b0);
+    repeat (600) @(negedge clk);
+
+    // Commit after both resets
+    commit_after_resets(group_config[1]);
+    start_group(1);
+    wait_group();
+  endtask
+
+  // Both resets fall together and the core's rises first, then a ring reset
+  // inside a core reset, with a commit between their releases
+  task automatic run_reset_overlap();
+    u_l1.latency_min = 20;
+    u_l1.latency_max = 40;
+    bar_ready        = 1'b1;
+
+    // No packet
+    pulse_resets($realtime + 0.1, 1'b1, 1'b1, 4, 4);
+    repeat (600) @(negedge clk);
+
+    // Commit inside the core reset
+    commit_in_core_reset(1'b1);
+    repeat (600) @(negedge clk);
+
+    // Commit after both resets
+    commit_after_resets(group_config[1]);
+    start_group(1);
+    wait_group();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
 
@@ -1247,21 +1490,25 @@ module yuv_sampler_tb;
 
   task automatic run_part();
     case (test_name)
-      "workload_full":     run_workload();
-      "iso_quads":         run_iso_quads();
-      "partial_load":      run_partial_load();
-      "idle":              run_idle();
-      "random_traffic":    run_random_traffic();
-      "pass_through":      run_pass_through();
-      "levels_depths":     run_levels_depths();
-      "reset_alone":       run_reset_alone();
-      "reset_min":         run_reset_min();
-      "commit_in_flight":  run_commit_in_flight();
-      "commit_race":       run_commit_race();
-      "credit_overrun":    run_credit_overrun();
-      "commit_overwrite":  run_commit_overwrite();
-      "ring_reset_commit": run_ring_reset_commit();
-      "core_reset_config": run_core_reset_config();
+      "workload_full":      run_workload();
+      "iso_quads":          run_iso_quads();
+      "partial_load":       run_partial_load();
+      "idle":               run_idle();
+      "random_traffic":     run_random_traffic();
+      "pass_through":       run_pass_through();
+      "levels_depths":      run_levels_depths();
+      "reset_alone":        run_reset_alone();
+      "reset_min":          run_reset_min();
+      "commit_in_flight":   run_commit_in_flight();
+      "commit_race":        run_commit_race();
+      "credit_overrun":     run_credit_overrun();
+      "commit_overwrite":   run_commit_overwrite();
+      "ring_reset_commit":  run_ring_reset_commit();
+      "core_reset_config":  run_core_reset_config();
+      "reset_core_first":   run_reset_core_first();
+      "reset_ring_first":   run_reset_ring_first();
+      "reset_overlap":      run_reset_overlap();
+      "iso_quads_one_lane": run_iso_quads_one_lane();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

@@ -18,6 +18,7 @@ module reset_check_tb;
   localparam real RESET_START       = 0.1;
   localparam int  CORE_RESET_CYCLES = 4;
   localparam int  RING_RESET_CYCLES = 4;
+  localparam int  RING_DELAY_CYCLES = 600;
   localparam int  CORE_CHECK_CYCLES = 400;
 
   logic clk        = 1'b0;
@@ -25,6 +26,7 @@ module reset_check_tb;
   logic rst_n      = 1'bx;
   logic ring_rst_n = 1'bx;
   bit   skip_reset = 1'b0;
+  bit   core_first = 1'b0;
 
   initial begin
     #(CLK_LOW);
@@ -46,18 +48,25 @@ module reset_check_tb;
     end
   end
 
-  // +skip_reset leaves both resets high from the start, which must fail
+  // +skip_reset leaves both resets high from the start, which must fail.
+  // +core_first holds ring_rst_n high and pulls it low 600 clk cycles after
+  // rst_n falls.
   initial begin
     skip_reset = $test$plusargs("skip_reset");
+    core_first = $test$plusargs("core_first");
     #(RESET_START);
     rst_n      = skip_reset;
-    ring_rst_n = skip_reset;
+    ring_rst_n = skip_reset | core_first;
     fork
       begin
         #(CORE_RESET_CYCLES * CLK_PERIOD);
         rst_n = 1'b1;
       end
       begin
+        if (core_first) begin
+          #(RING_DELAY_CYCLES * CLK_PERIOD);
+          ring_rst_n = skip_reset;
+        end
         #(RING_RESET_CYCLES * RING_PERIOD);
         ring_rst_n = 1'b1;
       end
@@ -167,11 +176,15 @@ module reset_check_tb;
       first_unknown[k] = 0.0;
     end
 
-    // The ring reset is the longer one, so both have ended here
+    // The ring reset ends last, so both have ended here
     #(RESET_START + RING_RESET_CYCLES * RING_PERIOD);
+    if (core_first) begin
+      #(RING_DELAY_CYCLES * CLK_PERIOD);
+    end
     @(negedge clk);
     checking = 1'b1;
-    $display("RESET CHECK window from %0.3f ns, skip_reset %0d", $realtime, skip_reset);
+    $display("RESET CHECK window from %0.3f ns, skip_reset %0d, core_first %0d", $realtime, skip_reset,
+             core_first);
     repeat (CORE_CHECK_CYCLES) @(negedge clk);
     checking = 1'b0;
 
