@@ -125,18 +125,17 @@ ci-floorplan:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off from an empty build/: the flow through GDS, the ECO
-# stage on its final block, the views, the sign-off command, then the
+# The whole sign-off from an empty build/: the flow through GDS,
+# the views of the judged block, the sign-off command, then the
 # project's own checks. Every check runs even when an earlier one fails, and
 # the target fails if any did. The sign-off command and the own checks run
 # side by side, each with its log under build/signoff/, and
 # build/signoff/duration.txt records the wall time of the whole target with
 # the time of each flow stage.
-# The block judged is that of JUDGED_VARIANT (flow/flow.mk): the ECO block
-# (variant eco) by default, which make eco builds from the flow's final
-# block (variant base) by adding cells and wires only, and which the
-# [frozen] table of the configuration holds to that block.
-# JUDGED_VARIANT=base judges the final block itself.
+# The block judged is that of JUDGED_VARIANT (flow/flow.mk): the flow's
+# final block (variant base) by default. JUDGED_VARIANT=eco judges the ECO
+# block, which make eco builds from the final block by adding cells and
+# wires only, and which the [frozen] table of the configuration holds to it.
 SIGNOFF_CONFIG := $(CONFIG)
 FINAL_RESULTS := $(JUDGED_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb

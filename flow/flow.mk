@@ -305,9 +305,9 @@ eco-round:
 # The ECO block's origin names the final block's run with '+ECO' and the
 # commit of the checkout that ran the ECO.
 #
-# The views are those of the judged block: JUDGED_VARIANT eco (the ECO
-# block, which make signoff judges) or base (the flow's final block).
-JUDGED_VARIANT ?= eco
+# The views are those of the judged block: JUDGED_VARIANT base (the flow's
+# final block, which make signoff judges) or eco (the ECO block).
+JUDGED_VARIANT ?= base
 JUDGED_RESULTS := $(FLOW_WORK)/results/asap7/yuv_sampler/$(JUDGED_VARIANT)
 JUDGED_ORIGIN  := $(JUDGED_RESULTS)/6_final.origin
 JUDGED_TARGET  := $(if $(filter eco,$(JUDGED_VARIANT)),eco,final)

@@ -7,12 +7,12 @@ include  = ["signoff/yuv_sampler.limits.toml", "signoff/yuv_sampler.common.toml"
 design   = "design.json"
 patience = 4
 
-# The flow variant whose final block sign-off judges. make signoff judges
-# the ECO block (variant eco), which the ECO stage builds from the flow's
-# final block (variant base) by adding to it; -D variant=base judges the
-# final block itself, against which the [frozen] table then finds no change.
+# The flow variant whose final block sign-off judges: the flow's final block
+# (variant base), against which the [frozen] table finds no change. -D
+# variant=eco judges the ECO block, which make eco builds from it by adding
+# to it.
 [vars]
-variant = "eco"
+variant = "base"
 
 # ----------------------------------------------------------------------------
 # Built files
