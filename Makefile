@@ -136,7 +136,7 @@ ci-floorplan:
 # final block (variant base) by default. JUDGED_VARIANT=eco judges the ECO
 # block, which make eco builds from the final block by adding cells and
 # wires only, and which the [frozen] table of the configuration holds to it.
-SIGNOFF_CONFIG := $(CONFIG)
+SIGNOFF_CONFIG := $(if $(filter eco,$(JUDGED_VARIANT)),signoff/yuv_sampler_eco.toml,$(CONFIG))
 FINAL_RESULTS := $(JUDGED_RESULTS)
 FINAL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
 OWN_CHECKS    := check-utilization check-shares four-state scan-shift load-power clock-report check-views

@@ -197,3 +197,29 @@ fails = "bench"
 patch   = "tests/faults/one_lane_result_entries.patch"
 command = "scripts/one_lane_bench.sh"
 says    = "FAIL one-lane bench"
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/asap7/yuv_sampler/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/yuv_sampler/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/yuv_sampler/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make views writes these from the judged block into build/views/.
+[[rebuilt]]
+committed = "views/yuv_sampler.lef"
+built     = "build/views/yuv_sampler.lef"
+
+[[rebuilt]]
+committed = "views/yuv_sampler_ss.lib"
+built     = "build/views/yuv_sampler_ss.lib"
+
+[[rebuilt]]
+committed = "views/yuv_sampler_ff.lib"
+built     = "build/views/yuv_sampler_ff.lib"
