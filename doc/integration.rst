@@ -14,18 +14,16 @@ pass-through. Port formats and rules are given in the interface document.
 The block is a hard macro of 175.293 x 260.780 um with eight
 ``fakeregfile_128x64`` SRAMs. It runs ``clk`` at 0.889 ns and ``ring_clk``
 at 4.0 ns, and its signals route on M2 to M7. M8 and M9 carry only the
-supply grid. The views under ``views/`` are those of R25's ECO block
-(``R24+ECO`` at commit 441bc76: R24's final block from commit bd24e6f with
-the ECO of commit 441bc76), which a whole sign-off run judged at commit
-d4df2d0 (``runs/r25_signoff.rst``). The static drop (section 4) and the
-power table (section 5) are from that run. The pins (section 2), clock
-insertion delays (section 3.1), scan chains (section 9) and model margins
-(section 10) are from the own checks of ``make signoff-checks`` on R24's
-ECO block (commit bb4efc0's ECO on the same final block, which differs
-from R25's by one hold buffer and the route of the changed nets) at commit
-8657e27 (``runs/r24_make_signoff.rst``, section 8). Figures marked R10 are
-from run R10 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and
-``runs/r10_views.rst``). No block is signed off yet (section 12).
+supply grid.
+
+The judged block is the final block of run R28 (``make signoff NUM_CORES=12
+BLOCK_RUN=R28`` from commit c209c49, flow variant ``base``), whose
+``6_final.origin`` reads ``R28 c209c49``. It has no ECO, and the flow's ECO
+stage is not used for it. The views under ``views/`` are R28's. Figures
+marked "R28 sign-off" are from the whole sign-off run on R28's build at
+commit 4399179, and figures marked "R28 own checks" are from ``make
+signoff-checks JUDGED_VARIANT=base`` on the same block at commit 6101265
+(``runs/r28_make_signoff.rst``).
 
 2 Pins
 ======
@@ -33,9 +31,8 @@ from run R10 (commit bbe41d5, ``runs/r10_make_signoff.rst`` and
 Every signal pin is a 0.24 um stub on the die edge, one track wide, and
 neighbouring pins on one layer stand two tracks apart. The east and west
 edges use M4 and M6, the north and south edges M5 and M7. The pin groups
-of R24+ECO's LEF (read by ``scripts/check_views.py``; R25's differs only in its first line, and both equal R10's,
-since the pins are frozen) are listed below, with their position along the edge measured from its
-south or west end.
+of R28's LEF (read by ``scripts/check_views.py``) are listed below, with
+their position along the edge measured from its south or west end.
 
 ======  ===========================  =====  ==============  ===============
 Edge    Ports                        Pins   Layers          Position (um)
@@ -46,7 +43,7 @@ west    ``pt_out_*``                 521    M4 297, M6 224  10.9 to 39.4
 east    ``tex_req_*``                194    M4 111, M6 83   215.2 to 254.0
 east    ``tex_rtn_*``                261    M4 148, M6 113  117.9 to 141.1
 east    ``pt_in_*``                  521    M4 298, M6 223  2.2 to 59.3
-north   ``clk``, ``rst_n``,          70     M5 42, M7 28    7.5 to 167.8
+north   ``clk``, ``rst_n``,          70     M5 41, M7 29    7.5 to 167.8
         ``ring_clk``,
         ``ring_rst_n``,
         ``scan_en``, ``ring_in_*``,
@@ -69,33 +66,25 @@ signal across the block.
 -------------------------
 
 Neighbours that exchange data with the block should be balanced to the
-block's mean register arrival. The insertion delays of all registers, and
-of the port registers (those whose data reach or leave a pin) by edge, are
-listed below in ps, from
-the project's clock report (``make clock-report``, run by ``make
-signoff-checks`` on R24+ECO with its extracted parasitics). Each figure is
-midway between the early and late arrival, so the constraints' on-chip
-variation derates cancel, and it is measured with the constraints' BUFx2
-driving the clock pin.
+block's mean register arrival. The mean at SS and the distance of the port
+registers (those whose data reach or leave a pin) from it are listed below
+in ps, from the ``clocks`` check of the R28 sign-off. The limit is 5% of the
+clock period.
 
-====================  =========  ======================  ======================  ======================
-Clock, edge           Registers  SS mean (range)         TT mean (range)         FF mean (range)
-====================  =========  ======================  ======================  ======================
-``clk``, all          21,392     515.5 (474.9 - 548.6)   365.2 (334.1 - 387.1)   279.9 (245.3 - 298.2)
-``clk``, west         1,106      516.4 (493.0 - 537.1)   367.1 (350.1 - 379.3)   282.4 (261.6 - 293.3)
-``clk``, east         903        516.5 (488.3 - 537.9)   367.0 (344.1 - 381.4)   282.1 (255.7 - 292.3)
-``clk``, north        15         517.1 (484.4 - 532.3)   367.4 (344.4 - 378.0)   282.6 (264.8 - 291.6)
-``clk``, south        15         512.2 (499.3 - 540.5)   366.1 (352.9 - 385.8)   283.0 (270.0 - 297.8)
-``ring_clk``, all     399        332.5 (318.9 - 356.4)   232.4 (220.5 - 253.2)   175.9 (165.5 - 194.3)
-``ring_clk``, north   49         342.5 (333.1 - 344.2)   243.5 (227.9 - 245.2)   186.8 (167.6 - 188.6)
-``ring_clk``, south   49         343.8 (332.0 - 356.4)   242.0 (228.0 - 253.2)   184.4 (167.7 - 194.3)
-====================  =========  ======================  ======================  ======================
+============  ===============  ==============  ====================  =======
+Clock         Mean at SS       Port registers  Worst from the mean   Limit
+============  ===============  ==============  ====================  =======
+``clk``       498.5            2,033           36.3                  44.45
+``ring_clk``  362.5            98              19.8                  200
+============  ===============  ==============  ====================  =======
 
-No ``clk`` port register lies more than 31.1 ps (SS), 21.1 ps (TT) or
-24.2 ps (FF) from the mean, against a limit of 5% of the period (44.45 ps).
-R10's Liberty models gave the insertion delay from an ideal edge at the pin
-instead: 362.5 to 484.9 ps (rise) for ``clk`` at SS and 201.0 to 296.3 ps
-at FF, and 262.5 to 311.1 ps and 152.6 to 187.6 ps for ``ring_clk``.
+No ``clk`` port register lies more than 24.9 ps (TT) or 25.7 ps (FF) from
+the mean. The project's clock report (``make clock-report``) takes each
+arrival midway between the early and late arrival, so the constraints'
+on-chip variation derates cancel, and measures it with the constraints'
+BUFx2 driving the clock pin. In the R28 own checks it puts the worst
+``clk`` port register at SS on the north edge, and those of the west, east
+and south edges at most 25.9, 23.1 and 18.8 ps from the mean.
 
 3.2 Port budgets
 ----------------
@@ -121,14 +110,29 @@ Ports               Edge    Clock         Mode        Input (ns)   Output (ns)
 every port                                ``shift``   3.0          3.0
 ==================  ======  ============  ==========  ===========  ===========
 
-At R10's sign-off the block met these budgets with +4.6 ps of setup slack
-at SS and +1.7 ps of hold slack at FF. R25's ECO block passed setup and
-hold in both modes at every corner at sign-off (+10.95 ps at SS, +6.16 ps
-at FF), and the ECO raised the pass-through inputs' hold at FF to +7.42 ps
-in its view. The hold figure belongs to
-``pt_in_data[417]`` into the pass-through's first stage, so the L1 side
-must hold ``pt_in_*`` until the clock edge at the block's mean arrival, as
-the 0 ns minimum requires.
+The R28 sign-off passed setup and hold in both modes at every corner.
+Its worst slacks are listed below.
+
+=============  ======  ==========  ==============================================
+Check          Corner  Slack (ps)  Path
+=============  ======  ==========  ==============================================
+setup          SS      +2.32       ``u_texel_return/rtn_slot[16]`` to lane 0's
+                                   luma RAM ``wdata_in[16]`` (``func``)
+setup          TT      +164.5
+setup          FF      +223.4
+hold           SS      +10.00      ``pt_in_data[510]`` into
+                                   ``u_pass_through/stage1_data[510]``
+hold           TT      +9.78       ``pt_in_data[510]`` into
+                                   ``u_pass_through/stage1_data[510]``
+hold           FF      +0.10       scan path ``u_footprint/g_pipe[1].u_pipe/s4[143]``
+                                   to ``s5[144]/SI`` (``func`` and ``shift``)
+output setup   SS      +35.6       ``pt_out_data[389]``
+output hold    FF      +65.2       ``pix_req_ready``
+=============  ======  ==========  ==============================================
+
+The worst hold paths at SS and TT run from ``pt_in_*`` into the
+pass-through's first stage, so the L1 side must hold ``pt_in_*`` until the
+clock edge at the block's mean arrival, as the 0 ns minimum requires.
 
 3.3 Pass-through
 ----------------
@@ -163,33 +167,45 @@ the north edge, so the parent cannot join them by abutment. It must feed
 them from above, along their length.
 
 In a hierarchy the static drops of the levels add, so the parent's grid may
-use only what the chip's limit leaves after the block's share. The sign-off
-``ir`` check on R25's ECO block found the drops listed below, with an ideal
-supply on each of the 15 pin straps of a net. The power is that of the
-sign-off ``power`` check at TT in ``func`` on the full-load workload, with
-each SRAM at its Liberty power plus 3 mW: 127.3 mW in all, 73.6 mW of it
-the SRAMs' estimate. The supply is 0.70 V.
+use only what the chip's limit leaves after the block's share. The ``ir``
+check of the R28 sign-off found the static drops listed below, with an
+ideal supply on each of the 15 M9 pin shapes of a rail. The power is that
+of the sign-off ``power`` check at TT in ``func`` on the full-load
+workload, with each SRAM at its Liberty power plus 3 mW. It is 127.3 mW in
+all, of which 82.54 mW is internal, 19.62 mW switching and 1.12 mW leakage
+power, and 24 mW is the allowance of the eight SRAMs. The supply is 0.70 V.
 
-=====  ==========  ==========  ===============================  ======
-Rail   Worst       Average     Worst at (x, y in um)            Limit
-=====  ==========  ==========  ===============================  ======
-VDD    14.3 mV,    2.75 mV     a filler cell's rail             3%
-       2.04%                   (120.798, 51.57)
-VSS    14.9 mV,    2.86 mV     ``sram_clkbuf_5``                3%
-       2.12%                   (120.906, 51.30)
-=====  ==========  ==========  ===============================  ======
+=====  =================  =====================  ======
+Rail   Worst              Worst at               Limit
+=====  =================  =====================  ======
+VDD    13.8 mV, 1.97%     ``sram_clkbuf_1``      3%
+VSS    14.4 mV, 2.06%     ``sram_clkbuf_5``      3%
+=====  =================  =====================  ======
 
-Both worst points lie just west of lane 1's row of SRAMs, which starts at
-x = 123.5 um. The SRAM power is only what its Liberty view and the 3 mW
-allowance state, so these drops are estimates.
+The SRAM power is only what its Liberty view and the 3 mW allowance state,
+so the SRAMs' share of the power and these drops are estimates.
 
 5 Power at three loads
 ======================
 
 The texture unit's supply budget must allow for the block's power at full
-load, partial load and idle, which is given below.
+load, partial load and idle. It is given below at TT for the three loads of
+the testbench, with the parasitics extracted from the layout (``make
+load-power``, ``scripts/load_power.py``, R28 own checks).
 
-.. include:: power_loads.rst
+=============================  =================  ================  ==========
+Power at TT (mW)               Full load          Partial load      Idle
+                               ``workload_full``  ``partial_load``  ``idle``
+=============================  =================  ================  ==========
+Standard cells                 54.05              20.98             7.94
+Standard cells over full load  100%               38.8%             14.7%
+Limit over full load                              40%               15%
+With the SRAM estimate         103.61             70.47             57.39
+=============================  =================  ================  ==========
+
+The SRAM estimate is the power that the SRAM's Liberty view gives at each
+load's activity. Unlike the sign-off power of section 4, it leaves out the
+3 mW allowance per SRAM.
 
 6 Resets and commit
 ===================
@@ -263,23 +279,22 @@ be shorter than that.
 
 The block has full scan and clock gating. In ``shift`` mode ``scan_en`` is
 1, each clock gate is forced open, and both clocks run at 10 ns (100 MHz).
-In ``func`` mode ``scan_en`` must be 0. The 16 chains of R24+ECO are listed
-below (``make scan-shift`` in its own checks, every chain shifted without a
-mismatch; R10's were the same). Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``.
+In ``func`` mode ``scan_en`` must be 0. The 16 chains of R28's final block
+hold 21,796 flops and are listed below. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. In the R28 own checks ``make scan-shift`` shifted all 16
+chains without a mismatch.
 
-=========================  ==============  ======
+=========================  ==============  ================
 Chains                     Clock           Flops
-=========================  ==============  ======
-0 to 6, 8 to 13            ``clk``         1,426
-7 and 14                   ``clk``         1,427
-15                         ``ring_clk``    399
-=========================  ==============  ======
+=========================  ==============  ================
+0 to 14                    ``clk``         1,426 or 1,427
+15                         ``ring_clk``    401
+=========================  ==============  ================
 
 A full load therefore takes 1,427 shift cycles, 14.27 us at 100 MHz. No
 chain mixes clocks, so no lockup latch is needed. The last flop of each
 chain is a functional flop, so ``scan_out`` toggles in ``func`` mode as
-well. At sign-off the shift mode has +670 ps of setup slack at SS.
+well.
 
 10 Hand-off views
 =================
@@ -287,8 +302,10 @@ well. At sign-off the shift mode has +670 ps of setup slack at SS.
 The views below are written by ``make views`` from the final block into
 ``build/views/``. The LEF and the two Liberty models are also committed
 under ``views/``, and sign-off's ``rebuilt`` check holds them equal to the
-build. Their first line names the run and commit of the block (R24+ECO,
-441bc76).
+build. Their first line names the run and commit of the block (``from run
+R28, commit c209c49``). R28's views were written by ``make views
+FINAL_BLOCK=build/flow/results/asap7/yuv_sampler/base`` and committed at
+6101265.
 
 ===========================  ==================================================
 File                         Content
@@ -311,12 +328,10 @@ Each Liberty model is written in a session with its corner alone and with
 ideal inputs, so that the parent's own drivers are counted once. The models
 carry no derates. The parent's on-chip variation derates scale the
 clock-to-output arcs like any cell delay, but they do not reach the setup
-and hold constraints. On the inputs compared in R10 these are 10 to 32 ps
-(SS) and 6 to 18 ps (FF) smaller than the block's own figures with its
-derates. The SRAMs have a typical timing view only, which the block's
-constraints derate by 10%. No port path passes through an SRAM, because the
-ports are registered (interface document, section 1), so the models do not
-depend on that view.
+and hold constraints. The SRAMs have a typical timing view only, which the
+block's constraints derate by 10%. No port path passes through an SRAM,
+because the ports are registered (interface document, section 1), so the
+models do not depend on that view.
 
 Every output has a single clock-to-output arc, built from its latest path
 into a lumped load, which leaves out part of the wire delay from the
@@ -330,35 +345,26 @@ SS          8                     40
 FF          8                     20
 ==========  ====================  =================
 
-In R24+ECO's views the models were at most 3.56 ps (SS) and 4.75 ps (FF)
-early on the latest arrival (``scan_out[15]``) and 37.81 ps (SS,
-``scan_out[2]``) and 18.14 ps (FF, ``scan_out[1]``) late on the earliest
-(R10: 4.0 and 6.7 ps early, 38.2 and 18.0 ps late). ``make check-views`` holds every output
-to these margins and every listed input to the block within 0.5 ps. A
-parent that reads the netlist with the SPEF needs no margin.
+In R28's views the models are at most 4.26 ps (SS) and 6.81 ps (FF) early
+on the latest arrival, and 37.04 ps (SS) and 17.56 ps (FF) late on the
+earliest (``make check-views``, R28 own checks). ``make check-views`` holds
+every output to these margins and every listed input to the block within
+0.5 ps. A parent that reads the netlist with the SPEF needs no margin.
 
-The SPEF is the flow's extraction. For R10 it equals sign-off's own
-extraction net for net, which is written only inside a sign-off run. The
-SDC files source ``/opt/signoff/sdc.tcl`` to find the mean register
-arrival, so a parent without that file sets the clock references of the
-budgets from the means in section 3.1.
+The SPEF is the flow's extraction. The SDC files source
+``/opt/signoff/sdc.tcl`` to find the mean register arrival, so a parent
+without that file sets the clock references of the budgets from the
+block's mean arrival (section 3.1).
 
 11 Rebuilding the views
 =======================
 
 From a clean checkout, ``make signoff NUM_CORES=12`` builds the flow to the
 final block's GDS, writes the views and runs sign-off with the project's
-own checks. R10 ran this target in 4 h 53 min, 4 h 2 min of it for the flow
-and 50 min for sign-off, and R15 in 4 h 37 min, 3 h 37 min of it for the
-flow. Since run R19 the detailed route works on a gcell grid of 1.14 um,
-which kept R20's route at a peak of 33.1 GB resident with no swap (R15, on
-the stock grid: 44.4 GB), but took 3 h 30 min, and R20's flow 5 h 0 min
-(``runs/r20_make_signoff.rst``). R24's flow took 4 h 49 min to the final
-block on a slower machine, with the route stage at 2 h 12 min and 24.7 GB;
-its ECO took 53 min (the scratch route 18 min 35 s at 22.4 GB), and the
-views of the ECO block 6 min 51 s (``runs/r24_make_signoff.rst``). On R10's
-block the views took 5 min 15 s and 3.0 GB on 2 threads, and ``make
-check-views`` 6 min 14 s and 2.6 GB.
+own checks. In R28 the flow took 2 h 57 min on 12 cores to the final
+block and its GDS. The detailed route took 1 h 19 min of it, over 7 passes
+of the route schedule, with the router at a peak of 24.3 GB. The views took
+about 5 min, and the whole sign-off run about 52 min at ``-j 10``.
 
 The views' header names the run and commit of the block, so a new block's
 views differ from the committed ones in that line at least, and sign-off's
@@ -366,7 +372,7 @@ views differ from the committed ones in that line at least, and sign-off's
 ``make signoff-checks SIGNOFF_ARGS=--record`` runs the sign-off and the own
 checks once more on the same ``build/`` without rebuilding the block, and
 writes ``runs/signoff.csv``. Once that is committed, ``make signoff-checks
-SIGNOFF_ARGS=--release`` applies the release bars; the sign-off command
+SIGNOFF_ARGS=--release`` applies the release bars. The sign-off command
 refuses both flags in one run, since a release compares its figures with the
 record.
 
@@ -378,16 +384,40 @@ the block's run and commit when the folder has no ``6_final.origin``.
 12 Status
 =========
 
-The block is not signed off. A whole sign-off run with ``--record`` judged
-R25's ECO block at commit d4df2d0 (``runs/r25_signoff.rst``) and ended in
-SIGNOFF OPEN: 29 checks passed, and ``routing`` (56 router markers) and
-``drc`` (8 deck markers in the windows drawn) are open, all corner spacing
-on M2 and M3 between a wire that the ECO routed and a net that it held.
-The cause is the ECO's route: in its scratch design the router keeps its
-plain spacing from the held nets but not their corner spacing. Run R27
-(``runs/r27_eco_guard_sites.rst``) keeps the held net of each such
-violation in place and guards its corner in later rounds. R15's
-``make signoff`` ended in SIGNOFF FAIL (``runs/r15_make_signoff.rst``), and
-R20's block met every timing item but missed the slew limit on two pins
-(``runs/r20_make_signoff.rst``). The README's results table lists what has
-been measured and by which run.
+R28's final block was judged by ``signoff run signoff/yuv_sampler.toml -D
+variant=base -j 7 --record`` at commit 4399179 (the R28 sign-off), and the
+README gives its outcome. The checks of that run listed below passed.
+
+==============  ==========  ====================================================
+Check           Items       R28 sign-off
+==============  ==========  ====================================================
+``slack``       42 of 42    section 3.2
+``electrical``  13 of 13    worst data slew 306 ps at FF and 298.2 ps at SS
+                            (limit 320 ps), worst capacitance 12.85 fF
+                            (limit 23.04 fF)
+``clocks``      16 of 16    section 3.1, clock pin slew at most 32.5 ps at TT
+                            (limit 60 ps) over 21,796 pins
+``ir``          2 of 2      section 4
+``routing``     6 of 6      0 violations, 0 shorts and 0 opens on 162,475
+                            signal nets
+``drc``         3 of 3      0 judged markers, the deck run on 98 of the
+                            die's 486 windows
+``lvs``         7 of 7
+==============  ==========  ====================================================
+
+The R28 own checks passed as well. Those not given in an earlier section
+are listed below.
+
+=========================  ====================  ==========================
+Own check                  Limit                 R28 own checks
+=========================  ====================  ==========================
+utilization                50 to 70% (planned)   58.6%
+SLVT share                 at most 28%           0.53%
+gated flops                at least 90%          97.62%
+four-state reset           no unknown output     passes with both resets
+                                                 together and with the core
+                                                 reset 600 cycles before the
+                                                 ring reset
+=========================  ====================  ==========================
+
+The README's results table lists what has been measured and by which run.
