@@ -46,6 +46,8 @@ R25    441bc76  ECO, rounds (14)    +11.0   0        3.3              65      21
 R25    d4df2d0  sign-off, ECO (15)  +10.9   0        6.2              56      21,791
 R26    e519d17  ECO route (16)                                        205     21,791
 R27    d751521  ECO route (17)                                        2       21,791
+R28    c209c49  global route (18)   +19.0   0        6.0    0                 21,825
+R28    4399179  sign-off (19)       +2.3    0        0.1              0       21,825
 =====  =======  ==================  ======  =======  =====  ========  ======  ==========
 
 (1) R12 ran only the route stage on R10's global route, to measure its memory, and was stopped
@@ -88,3 +90,8 @@ router's count in the scratch design after the ninth and later passes (``r26_eco
 resumed at 5867e96 and d751521, stopped before its fifth round: its DRC column is the corner-spacing
 violations beside the rerouted nets in the router's own check after round 4, with no ECO block
 built yet (``r27_eco_guard_sites.rst``).
+(18) R28, a whole ``make signoff`` of the mended RTL with a timing repair after ``grt_post.tcl``'s
+last slew repair: the flow's view of the global-route block after legalisation
+(``r28_make_signoff.rst``). (19) The whole sign-off of R28's final block, with no ECO, at commit
+4399179 (``--record``): its setup at SS and hold at FF, and its DRC column the ``routing``
+check's markers (same record).
