@@ -189,23 +189,10 @@ so the SRAMs' share of the power and these drops are estimates.
 ======================
 
 The texture unit's supply budget must allow for the block's power at full
-load, partial load and idle. It is given below at TT for the three loads of
-the testbench, with the parasitics extracted from the layout (``make
-load-power``, ``scripts/load_power.py``, R28 own checks).
+load, partial load and idle, which ``make power-table`` writes from the
+judged block and its sign-off run.
 
-=============================  =================  ================  ==========
-Power at TT (mW)               Full load          Partial load      Idle
-                               ``workload_full``  ``partial_load``  ``idle``
-=============================  =================  ================  ==========
-Standard cells                 54.05              20.98             7.94
-Standard cells over full load  100%               38.8%             14.7%
-Limit over full load                              40%               15%
-With the SRAM estimate         103.61             70.47             57.39
-=============================  =================  ================  ==========
-
-The SRAM estimate is the power that the SRAM's Liberty view gives at each
-load's activity. Unlike the sign-off power of section 4, it leaves out the
-3 mW allowance per SRAM.
+.. include:: power_loads.rst
 
 6 Resets and commit
 ===================

@@ -159,4 +159,19 @@ the mean clock arrival at SS, and ``routing`` and ``drc`` found nothing.
 
 The first release run (``--release``, ``-j 6``, beside the record run)
 lost its ``routing`` check to the kernel's out-of-memory killer with both
-runs loaded (``openroad exited with -9``) and was stopped. RELEASE_TEXT
+runs loaded (``openroad exited with -9``) and was stopped. A second one,
+``signoff run signoff/yuv_sampler.toml -D variant=base -j 4 --release --out
+build/signoff/release`` at commit 4399179 with the record figures above in
+``runs/signoff.csv``, ran from about 22:43 to 23:59:22 beside the end of
+the record run and ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS yuv_sampler: 31 passed; not applicable: frozen, antenna, levels
+
+6. Not checked
+--------------
+
+The deck ran on 98 of the die's 486 windows, as sign-off draws them. The
+block was timed alone, not flat in a top. The bench reaches the reset-order
+power-up state through Verilator's seed 13 (``design.json``), which a new
+Verilator or a renamed flop can lose without a failure.
