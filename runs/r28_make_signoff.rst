@@ -63,17 +63,17 @@ the flow's view after legalisation, where R24's read -17.50 and -11.31 ps.
 
 The route stage ran ``route_schedule.tcl`` on 14 threads under jemalloc:
 
-======  ============================  ==========  ========
-Pass    Entry                         Violations  Elapsed
-======  ============================  ==========  ========
-0       ``7 0 3 8 0 8 0.95 1 1``      34,912      32 min 43
-1       ``7 -2 8 8 32 16 0.95 0 0``   218         25 min 28
-2       ``7 -5 8 8 32 16 0.95 0 0``   6           5 min 15
-3       ``5 -1 8 16 64 32 0.95 0 0``  3           3 min 09
-4       ``5 -3 8 16 64 32 0.95 0 0``  3           0 min 13
-5       ``4 -2 8 32 128 64 0.95 0 0`` 3           0 min 12
-6       ``4 0 8 32 128 64 0.95 0 0``  0           7 min 15
-======  ============================  ==========  ========
+======  ================================  ==========  ==========
+Pass    Entry                             Violations  Elapsed
+======  ================================  ==========  ==========
+0       ``7 0 3 8 0 8 0.95 1 1``          34,912      32 min 43
+1       ``7 -2 8 8 32 16 0.95 0 0``       218         25 min 28
+2       ``7 -5 8 8 32 16 0.95 0 0``       6           5 min 15
+3       ``5 -1 8 16 64 32 0.95 0 0``      3           3 min 09
+4       ``5 -3 8 16 64 32 0.95 0 0``      3           0 min 13
+5       ``4 -2 8 32 128 64 0.95 0 0``     3           0 min 12
+6       ``4 0 8 32 128 64 0.95 0 0``      0           7 min 15
+======  ================================  ==========  ==========
 
 The passes took 1 h 14 min, and the router's peak was 24.3 GB. Three
 violations (metal spacing on M1 and M2, cut spacing on V4) stood through
